@@ -87,10 +87,12 @@ package rtr_pkg;
 
   function automatic logic [3:0] secded_check(input logic [CTRL_DATA_BITS-1:0] data);
     logic [3:0] check;
+    logic [3:0] position;
     check = '0;
     for (int i = 0; i < CTRL_DATA_BITS; i++) begin
+      position = secded_position(i);
       for (int k = 0; k < 4; k++) begin
-        if (secded_position(i)[k]) begin
+        if (position[k]) begin
           check[k] = check[k] ^ data[i];
         end
       end

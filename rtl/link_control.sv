@@ -1,0 +1,65 @@
+// Link ready and acknowledge control
+
+module link_control (
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic fatal,
+  input  logic link_init,
+  input  logic peer_ready,
+  input  logic ack_received,
+
+  output logic receiver_open,
+  output logic flush,
+  output logic send_ack,
+  output logic link_up,
+  output logic fatal_pending
+);
+
+  logic ack_pending;
+  logic ack_seen;
+  logic peer_ready_last;
+  logic peer_fell;
+
+  // Close on a fatal error, a software request or a falling peer ready
+  assign peer_fell = peer_ready_last & ~peer_ready;
+  assign flush = fatal | link_init | peer_fell;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      receiver_open <= 1'b0;
+      ack_pending <= 1'b1;
+      ack_seen <= 1'b0;
+      fatal_pending <= 1'b0;
+      peer_ready_last <= 1'b0;
+    end else begin
+      peer_ready_last <= peer_ready;
+
+      // Latch a fatal error until software restarts the link
+      if (fatal) begin
+        fatal_pending <= 1'b1;
+      end else if (link_init) begin
+        fatal_pending <= 1'b0;
+      end
+
+      // Open once the peer has acknowledged the closed state
+      if (flush) begin
+        receiver_open <= 1'b0;
+        ack_pending <= 1'b1;
+        ack_seen <= 1'b0;
+      end else begin
+        if (!receiver_open) begin
+          ack_seen <= ack_seen | ack_received;
+          receiver_open <= ack_seen & ~fatal_pending;
+        end
+        if (receiver_open && peer_ready) begin
+          ack_pending <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign send_ack = ack_pending & ~peer_ready;
+  assign link_up = receiver_open & peer_ready;
+
+endmodule

@@ -1,0 +1,183 @@
+// Link transmit
+
+module link_tx
+  import rtr_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  // Flits from the crossbar
+  input  logic                 xbar_out_valid,
+  input  logic [FLIT_BITS-1:0] xbar_out_flit,
+
+  // Link state
+  input  logic                 link_up,
+  input  logic                 receiver_open,
+  input  logic                 send_ack,
+  input  logic                 flush,
+
+  // Credit returns from the input buffer
+  input  logic                 release_valid,
+  input  logic [2:0]           release_vc,
+  input  logic                 discard_credit_valid,
+  input  logic [2:0]           discard_credit_vc,
+
+  // Link output
+  output logic                 link_out_valid,
+  output logic [FLIT_BITS-1:0] link_out_flit
+);
+
+  // Register the crossbar output
+  logic                 valid_s6;
+  logic [FLIT_BITS-1:0] flit_s6;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_s6 <= 1'b0;
+    end else begin
+      valid_s6 <= xbar_out_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flit_s6 <= xbar_out_flit;
+  end
+
+  // Register the credit returns from the buffer
+  logic       release_last;
+  logic [2:0] release_vc_last;
+  logic       discard_last;
+  logic [2:0] discard_vc_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      release_last <= 1'b0;
+      discard_last <= 1'b0;
+    end else begin
+      release_last <= release_valid;
+      discard_last <= discard_credit_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_vc_last <= release_vc;
+    discard_vc_last <= discard_credit_vc;
+  end
+
+  // Count pending credit returns per VC
+  // One credit is chosen a cycle ahead and held in the offer register, so the header
+  // does not wait for the round robin.
+  logic [NUM_VCS*8-1:0]    pending;
+  logic                    offer_valid;
+  logic [2:0]              offer_vc;
+  logic [NUM_VCS-1:0]      has_credit;
+  logic [NUM_VCS-1:0]      upper;
+  logic [2:0]              next_vc;
+  logic                    load_offer;
+  logic                    sending;
+  logic                    send_data;
+  logic                    ready_sent;
+
+  always_comb begin
+    for (int v = 0; v < NUM_VCS; v++) begin
+      has_credit[v] = pending[8*v +: 8] != 8'd0;
+    end
+  end
+
+  // Pick the next VC after the last one offered
+  assign upper = has_credit & ~((NUM_VCS'(2) << offer_vc) - NUM_VCS'(1));
+
+  always_comb begin
+    next_vc = '0;
+    for (int v = NUM_VCS - 1; v >= 0; v--) begin
+      if (has_credit[v]) begin
+        next_vc = 3'(v);
+      end
+    end
+    for (int v = NUM_VCS - 1; v >= 0; v--) begin
+      if (upper[v]) begin
+        next_vc = 3'(v);
+      end
+    end
+  end
+
+  assign load_offer = ~offer_valid | sending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      pending <= '0;
+      offer_valid <= 1'b0;
+    end else begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        logic [1:0] added;
+        logic       taken;
+        added = 2'(release_last && release_vc_last == 3'(v)) + 2'(discard_last && discard_vc_last == 3'(v));
+        taken = load_offer && has_credit[v] && next_vc == 3'(v);
+        pending[8*v +: 8] <= pending[8*v +: 8] + 8'(added) - 8'(taken);
+      end
+      if (load_offer) begin
+        offer_valid <= |has_credit;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_vc <= '0;
+    end else if (load_offer && (|has_credit)) begin
+      offer_vc <= next_vc;
+    end
+  end
+
+  // Send data while the link is up, else a null flit when there is news for the peer
+  assign send_data = valid_s6 & link_up;
+  assign sending = send_data | offer_valid | send_ack | (receiver_open != ready_sent);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_sent <= 1'b0;
+    end else if (sending) begin
+      ready_sent <= receiver_open;
+    end
+  end
+
+  // Build the header, check bits and CRC
+  localparam int RESERVED_BIT = POISON_BIT + 1;
+
+  ctrl_t             control;
+  logic [CRC_LO-1:0] body;
+  logic [31:0]       crc;
+
+  always_comb begin
+    control.kind = send_data ? TYPE_DATA : TYPE_NULL;
+    control.vc = send_data ? flit_s6[CD_VC_LO +: 3] : 3'd0;
+    control.cr_valid = offer_valid;
+    control.cr_vc = offer_vc;
+    control.ready = receiver_open;
+    control.ack = send_ack;
+  end
+
+  assign body[CRC_LO-1:RESERVED_BIT+1] = send_data ? flit_s6[CRC_LO-1:RESERVED_BIT+1] : '0;
+  assign body[RESERVED_BIT] = 1'b0;
+  assign body[RESERVED_BIT-1:CTRL_BITS] = send_data ? flit_s6[RESERVED_BIT-1:CTRL_BITS] : '0;
+  assign body[CTRL_BITS-1:0] = secded_encode(ctrl_pack(control));
+
+  crc32_flit u_crc (
+    .data (body),
+    .crc  (crc)
+  );
+
+  // Register the link output
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_out_valid <= 1'b0;
+    end else begin
+      link_out_valid <= sending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    link_out_flit <= {crc, body};
+  end
+
+endmodule
