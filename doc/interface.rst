@@ -619,8 +619,8 @@ All registers are 32 bits wide, sit in the core domain and are reset by
      - ``ROUTE[i]``
      - RW
      - 0
-     - route table entry i, for i below ``TABLE_ENTRIES`` (64, so up to
-       0x1FC)
+     - route table entry i, for i below ``TABLE_ENTRIES`` (72, so up to
+       0x21C)
    * - 0x400 + 0x20p + 4k
      - ``COUNT[p][k]``
      - RO, clear on write

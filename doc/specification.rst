@@ -258,9 +258,11 @@ the cycles of each torus ring.
      - the inner leg on the destination board after the Z leg (detours only)
 
 Each router holds its coordinates, the bounding box of its region (x_lo, x_hi,
-y_lo, y_hi with the flags wrap_x and wrap_y) and a route table of 64 entries,
+y_lo, y_hi with the flags wrap_x and wrap_y) and a route table of 72 entries,
 each with a valid bit, a descend bit and a port code. The table size is the
-parameter ``TABLE_ENTRIES`` (32 to 128 accepted). As in section 5.4 of the
+parameter ``TABLE_ENTRIES`` (32 to 128 accepted). It was set to 72 after the
+first synthesis, because that size brings the slice nearest its planned 20,000
+cells (see the run records). As in section 5.4 of the
 reference document, the source carries the index of the destination's region in
 the header, so that each router only reads its table at that index and needs no
 bounding-box match. Routing is X, then Y, then Z. At each input the route is

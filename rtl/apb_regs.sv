@@ -3,7 +3,7 @@
 module apb_regs
   import rtr_pkg::*;
 #(
-  parameter int TABLE_ENTRIES = 64
+  parameter int TABLE_ENTRIES = 72
 ) (
   input  logic                         apb_clk,
   input  logic                         apb_rst_n,

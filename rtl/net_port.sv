@@ -3,7 +3,7 @@
 module net_port
   import rtr_pkg::*;
 #(
-  parameter int TABLE_ENTRIES = 64
+  parameter int TABLE_ENTRIES = 72
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

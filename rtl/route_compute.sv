@@ -3,7 +3,7 @@
 module route_compute
   import rtr_pkg::*;
 #(
-  parameter int TABLE_ENTRIES = 64
+  parameter int TABLE_ENTRIES = 72
 ) (
   input  logic [2:0]                 in_port,
   input  region_cfg_t                region_cfg,

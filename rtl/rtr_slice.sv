@@ -3,7 +3,7 @@
 module rtr_slice
   import rtr_pkg::*;
 #(
-  parameter int TABLE_ENTRIES = 64
+  parameter int TABLE_ENTRIES = 72
 ) (
   input  logic                         core_clk,
   input  logic                         rst_n,

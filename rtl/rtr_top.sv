@@ -3,7 +3,7 @@
 module rtr_top
   import rtr_pkg::*;
 #(
-  parameter int TABLE_ENTRIES = 64
+  parameter int TABLE_ENTRIES = 72
 ) (
   // Clocks and resets
   input  logic                 core_clk,
