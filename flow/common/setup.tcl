@@ -1,0 +1,58 @@
+# OpenROAD session setup
+
+source flow/common/kit.tcl
+source flow/$::env(BLOCK)/setup.tcl
+set build $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+suppress_message STA 1212
+
+# Read technology, cells and macros
+read_lef $kit_tech_lef
+foreach lef [kit_cell_lefs $synth_vts] {
+  read_lef $lef
+}
+foreach macro $macro_masters {
+  read_lef $kit_dir/lef/$macro.lef
+}
+
+# Read Liberty at every corner
+# The macros have a typical view only, so the same view serves each corner
+# and the SDC derates it.
+define_corners ss tt ff
+foreach corner {ss tt ff} {
+  foreach lib [kit_libs [string toupper $corner] $synth_vts] {
+    read_liberty -corner $corner $lib
+  }
+  foreach macro $macro_masters {
+    read_liberty -corner $corner $kit_lib_dir/$macro.lib
+  }
+}
+
+# Load a stage's netlist or database with its constraints
+# Wire parasitics and barred cells need a linked design.
+proc read_design {input sdc} {
+  global design kit_dir kit_dont_use
+  if {[file extension $input] eq ".odb"} {
+    read_db $input
+  } else {
+    read_verilog $input
+    link_design $design
+  }
+
+  # Read constraints, and stop on a name that matches nothing
+  tee -variable messages [list read_sdc $sdc]
+  if {[regexp {not found} $messages]} {
+    error "read_design: $sdc names objects that do not exist"
+  }
+
+  # Set wire parasitics
+  # The kit's clock figure (51 ohm/um) averages thin layers; the clock
+  # tree is routed on M5 and above, so M5 is taken for clock nets.
+  source $kit_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+
+  # Bar cells
+  foreach pattern $kit_dont_use {
+    set_dont_use [get_lib_cells */$pattern]
+  }
+}

@@ -1,0 +1,242 @@
+# Slice floorplan
+
+source flow/common/setup.tcl
+source flow/common/scan.tcl
+
+read_design $build/1_synth.v $sdc_func
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Give each tie output its own cell
+# This comes before the buffers go, because a tie cell can drive a buffer.
+set vt [dict get $kit_vt_tag [lindex $synth_vts 0]]
+foreach {cell port} [list TIEHIx1_ASAP7_75t_$vt H TIELOx1_ASAP7_75t_$vt L] {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 2 $library/$cell/$port
+}
+
+# Drop synthesis buffers
+# Placement repairs drive strength with the real wire lengths.
+remove_buffers
+
+# Size the core from the netlist
+# The area counts the scan twins that replace the flops and an allowance
+# for port buffers, repair buffers and taps, so that the placed slice
+# lands at the target utilization.
+set plain_flop [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_$vt]
+set scan_flop [[ord::get_db] findMaster SDFHx1_ASAP7_75t_$vt]
+set scan_growth [expr {double([$scan_flop getArea] - [$plain_flop getArea]) / ($dbu * $dbu)}]
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+  if {[scan_twin [$master getName]] ne ""} {
+    incr flops
+  }
+}
+set placed_area [expr {($cell_area + $flops * $scan_growth) * $place_growth + $macro_area}]
+set core_area [expr {$placed_area / $core_utilization}]
+puts [format "floorplan: %.0f um2 of cells, %d flops, %.0f um2 of macros, %.0f um2 of core" \
+  $cell_area $flops $macro_area $core_area]
+
+# Shape the outline
+# The height is a whole number of row pairs, so that mirrored copies stay
+# on the top's rows, and lies 0.096 um above a multiple of 0.192 um, so
+# that a copy mirrored about x leaves the same M6 tracks to the top (see
+# the tracks below). The width is a whole number of 0.432 um, the common
+# pitch of the site, M3 and M5.
+set pair [expr {2 * $kit_row_height}]
+set height [expr {sqrt($core_area * $aspect_height_per_width) + 2 * $core_margin_y}]
+set die_height [expr {(round(($height / $pair - 8) / 16.0) * 16 + 8) * $pair}]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
+set core_width [expr {ceil($core_area / $core_height / 0.432) * 0.432}]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+initialize_floorplan -site $kit_site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
+puts [format "floorplan: die %.3f x %.3f um" $die_width $die_height]
+
+# Make routing tracks
+# Every third M6 track is left out, so the top can route over the slice
+# there: the slice keeps the tracks at 0.016 and 0.080 um in each 0.192 um,
+# and the top takes the one at 0.144 um.
+source $kit_dir/openRoad/make_tracks.tcl
+odb::dbTrackGrid_destroy [$block findTrackGrid [[ord::get_db_tech] findLayer M6]]
+make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.016 -y_pitch 0.192
+make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.080 -y_pitch 0.192
+
+# Place the buffer macros
+# The four macros form a 2x2 group with their pin edges facing each other
+# across a channel, where the logic that writes and reads them is placed.
+# The west column is mirrored, so its pins (on the macro's left edge) face
+# east. Macro k holds flit bits 64k to 64k+63 and sits in the order south
+# west, south east, north west, north east, so bits rise toward the north
+# like the pins on the crossbar edge.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getName]
+  }
+}
+set macros [lsort -dictionary $macros]
+if {[llength $macros] != $macro_count} {
+  error "floorplan: expected $macro_count buffer macros, found [llength $macros]"
+}
+set master [[$block findInst [lindex $macros 0]] getMaster]
+set macro_width [expr {double([$master getWidth]) / $dbu}]
+set macro_height [expr {double([$master getHeight]) / $dbu}]
+
+# Snap macro origins to 2.16 um vertically (rows and M4 tracks, so the pins
+# sit on tracks) and to the site horizontally.
+set group_width [expr {2 * $macro_width + $macro_channel}]
+set row_step [expr {ceil($macro_height / 2.16) * 2.16}]
+set group_height [expr {$row_step + $macro_height}]
+set group_x [expr {round(($die_width * $group_center_x - $group_width / 2) / 0.054) * 0.054}]
+set group_y [expr {round(($die_height * $group_center_y - $group_height / 2) / 2.16) * 2.16}]
+set east_x [expr {round(($group_x + $macro_width + $macro_channel) / 0.054) * 0.054}]
+foreach name $macros x [list $group_x $east_x $group_x $east_x] \
+    y [list $group_y $group_y [expr {$group_y + $row_step}] [expr {$group_y + $row_step}]] \
+    orient {MY R0 MY R0} {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient
+  puts [format "floorplan: %s at %.3f %.3f %s" $name $x $y $orient]
+}
+
+# Place pins
+# Link pins run along the west edge: inputs on its north half, outputs on
+# its south half. Crossbar pins sit at the inner corner: requests, grant,
+# credits and hints along the south half of the east edge, the crossbar
+# output along the east half of the south edge. Configuration, clock,
+# reset and scan pins take the west half of the south edge. Each group is
+# spread evenly over its stretch in bit order, one pin per track position.
+proc ports {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set matched {}
+    foreach port [get_ports $pattern] {
+      lappend matched [get_full_name $port]
+    }
+    lappend names {*}[lsort -dictionary $matched]
+  }
+  return $names
+}
+
+proc place_pin_group {names edge from to} {
+  global die_width die_height pin_layer_horizontal pin_layer_vertical
+  if {$edge eq "south"} {
+    set layer $pin_layer_vertical
+    set size {0.024 0.192}
+  } else {
+    set layer $pin_layer_horizontal
+    set size {0.192 0.024}
+  }
+  set step [expr {($to - $from) / [llength $names]}]
+  if {$step < 0.096} {
+    error "floorplan: [llength $names] pins do not fit in $from to $to um of the $edge edge"
+  }
+  set i 0
+  foreach name $names {
+    set along [expr {round(($from + ($i + 0.5) * $step - 0.012) / 0.048) * 0.048 + 0.012}]
+    switch $edge {
+      west {set location [list 0.096 $along]}
+      east {set location [list [expr {$die_width - 0.096}] $along]}
+      south {set location [list $along 0.096]}
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -placed_status
+    incr i
+  }
+}
+
+set half_height [expr {$die_height / 2}]
+set half_width [expr {$die_width / 2}]
+place_pin_group [ports {link_out_valid link_out_flit[*] link_ready}] west 1.0 [expr {$half_height - 1.0}]
+place_pin_group [ports {link_in_valid link_in_flit[*] link_peer_ready}] west [expr {$half_height + 1.0}] \
+  [expr {$die_height - 1.0}]
+place_pin_group [ports {xbar_req_valid xbar_req_port[*] xbar_req_vc[*] xbar_req_flit[*] xbar_grant
+  xbar_credit_ok[*] xbar_down[*] xbar_cr_valid xbar_cr_vc[*] xbar_link_up}] east 1.0 [expr {$half_height - 1.0}]
+place_pin_group [ports {xbar_out_valid xbar_out_flit[*]}] south [expr {$half_width + 1.0}] [expr {$die_width - 1.0}]
+place_pin_group [ports {core_clk rst_n port_id[*] cfg_* scan_*}] south 1.0 [expr {$half_width - 1.0}]
+
+# Insert taps
+# Rows are cut 2 um around the macros.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_$vt -endcap_master TAPCELL_ASAP7_75t_$vt \
+  -halo_width_x 2 -halo_width_y 2
+
+# Build the power grid
+# Rails on M1 and M2, straps on M5, and the macros' M4 rails joined to the
+# M5 straps that cross them.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid macros -layers {M4 M5}
+pdngen
+
+# Add M6 straps as the supply pins
+# Each strap is a single-track wire on one of the two kept tracks of a
+# 0.192 um group (VDD at 0.016, VSS at 0.080), so it covers none of the
+# top's tracks, and the top lands its M7 on it. No via rule of the kit
+# joins a 0.032 um M6 wire to a 0.12 um M5 strap, so pdngen can't; two cuts
+# of the kit's VIA56 are placed at each crossing instead.
+set tech [ord::get_db_tech]
+set m6 [$tech findLayer M6]
+set via [$tech findVia VIA56]
+set half_width [expr {round(0.016 * $dbu)}]
+set strap_pitch [expr {round(5.376 * $dbu)}]
+set cut_offset [expr {round(0.029 * $dbu)}]
+set core [$block getCoreArea]
+set pins 0
+foreach net_name {VDD VSS} track {0.016 0.080} type {POWER GROUND} {
+  set net [$block findNet $net_name]
+  set swire [lindex [$net getSWires] 0]
+  set bterm [odb::dbBTerm_create $net $net_name]
+  $bterm setSigType $type
+  $bterm setIoType INOUT
+  set columns {}
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+      lappend columns [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+    }
+  }
+  set first [expr {round((ceil(([$core yMin] / double($dbu) - $track) / 0.192) * 0.192 + $track) * $dbu)}]
+  for {set y $first} {$y + $half_width <= [$core yMax]} {incr y $strap_pitch} {
+    set crossings {}
+    foreach column $columns {
+      lassign $column x low high
+      if {$y - $half_width >= $low && $y + $half_width <= $high} {
+        lappend crossings $x
+      }
+    }
+    if {[llength $crossings] == 0} {
+      continue
+    }
+    odb::dbSBox_create $swire $m6 [$core xMin] [expr {$y - $half_width}] [$core xMax] [expr {$y + $half_width}] STRIPE
+    foreach x $crossings {
+      odb::dbSBox_create $swire $via [expr {$x - $cut_offset}] $y STRIPE
+      odb::dbSBox_create $swire $via [expr {$x + $cut_offset}] $y STRIPE
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $m6 [$core xMin] [expr {$y - $half_width}] [$core xMax] [expr {$y + $half_width}]
+    $bpin setPlacementStatus FIRM
+    incr pins
+  }
+}
+puts "floorplan: $pins M6 supply straps"
+
+# Swap in scan flops
+scan_swap_flops $scan_skip_patterns
+
+write_db $build/2_floorplan.odb

@@ -1,0 +1,45 @@
+# Router top sign-off configuration
+
+include = "signoff/rtr_top.limits.toml"
+design = "designs/rtr_top.json"
+patience = 4
+
+[files]
+synth = "build/rtr_top/1_synth.v"
+odb = "build/rtr_top/6_final.odb"
+gds = "build/rtr_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rtr_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rtr_top.shift.sdc"]
+
+[[macro]]
+name = "rtr_slice"
+lef = "build/rtr_slice/rtr_slice.lef"
+gds = "build/rtr_slice/6_final.gds"
+lib = { slow = "build/rtr_slice/rtr_slice_ss.lib", typical = "build/rtr_slice/rtr_slice_tt.lib", fast = "build/rtr_slice/rtr_slice_ff.lib" }
+
+[[macro]]
+name = "rtr_phy"
+lef = "views/rtr_phy.lef"
+lib = { slow = "views/rtr_phy_ss.lib", typical = "views/rtr_phy_tt.lib", fast = "views/rtr_phy_ff.lib" }
+model = ["macros/rtr_phy.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+# Scan chains are stitched by the flow after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis"
