@@ -61,7 +61,17 @@
   "seconds": 40,
   "instance": "dut.u_slice_xp",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=random +seed=1",
+   "+test=random +seed=2",
+   "+test=random +seed=3",
+   "+test=errors",
+   "+test=resets",
+   "+test=ready",
+   "+test=discards",
+   "+test=apb",
+   "+test=zreset",
+   "+test=zroute"
   ]
  },
  "spec": "doc/specification.rst",

@@ -102,7 +102,17 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=random +seed=1",
+   "+test=random +seed=2",
+   "+test=random +seed=3",
+   "+test=errors",
+   "+test=resets",
+   "+test=ready",
+   "+test=discards",
+   "+test=apb",
+   "+test=zreset",
+   "+test=zroute"
   ]
  },
  "spec": "doc/specification.rst",

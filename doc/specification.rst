@@ -293,8 +293,10 @@ travels +y and Y+ travels −y. A flit that enters at the network port or from Z
 has no arrival direction.
 
 The outer stage routes the Z part. A class-2 flit that arrives on a Z link
-continues on Z while its destination z differs from the router's, keeping
-its dateline bit as above. Once its destination z is reached, it enters the
+continues in the direction it travels (from Z− it leaves on Z+, from Z+ on
+Z−) while its destination z differs from the router's, whatever its
+destination x and y. It never turns back on the ring, and its dateline bit
+stays 1 once set. Once its destination z is reached, it enters the
 inner level as class 3 and is routed by rules 1 and 2 only.
 
 A flit is discarded at route compute in the cases below. It takes no buffer

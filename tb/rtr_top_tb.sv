@@ -1,0 +1,1602 @@
+// Router top testbench
+
+`timescale 1ns/1ps
+
+module rtr_top_tb;
+
+  import rtr_tb_pkg::*;
+  import rtr_ref_model::*;
+  import rtr_bench_pkg::*;
+  import rtr_phy_link_pkg::*;
+
+  // Clock periods in ns. The partner dies' clocks run a little faster than our
+  // transmit clock, so that pass-through traffic can fill every transmit slot.
+  real core_period = 0.8888;
+  localparam real ZP_RX_PERIOD = 1.1420;
+  localparam real ZM_RX_PERIOD = 1.1424;
+  localparam real Z_TX_PERIOD = 1.1428;
+  localparam real APB_PERIOD = 10.0;
+
+  logic core_clk = 0;
+  logic zp_rx_clk = 0;
+  logic zm_rx_clk = 0;
+  logic z_tx_clk = 0;
+  logic apb_clk = 0;
+
+  logic core_rst_n = 0;
+  logic zp_rx_rst_n = 0;
+  logic zm_rx_rst_n = 0;
+  logic z_tx_rst_n = 0;
+  logic apb_rst_n = 0;
+
+  // Inner links
+  logic         xp_in_valid;
+  logic [255:0] xp_in_flit;
+  logic         xp_out_valid;
+  logic [255:0] xp_out_flit;
+  logic         xp_ready;
+  logic         xp_peer_ready;
+  logic         xm_in_valid;
+  logic [255:0] xm_in_flit;
+  logic         xm_out_valid;
+  logic [255:0] xm_out_flit;
+  logic         xm_ready;
+  logic         xm_peer_ready;
+  logic         yp_in_valid;
+  logic [255:0] yp_in_flit;
+  logic         yp_out_valid;
+  logic [255:0] yp_out_flit;
+  logic         yp_ready;
+  logic         yp_peer_ready;
+  logic         ym_in_valid;
+  logic [255:0] ym_in_flit;
+  logic         ym_out_valid;
+  logic [255:0] ym_out_flit;
+  logic         ym_ready;
+  logic         ym_peer_ready;
+
+  // Network port
+  logic         net_in_valid;
+  logic [255:0] net_in_flit;
+  logic         net_out_valid;
+  logic [255:0] net_out_flit;
+  logic         net_ready;
+  logic         net_peer_ready;
+  logic         net_credit_out_valid;
+  logic [2:0]   net_credit_out_vc;
+  logic         net_credit_in_valid;
+  logic [2:0]   net_credit_in_vc;
+
+  // APB
+  logic         apb_psel = 0;
+  logic         apb_penable = 0;
+  logic         apb_pwrite = 0;
+  logic [15:0]  apb_paddr = 0;
+  logic [31:0]  apb_pwdata = 0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         apb_irq;
+
+  // Scan held off
+  logic         scan_en = 0;
+  logic [15:0]  scan_in = 0;
+  logic [15:0]  scan_out;
+
+  rtr_top dut (
+    .core_clk            (core_clk),
+    .zp_rx_clk           (zp_rx_clk),
+    .zm_rx_clk           (zm_rx_clk),
+    .z_tx_clk            (z_tx_clk),
+    .apb_clk             (apb_clk),
+    .core_rst_n          (core_rst_n),
+    .zp_rx_rst_n         (zp_rx_rst_n),
+    .zm_rx_rst_n         (zm_rx_rst_n),
+    .z_tx_rst_n          (z_tx_rst_n),
+    .apb_rst_n           (apb_rst_n),
+    .xp_in_valid         (xp_in_valid),
+    .xp_in_flit          (xp_in_flit),
+    .xp_out_valid        (xp_out_valid),
+    .xp_out_flit         (xp_out_flit),
+    .xp_ready            (xp_ready),
+    .xp_peer_ready       (xp_peer_ready),
+    .xm_in_valid         (xm_in_valid),
+    .xm_in_flit          (xm_in_flit),
+    .xm_out_valid        (xm_out_valid),
+    .xm_out_flit         (xm_out_flit),
+    .xm_ready            (xm_ready),
+    .xm_peer_ready       (xm_peer_ready),
+    .yp_in_valid         (yp_in_valid),
+    .yp_in_flit          (yp_in_flit),
+    .yp_out_valid        (yp_out_valid),
+    .yp_out_flit         (yp_out_flit),
+    .yp_ready            (yp_ready),
+    .yp_peer_ready       (yp_peer_ready),
+    .ym_in_valid         (ym_in_valid),
+    .ym_in_flit          (ym_in_flit),
+    .ym_out_valid        (ym_out_valid),
+    .ym_out_flit         (ym_out_flit),
+    .ym_ready            (ym_ready),
+    .ym_peer_ready       (ym_peer_ready),
+    .net_in_valid        (net_in_valid),
+    .net_in_flit         (net_in_flit),
+    .net_out_valid       (net_out_valid),
+    .net_out_flit        (net_out_flit),
+    .net_ready           (net_ready),
+    .net_peer_ready      (net_peer_ready),
+    .net_credit_out_valid(net_credit_out_valid),
+    .net_credit_out_vc   (net_credit_out_vc),
+    .net_credit_in_valid (net_credit_in_valid),
+    .net_credit_in_vc    (net_credit_in_vc),
+    .apb_psel            (apb_psel),
+    .apb_penable         (apb_penable),
+    .apb_pwrite          (apb_pwrite),
+    .apb_paddr           (apb_paddr),
+    .apb_pwdata          (apb_pwdata),
+    .apb_prdata          (apb_prdata),
+    .apb_pready          (apb_pready),
+    .apb_pslverr         (apb_pslverr),
+    .apb_irq             (apb_irq),
+    .scan_en             (scan_en),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out)
+  );
+
+  // Link partners
+  rtr_link_partner #(.PORT(0)) u_xp (
+    .clk(core_clk), .in_valid(xp_in_valid), .in_flit(xp_in_flit), .out_valid(xp_out_valid),
+    .out_flit(xp_out_flit), .ready(xp_ready), .peer_ready(xp_peer_ready), .credit_out_valid(1'b0),
+    .credit_out_vc(3'd0), .credit_in_valid(), .credit_in_vc()
+  );
+
+  rtr_link_partner #(.PORT(1)) u_xm (
+    .clk(core_clk), .in_valid(xm_in_valid), .in_flit(xm_in_flit), .out_valid(xm_out_valid),
+    .out_flit(xm_out_flit), .ready(xm_ready), .peer_ready(xm_peer_ready), .credit_out_valid(1'b0),
+    .credit_out_vc(3'd0), .credit_in_valid(), .credit_in_vc()
+  );
+
+  rtr_link_partner #(.PORT(2)) u_yp (
+    .clk(core_clk), .in_valid(yp_in_valid), .in_flit(yp_in_flit), .out_valid(yp_out_valid),
+    .out_flit(yp_out_flit), .ready(yp_ready), .peer_ready(yp_peer_ready), .credit_out_valid(1'b0),
+    .credit_out_vc(3'd0), .credit_in_valid(), .credit_in_vc()
+  );
+
+  rtr_link_partner #(.PORT(3)) u_ym (
+    .clk(core_clk), .in_valid(ym_in_valid), .in_flit(ym_in_flit), .out_valid(ym_out_valid),
+    .out_flit(ym_out_flit), .ready(ym_ready), .peer_ready(ym_peer_ready), .credit_out_valid(1'b0),
+    .credit_out_vc(3'd0), .credit_in_valid(), .credit_in_vc()
+  );
+
+  rtr_link_partner #(.PORT(4), .NET(1'b1)) u_net (
+    .clk(core_clk), .in_valid(net_in_valid), .in_flit(net_in_flit), .out_valid(net_out_valid),
+    .out_flit(net_out_flit), .ready(net_ready), .peer_ready(net_peer_ready),
+    .credit_out_valid(net_credit_out_valid), .credit_out_vc(net_credit_out_vc),
+    .credit_in_valid(net_credit_in_valid), .credit_in_vc(net_credit_in_vc)
+  );
+
+  rtr_z_partner #(.PORT(5)) u_zp (.rx_clk(zp_rx_clk), .tx_clk(z_tx_clk));
+  rtr_z_partner #(.PORT(6)) u_zm (.rx_clk(zm_rx_clk), .tx_clk(z_tx_clk));
+
+  // Timed loops start from a variable so that Verilator keeps them rolled
+  int loop_start = 0;
+
+  // Run settings
+  string test_name = "workload";
+  int seed = 1;
+  real watchdog_us = 60.0;
+  bit finished = 0;
+
+  // Clocks with unrelated phases
+  initial begin
+    real half;
+    void'($value$plusargs("period_ns=%f", core_period));
+    half = core_period / 2.0;
+    #0.137;
+    forever #(half) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #0.391;
+    forever #(ZP_RX_PERIOD / 2.0) zp_rx_clk = ~zp_rx_clk;
+  end
+
+  initial begin
+    #0.053;
+    forever #(ZM_RX_PERIOD / 2.0) zm_rx_clk = ~zm_rx_clk;
+  end
+
+  initial begin
+    #0.277;
+    forever #(Z_TX_PERIOD / 2.0) z_tx_clk = ~z_tx_clk;
+  end
+
+  initial begin
+    #1.713;
+    forever #(APB_PERIOD / 2.0) apb_clk = ~apb_clk;
+  end
+
+  always @(posedge core_clk) cycle <= cycle + 1;
+
+  // Watchdog
+  initial begin
+    #1;
+    #(watchdog_us * 1000.0);
+    if (!finished) begin
+      $display("watchdog expired at %0.1f ns", $realtime);
+      $display("BENCH FAIL watchdog");
+      $finish;
+    end
+  end
+
+  // Progress
+  function automatic void note(input string text);
+    $display("[%0.1f ns] %s: %s", $realtime, test_name, text);
+  endfunction
+
+  task automatic wait_core(input int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  task automatic finish_run();
+    finished = 1;
+    if (error_count == 0) begin
+      note($sformatf("%0d flits sent, %0d delivered, %0d dropped as expected, %0d lost in allowed windows",
+                     sent_count, arrived_count, dropped_count, lost_allowed));
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL %s", first_error);
+    end
+    $finish;
+  endtask
+
+  task automatic abort_on_errors();
+    if (error_count > 200) begin
+      note("too many errors, stopping");
+      finish_run();
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // APB master
+  //--------------------------------------------------------------------------
+
+  // APB master process, one access at a time
+  int apb_requests = 0;
+  int apb_completed = 0;
+  bit apb_req_write;
+  bit [15:0] apb_req_addr;
+  bit [31:0] apb_req_wdata;
+  bit apb_req_at_edge;
+  bit [31:0] apb_rsp_rdata;
+  bit apb_rsp_err;
+
+  initial begin
+    forever begin
+      int waited;
+      wait (apb_requests != apb_completed);
+      if (!apb_req_at_edge) @(posedge apb_clk);
+      apb_psel <= 1;
+      apb_penable <= 0;
+      apb_pwrite <= apb_req_write;
+      apb_paddr <= apb_req_addr;
+      apb_pwdata <= apb_req_wdata;
+      @(posedge apb_clk);
+      apb_penable <= 1;
+      waited = 0;
+      do begin
+        @(posedge apb_clk);
+        waited++;
+      end while (apb_pready !== 1'b1 && waited <= 300);
+      if (waited > 300) begin
+        error($sformatf("APB access to %h never completed", apb_req_addr));
+        apb_rsp_rdata = 0;
+        apb_rsp_err = 1;
+      end else begin
+        apb_rsp_rdata = apb_prdata;
+        apb_rsp_err = apb_pslverr;
+      end
+      apb_psel <= 0;
+      apb_penable <= 0;
+      apb_completed++;
+    end
+  end
+
+  task automatic apb_access(input bit write, input bit [15:0] addr, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit err, input bit at_edge = 0);
+    apb_req_write = write;
+    apb_req_addr = addr;
+    apb_req_wdata = wdata;
+    apb_req_at_edge = at_edge;
+    apb_requests++;
+    wait (apb_completed == apb_requests);
+    rdata = apb_rsp_rdata;
+    err = apb_rsp_err;
+  endtask
+
+  function automatic bit [31:0] coord_value();
+    return {13'd0, my_z, 6'd0, my_y, 6'd0, my_x};
+  endfunction
+
+  function automatic bit [31:0] region_value();
+    return {14'd0, wrap_y, wrap_x, 2'd0, y_hi, 2'd0, y_lo, 2'd0, x_hi, 2'd0, x_lo};
+  endfunction
+
+  // Mirror a completed register write
+  function automatic void mirror_write(input bit [15:0] addr, input bit [31:0] data);
+    if (addr == 16'h004) begin
+      my_x = data[1:0];
+      my_y = data[9:8];
+      my_z = data[18:16];
+    end else if (addr == 16'h008) begin
+      x_lo = data[1:0];
+      x_hi = data[5:4];
+      y_lo = data[9:8];
+      y_hi = data[13:12];
+      wrap_x = data[16];
+      wrap_y = data[17];
+    end else if (addr == 16'h00C) begin
+      link_down = data[6:0];
+    end else if (addr >= 16'h100 && addr < 16'h100 + 16'(4 * table_entries) && addr[1:0] == 0) begin
+      route_table[7'((addr - 16'h100) >> 2)] = data[4:0];
+    end
+  endfunction
+
+  task automatic reg_write(input bit [15:0] addr, input bit [31:0] data);
+    bit [31:0] rd;
+    bit err;
+    apb_access(1, addr, data, rd, err);
+    if (err) error($sformatf("APB write %h to %h failed with pslverr", data, addr));
+    else mirror_write(addr, data);
+  endtask
+
+  task automatic reg_read(input bit [15:0] addr, output bit [31:0] data);
+    bit err;
+    apb_access(0, addr, 0, data, err);
+    if (err) error($sformatf("APB read of %h failed with pslverr", addr));
+  endtask
+
+  task automatic reg_expect(input bit [15:0] addr, input bit [31:0] expected, input string what);
+    bit [31:0] data;
+    reg_read(addr, data);
+    if (data !== expected) error($sformatf("%s: register %h reads %h, expected %h", what, addr, data, expected));
+  endtask
+
+  task automatic program_place(input bit [1:0] x, input bit [1:0] y, input bit [2:0] z, input bit [1:0] xl,
+                               input bit [1:0] xh, input bit [1:0] yl, input bit [1:0] yh, input bit wx,
+                               input bit wy);
+    reg_write(16'h004, {13'd0, z, 6'd0, y, 6'd0, x});
+    reg_write(16'h008, {14'd0, wy, wx, 2'd0, yh, 2'd0, yl, 2'd0, xh, 2'd0, xl});
+    note($sformatf("die (%0d,%0d,%0d), region x %0d..%0d y %0d..%0d, wrap %0d%0d", x, y, z, xl, xh, yl, yh, wx, wy));
+  endtask
+
+  task automatic program_entry(input int i, input bit valid, input bit descend, input bit [2:0] port);
+    reg_write(16'(16'h100 + 4 * i), {27'd0, valid, descend, port});
+  endtask
+
+  task automatic read_count(input int p, input int k, output int value);
+    bit [31:0] data;
+    reg_read(16'(32'h400 + 32 * p + 4 * k), data);
+    value = int'(data);
+  endtask
+
+  // Compare the error counters of some ports with the expectations
+  task automatic check_counts(input bit [6:0] ports, input bit with_discards);
+    int value;
+    for (int p = loop_start; p < 7; p++) begin
+      if (!ports[p]) continue;
+      read_count(p, 0, value);
+      if (value != expect_crc[p]) error($sformatf("%s: CRC error count %0d, expected %0d", port_name(p), value,
+                                                  expect_crc[p]));
+      read_count(p, 1, value);
+      if (value != expect_corrected[p]) error($sformatf("%s: corrected count %0d, expected %0d", port_name(p),
+                                                        value, expect_corrected[p]));
+      read_count(p, 2, value);
+      if (value != expect_fatal[p]) error($sformatf("%s: fatal count %0d, expected %0d", port_name(p), value,
+                                                    expect_fatal[p]));
+      if (with_discards) begin
+        read_count(p, 3, value);
+        if (value != expect_discard[p]) error($sformatf("%s: discard count %0d, expected %0d", port_name(p),
+                                                        value, expect_discard[p]));
+      end
+    end
+    note($sformatf("counters read for ports %b", ports));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Resets and links
+  //--------------------------------------------------------------------------
+
+  task automatic release_all();
+    @(posedge apb_clk);
+    apb_rst_n <= 1;
+    #3.1;
+    @(posedge z_tx_clk);
+    z_tx_rst_n <= 1;
+    #1.7;
+    @(posedge zp_rx_clk);
+    zp_rx_rst_n <= 1;
+    #2.3;
+    @(posedge zm_rx_clk);
+    zm_rx_rst_n <= 1;
+    #1.1;
+    @(posedge core_clk);
+    core_rst_n <= 1;
+  endtask
+
+  function automatic bit links_up(input bit [6:0] ports);
+    for (int p = 0; p < 7; p++) begin
+      if (ports[p] && !link_is_up(p)) return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic wait_links_up(input bit [6:0] ports, input int timeout_cycles, input string what);
+    int waited;
+    waited = 0;
+    while (!links_up(ports)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > timeout_cycles) begin
+        string s;
+        s = "";
+        for (int p = 0; p < 7; p++) begin
+          if (ports[p]) s = {s, $sformatf(" %s:open%0d,ready%0d,ack%0d,lock%0d", port_name(p), partner_open[p],
+                                          router_ready[p], got_ack[p], locked[p])};
+        end
+        error($sformatf("%s: links not up after %0d cycles:%s", what, timeout_cycles, s));
+        return;
+      end
+    end
+    note($sformatf("%s: links %b up after %0d cycles", what, ports, waited));
+  endtask
+
+  task automatic bring_up(input int z_delay_rx, input int z_delay_tx);
+    knobs_reset();
+    status_reset();
+    config_reset();
+    clear_expected();
+    for (int p = 5; p < 7; p++) begin
+      delay_rx_words[p] = z_delay_rx;
+      delay_tx_words[p] = z_delay_tx;
+    end
+    disturb_ok[P_ZP] = 1;
+    disturb_ok[P_ZM] = 1;
+    #15;
+    watch_outputs = 1;
+    #5;
+    release_all();
+    wait_links_up(7'h7F, 4000, "bring-up");
+    disturb_ok[P_ZP] = 0;
+    disturb_ok[P_ZM] = 0;
+    if (error_count > 0) finish_run();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Traffic
+  //--------------------------------------------------------------------------
+
+  localparam int GEN_OFF = 0;
+  localparam int GEN_WORKLOAD = 1;
+  localparam int GEN_RANDOM = 2;
+  localparam int GEN_LEGAL = 3;
+
+  int generator [7];
+  int generator_depth = 10;
+  int random_to_z = 30;
+
+  // Header for one workload flit: each input feeds one output
+  function automatic void workload_flit(input int src, output bit [2:0] vc, output bit [31:0] header);
+    bit [2:0] dz;
+    vc = {1'b0, 1'($urandom), 1'($urandom)};
+    case (src)
+      P_XP: header = make_header(my_x - 2'd1, my_y, 3'($urandom), 7'($urandom % 8), 0);
+      P_XM: header = make_header(my_x + 2'd1, my_y, 3'($urandom), 7'($urandom % 8), 0);
+      P_YP: header = make_header(my_x, my_y - 2'd1, 3'($urandom), 7'($urandom % 8), 0);
+      P_YM: header = make_header(my_x, my_y + 2'd1, 3'($urandom), 7'($urandom % 8), 0);
+      P_NET: header = make_header(my_x, my_y, my_z, 7'($urandom % 8), 0);
+      P_ZP: begin
+        vc = 3'd4;
+        dz = my_z + 3'(5 + $urandom % 3);
+        header = make_header(my_x, my_y, dz, 7'($urandom % 8), 0);
+      end
+      default: begin
+        vc = 3'd4;
+        dz = my_z + 3'(1 + $urandom % 4);
+        header = make_header(my_x, my_y, dz, 7'($urandom % 8), 0);
+      end
+    endcase
+  endfunction
+
+  // Header for one random flit, with a share of illegal and Z-bound ones
+  function automatic void random_flit(input int src, input bit legal, output bit [2:0] vc,
+                                      output bit [31:0] header);
+    int r;
+    int region;
+    bit [1:0] cls;
+    bit [2:0] dz;
+    r = int'($urandom % 100);
+    region = ($urandom % 8 == 0) ? int'($urandom % 128) : int'($urandom % 16);
+    // Z flits keep their direction of travel and stay on the die's column until
+    // their board, as route software arranges; directed cases cover the rest
+    if (src == P_ZP || src == P_ZM) begin
+      vc = 3'(4 + $urandom % 2);
+      dz = (src == P_ZM) ? my_z + 3'(1 + $urandom % 3) : my_z - 3'(1 + $urandom % 3);
+      if (r < 60) header = make_header(my_x, my_y, dz, 7'(region), ($urandom % 8) == 0);
+      else if (r < 80 || legal) header = make_header(my_x, my_y, my_z, 7'(region), 0);
+      else header = make_header(2'($urandom), 2'($urandom), my_z, 7'(region), 0);
+      return;
+    end
+    cls = ($urandom % 10 < 5) ? 2'd0 : (($urandom % 10 < 6) ? 2'd1 : 2'd3);
+    if (!legal && $urandom % 40 == 0) cls = 2'd2;
+    vc = {cls, 1'($urandom)};
+    if (r < random_to_z) begin
+      dz = my_z + 3'(1 + $urandom % 4);
+      if ($urandom % 4 == 0) dz = my_z + 3'(5 + $urandom % 3);
+      header = make_header(my_x, my_y, dz, 7'(region), 0);
+    end else if (r < random_to_z + 10) begin
+      header = make_header(my_x, my_y, my_z, 7'(region), 0);
+    end else begin
+      header = make_header(2'($urandom), 2'($urandom), 3'($urandom), 7'(region), ($urandom % 16) == 0);
+    end
+    if (legal) begin
+      int reason;
+      int port;
+      bit [2:0] out_vc;
+      route(src, vc, header, reason, port, out_vc);
+      if (reason != R_OK || link_down[port]) begin
+        vc = 3'd0;
+        header = make_header(my_x, my_y, my_z, 7'(region), 0);
+      end
+    end
+  endfunction
+
+  // Keep partner queues topped up
+  always @(posedge core_clk) begin
+    for (int p = 0; p < 7; p++) begin
+      if (generator[p] == GEN_OFF) continue;
+      while (queued(p) < generator_depth) begin
+        bit [2:0] vc;
+        bit [31:0] header;
+        if (generator[p] == GEN_WORKLOAD) workload_flit(p, vc, header);
+        else random_flit(p, generator[p] == GEN_LEGAL, vc, header);
+        push(p, vc, header, INJ_NONE, 0, 0);
+      end
+    end
+  end
+
+  function automatic void generators(input int mode, input bit [6:0] ports);
+    for (int p = 0; p < 7; p++) if (ports[p]) generator[p] = mode;
+  endfunction
+
+  // Queue one flit for a given output, return its tag
+  function automatic int push_to(input int src, input bit [2:0] vc, input int want_port);
+    bit [31:0] header;
+    if (!find_header(src, vc, want_port, R_OK, header)) begin
+      error($sformatf("bench: no header routes from %s vc %0d to %s", port_name(src), vc, port_name(want_port)));
+      return 0;
+    end
+    push(src, vc, header, INJ_NONE, 0, 0);
+    return next_tag;
+  endfunction
+
+  // Stop traffic and wait for every expected flit
+  task automatic drain(input int timeout_cycles, input string what);
+    int waited;
+    generators(GEN_OFF, 7'h7F);
+    waited = 0;
+    while (queued_all() > 0 || outstanding_count() > 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > timeout_cycles) begin
+        string s;
+        s = "";
+        for (int p = 0; p < 7; p++) begin
+          s = {s, $sformatf(" %s:q%0d", port_name(p), queued(p))};
+        end
+        error($sformatf("%s: drain timed out with %0d flits outstanding, queued%s", what, outstanding_count(), s));
+        return;
+      end
+    end
+    wait_core(200);
+    note($sformatf("%s: drained after %0d cycles (%0d delivered so far)", what, waited, arrived_count));
+  endtask
+
+  // Every credit of the partners back home
+  task automatic check_credits_home(input bit [6:0] ports, input string what);
+    int waited;
+    bit home;
+    waited = 0;
+    do begin
+      home = 1;
+      for (int p = 0; p < 7; p++) begin
+        if (!ports[p]) continue;
+        if (send_total[p] != 0) home = 0;
+        for (int v = 0; v < 8; v++) if (send_occupancy[p][v] != 0) home = 0;
+      end
+      if (!home) begin
+        @(posedge core_clk);
+        waited++;
+      end
+    end while (!home && waited < 1000);
+    if (!home) begin
+      for (int p = 0; p < 7; p++) begin
+        if (!ports[p]) continue;
+        for (int v = 0; v < 8; v++) begin
+          if (send_occupancy[p][v] != 0) error($sformatf("%s: %s vc %0d holds %0d credits that never came back",
+                                                         what, port_name(p), v, send_occupancy[p][v]));
+        end
+        if (send_total[p] != 0) error($sformatf("%s: net ingress holds %0d credits that never came back", what,
+                                                send_total[p]));
+      end
+    end else begin
+      note($sformatf("%s: every partner credit back", what));
+    end
+  endtask
+
+  // The router's credits toward one partner, counted by filling the partner
+  task automatic check_router_credits(input int port, input int src, input int per_vc, input string what);
+    int counts [8];
+    int expected;
+    int pool;
+    int first_count;
+    int last;
+    int still;
+    bit [2:0] classes [3];
+    classes = '{3'd0, 3'd2, 3'd1};
+    for (int v = 0; v < 8; v++) counts[v] = 0;
+    wait_core(100);
+    hold_drain[port] = 1;
+    first_count = int'(data_received[port]);
+    for (int n = 0; n < per_vc; n++) begin
+      for (int c = 0; c < 3; c++) begin
+        bit [31:0] header;
+        int reason;
+        int out_port;
+        bit [2:0] out_vc;
+        if (find_header(src, classes[c], port, R_OK, header)) begin
+          route(src, classes[c], header, reason, out_port, out_vc);
+          counts[out_vc]++;
+          push(src, classes[c], header, INJ_NONE, 0, 0);
+        end
+      end
+    end
+    expected = 0;
+    pool = 0;
+    for (int v = 0; v < 8; v++) begin
+      if (port == P_ZP || port == P_ZM) begin
+        expected += (counts[v] < 64) ? counts[v] : 64;
+      end else begin
+        expected += (counts[v] < 4) ? counts[v] : 4;
+        pool += (counts[v] > 4) ? counts[v] - 4 : 0;
+      end
+    end
+    expected += (pool < 96) ? pool : 96;
+    last = first_count;
+    still = 0;
+    while (still < 300) begin
+      @(posedge core_clk);
+      if (int'(data_received[port]) == last) still++;
+      else still = 0;
+      last = int'(data_received[port]);
+    end
+    if (last - first_count != expected) begin
+      error($sformatf("%s: router sent %0d flits into a stalled %s partner, its credits allow %0d", what,
+                      last - first_count, port_name(port), expected));
+    end else begin
+      note($sformatf("%s: router filled the %s partner with exactly %0d flits", what, port_name(port), expected));
+    end
+    hold_drain[port] = 0;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Test workload: sustained traffic and figures
+  //--------------------------------------------------------------------------
+
+  task automatic test_workload();
+    int worst;
+    int inner_before [4];
+    int inner_after [4];
+    real inner_rate;
+    real z_rate;
+    int z_start [7];
+    int z_end [7];
+    int z_edges;
+    bring_up(28, 28);
+    note($sformatf("Z round trip outside the block %0.1f ns", (28 + 28) * Z_TX_PERIOD));
+    program_place(1, 2, 3, 0, 3, 0, 3, 1, 1);
+
+    // Measure single flits in a quiet router
+    worst = 0;
+    for (int i = loop_start; i < 4; i++) begin
+      for (int o = loop_start; o < 4; o++) begin
+        int tag;
+        int waited;
+        int latency;
+        tag = push_to(i, 3'd0, o);
+        waited = 0;
+        while (tag != 0 && entries.exists(tag) == 0) @(posedge core_clk);
+        while (tag != 0 && entries[tag].state != S_ARRIVED && waited < 300) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        if (tag == 0 || entries[tag].state != S_ARRIVED) begin
+          error($sformatf("latency flit %s to %s never arrived", port_name(i), port_name(o)));
+        end else begin
+          latency = int'(entries[tag].arrive_cycle - entries[tag].sent_cycle) - 1;
+          note($sformatf("latency %s to %s: %0d cycles", port_name(i), port_name(o), latency));
+          if (latency > worst) worst = latency;
+        end
+        wait_core(4);
+      end
+    end
+
+    // Load every input, each with its own output
+    generator_depth = 16;
+    generators(GEN_WORKLOAD, 7'h7F);
+    wait_core(1500);
+
+    // Sample the counts between clock edges, where no partner updates them
+    fork
+      begin
+        @(negedge core_clk);
+        for (int p = 0; p < 4; p++) inner_before[p] = int'(data_received[p]);
+        repeat (1600) @(negedge core_clk);
+        for (int p = 0; p < 4; p++) inner_after[p] = int'(data_received[p]);
+      end
+      begin
+        @(negedge z_tx_clk);
+        z_edges = 0;
+        for (int p = 5; p < 7; p++) z_start[p] = int'(data_received[p]);
+        repeat (1400) begin
+          @(negedge z_tx_clk);
+          z_edges++;
+        end
+        for (int p = 5; p < 7; p++) z_end[p] = int'(data_received[p]);
+      end
+    join
+    inner_rate = 2.0;
+    for (int p = 0; p < 4; p++) begin
+      real r;
+      r = real'(inner_after[p] - inner_before[p]) / 1600.0;
+      note($sformatf("%s output: %0d flits in 1600 cycles", port_name(p), inner_after[p] - inner_before[p]));
+      if (r < inner_rate) inner_rate = r;
+    end
+    z_rate = 2.0;
+    for (int p = 5; p < 7; p++) begin
+      real r;
+      r = real'(z_end[p] - z_start[p]) / real'(z_edges);
+      note($sformatf("%s output: %0d flits in %0d transmit cycles", port_name(p), z_end[p] - z_start[p], z_edges));
+      if (r < z_rate) z_rate = r;
+    end
+    $display("FIGURE inner_flits_per_cycle %0.4f", inner_rate);
+    $display("FIGURE z_flits_per_cycle %0.4f", z_rate);
+    $display("FIGURE inner_latency_cycles %0d", worst);
+    drain(6000, "workload");
+    final_check();
+    check_credits_home(7'h7F, "workload");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Test random: contended traffic
+  //--------------------------------------------------------------------------
+
+  task automatic random_place();
+    bit [1:0] x;
+    bit [1:0] y;
+    bit [2:0] z;
+    x = 2'($urandom);
+    y = 2'($urandom);
+    z = ($urandom % 3 == 0) ? 3'd7 : 3'($urandom);
+    if ($urandom % 2 == 0) begin
+      program_place(x, y, z, 0, 3, 0, 3, 1'($urandom), 1'($urandom));
+    end else begin
+      program_place(x, y, z, 2'($urandom), 2'($urandom), 2'($urandom), 2'($urandom), 1'($urandom), 1'($urandom));
+    end
+    for (int i = loop_start; i < 16; i++) begin
+      bit [2:0] port;
+      port = 3'($urandom % 7);
+      if ($urandom % 20 == 0) port = 3'd7;
+      program_entry(i, ($urandom % 8) != 0, 1'($urandom), port);
+    end
+  endtask
+
+  task automatic test_random();
+    bring_up(12, 12);
+    random_place();
+    for (int p = 0; p < 7; p++) begin
+      drain_pct[p] = 40 + int'($urandom % 61);
+      send_pct[p] = 50 + int'($urandom % 51);
+      null_pct[p] = 20;
+    end
+    garbage_credit[P_NET] = 1;
+    random_to_z = 35;
+    generators(GEN_RANDOM, 7'h7F);
+    for (int phase = loop_start; phase < 4; phase++) begin
+      wait_core(900);
+      note($sformatf("phase %0d: %0d sent, %0d delivered, %0d dropped", phase, sent_count, arrived_count,
+                     dropped_count));
+      abort_on_errors();
+      for (int p = 0; p < 7; p++) drain_pct[p] = (phase == 1) ? 100 : 30 + int'($urandom % 71);
+    end
+    drain(8000, "random");
+    final_check();
+    check_credits_home(7'h7F, "random");
+    check_counts(7'h7F, 1);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Test errors: link errors
+  //--------------------------------------------------------------------------
+
+  // One fatal control error, then software re-initialisation
+  task automatic fatal_case(input int p, input int kind, input int bit_a, input int bit_b);
+    int waited;
+    bit [31:0] status;
+    bit [31:0] header;
+    if (kind == INJ_CTRL2 && bit_a < 0) begin
+      null_inject[p].push_back(16'(1 << bit_b) | 16'(1 << (-bit_a)));
+    end else begin
+      bit [2:0] vc;
+      vc = (p >= 5) ? 3'd4 : 3'd0;
+      void'(find_header(p, vc, -1, R_OK, header));
+      push(p, vc, header, kind, bit_a, bit_b);
+    end
+    waited = 0;
+    while (router_ready[p] && waited < 3000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (router_ready[p]) begin
+      error($sformatf("%s: fatal control error did not close the link", port_name(p)));
+      return;
+    end
+    void'(mark_may_lose(7'(1 << p), 7'(1 << p), 0));
+    wait_core(400);
+    if (router_ready[p]) error($sformatf("%s: link reopened before LINK_INIT", port_name(p)));
+    reg_read(16'h014, status);
+    if (status[p] || !status[8 + p]) begin
+      error($sformatf("%s: LINK_STATUS %h after a fatal error", port_name(p), status));
+    end
+    reg_read(16'h018, status);
+    if (!status[p]) error($sformatf("%s: IRQ_STATUS %h after a fatal error", port_name(p), status));
+    if (apb_irq !== 1'b1) error($sformatf("%s: apb_irq low with the fatal interrupt enabled", port_name(p)));
+    reg_write(16'h018, 32'(1 << p));
+    reg_read(16'h018, status);
+    if (status[p]) error($sformatf("%s: IRQ_STATUS bit not cleared by writing 1", port_name(p)));
+    @(posedge apb_clk);
+    @(posedge apb_clk);
+    if (apb_irq !== 1'b0) error($sformatf("%s: apb_irq still high after clearing", port_name(p)));
+    reg_write(16'h010, 32'(1 << p));
+    wait_links_up(7'(1 << p), 4000, $sformatf("%s after LINK_INIT", port_name(p)));
+    reg_read(16'h014, status);
+    if (!status[p] || status[8 + p]) begin
+      error($sformatf("%s: LINK_STATUS %h after LINK_INIT", port_name(p), status));
+    end
+  endtask
+
+  task automatic test_errors();
+    bring_up(10, 10);
+    program_place(2, 1, 5, 0, 3, 0, 3, 1, 1);
+    program_entry(0, 1, 0, 3'd0);
+    program_entry(1, 1, 1, 3'd3);
+    reg_write(16'h01C, 32'h7F);
+    for (int p = 0; p < 7; p++) send_pct[p] = 40;
+    generator_depth = 4;
+    generators(GEN_LEGAL, 7'h7F);
+
+    // Correctable control errors, payload and CRC errors
+    for (int p = 0; p < 7; p++) begin
+      for (int b = 0; b < 16; b++) begin
+        bit [2:0] vc;
+        bit [31:0] header;
+        vc = (p >= 5) ? 3'd4 : 3'(2 * (b % 2));
+        void'(find_header(p, vc, -1, R_OK, header));
+        push(p, vc, header, INJ_CTRL1, b, 0);
+        if (b % 3 == 0) null_inject[p].push_back(16'(1 << b));
+      end
+      for (int k = 0; k < 4; k++) begin
+        bit [2:0] vc;
+        bit [31:0] header;
+        vc = (p >= 5) ? 3'd5 : 3'd2;
+        void'(find_header(p, vc, -1, R_OK, header));
+        case (k)
+          0: push(p, vc, header, INJ_PAYLOAD, 0, 0);
+          1: push(p, vc, header, INJ_PAYLOAD, 4, 0);
+          2: push(p, vc, header, INJ_PAYLOAD, 150, 0);
+          default: push(p, vc, header, INJ_CRC, 31, 0);
+        endcase
+      end
+    end
+    wait_core(1500);
+    drain(6000, "correctable errors");
+    check_counts(7'h7F, 1);
+    check_credits_home(7'h7F, "correctable errors");
+
+    // Uncorrectable control errors on every kind of link
+    generators(GEN_LEGAL, 7'h7F);
+    fatal_case(P_XM, INJ_CTRL2, 2, 9);
+    fatal_case(P_YP, INJ_TYPE3, 0, 0);
+    fatal_case(P_NET, INJ_CTRL2, 4, 15);
+    fatal_case(P_ZP, INJ_CTRL2, 0, 12);
+    fatal_case(P_ZM, INJ_CTRL2, -3, 10);
+    fatal_case(P_XP, INJ_CTRL2, -11, 6);
+    wait_core(500);
+    drain(6000, "fatal errors");
+    final_check();
+    check_counts(7'h7F, 1);
+    check_credits_home(7'h7F, "fatal errors");
+    check_router_credits(P_XP, P_XM, 40, "X+ credits");
+    check_router_credits(P_NET, P_YP, 40, "net credits");
+    check_router_credits(P_ZP, P_XM, 30, "Z+ credits");
+    drain(6000, "credit fill");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Test resets: each reset alone in mid-traffic
+  //--------------------------------------------------------------------------
+
+  bit [1:0] saved_x;
+  bit [1:0] saved_y;
+  bit [2:0] saved_z;
+
+  task automatic restore_place();
+    program_place(saved_x, saved_y, saved_z, 0, 3, 0, 3, 1, 1);
+    program_entry(0, 1, 0, 3'd1);
+    program_entry(1, 1, 1, 3'd2);
+    program_entry(2, 1, 0, 3'd5);
+    program_entry(3, 1, 1, 3'd4);
+  endtask
+
+  function automatic void traffic_enable(input bit on);
+    for (int p = 0; p < 7; p++) enable_tx[p] = on;
+  endfunction
+
+  // Check the link ports while the core is in reset
+  task automatic watch_core_reset(input int cycles);
+    for (int n = 0; n < cycles; n++) begin
+      @(posedge core_clk);
+      if (n < 4) continue;
+      if (xp_ready || xm_ready || yp_ready || ym_ready || net_ready) begin
+        error($sformatf("ready high during core reset (%b%b%b%b%b)", xp_ready, xm_ready, yp_ready, ym_ready,
+                        net_ready));
+      end
+      if (net_credit_out_valid) error("network credit returned during core reset");
+    end
+  endtask
+
+  task automatic core_reset_case();
+    bit [31:0] data;
+    bit err;
+    bit [31:0] header;
+    int closes_core [7];
+    note("core reset in mid-traffic");
+    for (int p = 0; p < 7; p++) closes_core[p] = closes[p];
+    traffic_enable(0);
+    @(posedge core_clk);
+    #0.2;
+    core_rst_n = 0;
+    void'(mark_may_lose(7'h7F, 7'h7F, 0));
+    wait_core(8);
+    void'(find_header(P_XP, 3'd0, -1, R_OK, header));
+    push_rogue(P_XP, 3'd0, header);
+    push_rogue(P_NET, 3'd0, header);
+    rogue[P_XP] = 1;
+    rogue[P_NET] = 1;
+    fork
+      watch_core_reset(120);
+      begin
+        repeat (2) @(posedge apb_clk);
+        apb_access(0, 16'h004, 0, data, err);
+        if (!err) error("APB read during core reset ended without pslverr");
+        apb_access(1, 16'h004, 32'h0003_0101, data, err);
+        if (!err) error("APB write during core reset ended without pslverr");
+      end
+    join
+    rogue[P_XP] = 0;
+    rogue[P_NET] = 0;
+    for (int p = 5; p < 7; p++) begin
+      if (closes[p] == closes_core[p]) error($sformatf("%s link not closed by the core reset", port_name(p)));
+    end
+
+    // Release with a flit and an APB access in the first cycle after
+    void'(find_header(P_XM, 3'd0, -1, R_OK, header));
+    push_rogue(P_XM, 3'd0, header);
+    @(posedge core_clk);
+    #0.1;
+    rogue[P_XM] = 1;
+    @(posedge core_clk);
+    core_rst_n <= 1;
+    config_reset();
+    clear_expected();
+    @(posedge core_clk);
+    rogue[P_XM] = 0;
+    @(posedge apb_clk);
+    apb_access(1, 16'h004, 32'h0002_0302, data, err, 1);
+    if (!err) mirror_write(16'h004, 32'h0002_0302);
+    note($sformatf("first APB write after core reset: pslverr %0d", err));
+    reg_expect(16'h004, coord_value(), "COORD after the core reset");
+    reg_expect(16'h008, region_value(), "REGION after the core reset");
+    reg_expect(16'h100, 32'd0, "ROUTE[0] after the core reset");
+    restore_place();
+    wait_links_up(7'h7F, 4000, "after core reset");
+    traffic_enable(1);
+  endtask
+
+  // Z receive reset, released at a chosen receive clock parity
+  longint zp_edges = 0;
+  longint zm_edges = 0;
+  always @(posedge zp_rx_clk) zp_edges++;
+  always @(posedge zm_rx_clk) zm_edges++;
+
+  task automatic z_rx_reset_case(input int p, input int parity, input int hold, input bit with_rogue);
+    bit [31:0] header;
+    int closes_before;
+    closes_before = closes[p];
+    note($sformatf("%s receive reset, release parity %0d", port_name(p), parity));
+    if (p == P_ZP) begin
+      @(posedge zp_rx_clk);
+      #0.3;
+      zp_rx_rst_n = 0;
+    end else begin
+      @(posedge zm_rx_clk);
+      #0.3;
+      zm_rx_rst_n = 0;
+    end
+    void'(mark_may_lose(7'(1 << p), 7'(1 << p), 0));
+    if (with_rogue) begin
+      void'(find_header(p, 3'd4, -1, R_OK, header));
+      push_rogue(p, 3'd4, header);
+      push_rogue(p, 3'd4, header);
+      rogue[p] = 1;
+    end
+    repeat (hold) @(posedge z_tx_clk);
+    rogue[p] = 0;
+    if (p == P_ZP) begin
+      do @(posedge zp_rx_clk); while (zp_edges % 2 != longint'(parity));
+      zp_rx_rst_n <= 1;
+    end else begin
+      do @(posedge zm_rx_clk); while (zm_edges % 2 != longint'(parity));
+      zm_rx_rst_n <= 1;
+    end
+    wait_links_up(7'(1 << p), 6000, $sformatf("%s after its receive reset", port_name(p)));
+    if (closes[p] == closes_before) error($sformatf("%s: receive reset did not close the link", port_name(p)));
+  endtask
+
+  task automatic z_tx_reset_case(input int hold);
+    int closes_zp;
+    int closes_zm;
+    closes_zp = closes[P_ZP];
+    closes_zm = closes[P_ZM];
+    note("Z transmit reset");
+    disturb_ok[P_ZP] = 1;
+    disturb_ok[P_ZM] = 1;
+    @(posedge z_tx_clk);
+    #0.4;
+    z_tx_rst_n = 0;
+    void'(mark_may_lose(7'h60, 7'h60, 0));
+    repeat (hold) @(posedge z_tx_clk);
+    @(posedge z_tx_clk);
+    z_tx_rst_n <= 1;
+    wait_links_up(7'h60, 6000, "Z links after the transmit reset");
+    if (closes[P_ZP] == closes_zp || closes[P_ZM] == closes_zm) error("transmit reset did not close both Z links");
+    disturb_ok[P_ZP] = 0;
+    disturb_ok[P_ZM] = 0;
+  endtask
+
+  task automatic apb_reset_case();
+    bit [31:0] data;
+    bit err;
+    bit [31:0] old_coord;
+    note("APB reset in mid-traffic");
+    old_coord = coord_value();
+    @(posedge apb_clk);
+    #1.3;
+    apb_rst_n = 0;
+    repeat (2) @(posedge apb_clk);
+    apb_psel <= 1;
+    apb_pwrite <= 1;
+    apb_paddr <= 16'h004;
+    apb_pwdata <= 32'h0001_0000;
+    apb_penable <= 0;
+    @(posedge apb_clk);
+    apb_penable <= 1;
+    repeat (6) begin
+      @(posedge apb_clk);
+      if (apb_pready === 1'b1) error("APB completed a transfer while in reset");
+    end
+    apb_psel <= 0;
+    apb_penable <= 0;
+    repeat (3) @(posedge apb_clk);
+    apb_rst_n <= 1;
+    apb_access(0, 16'h000, 0, data, err, 1);
+    if (err || data != 32'h5254_0100) error($sformatf("first APB read after the APB reset: %h pslverr %0d", data, err));
+    reg_expect(16'h004, old_coord, "COORD after the APB reset");
+  endtask
+
+  task automatic test_resets();
+    bring_up(10, 10);
+    saved_x = 3;
+    saved_y = 0;
+    saved_z = 6;
+    restore_place();
+    for (int p = 0; p < 7; p++) begin
+      send_pct[p] = 70;
+      drain_pct[p] = 80;
+    end
+    generator_depth = 8;
+    generators(GEN_LEGAL, 7'h7F);
+    wait_core(400);
+    core_reset_case();
+    wait_core(300);
+    z_rx_reset_case(P_ZP, 0, 40, 1);
+    wait_core(300);
+    z_rx_reset_case(P_ZM, 1, 40, 1);
+    wait_core(300);
+    z_tx_reset_case(40);
+    wait_core(300);
+    apb_reset_case();
+    wait_core(300);
+    drain(8000, "resets");
+    final_check();
+    check_credits_home(7'h7F, "resets");
+    check_counts(7'h7F, 1);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Test ready: partner ready dropped and restored
+  //--------------------------------------------------------------------------
+
+  task automatic ready_drop(input int p, input int hold_cycles, input bit unlock);
+    string extra;
+    extra = unlock ? ", partner receiver restarted" : "";
+    note($sformatf("%s partner ready low for %0d cycles%s", port_name(p), hold_cycles, extra));
+    hold_closed[p] = 1;
+    request_close[p] = 1;
+    if (unlock) request_unlock[p] = 1;
+    wait_core(hold_cycles);
+    hold_closed[p] = 0;
+    wait_links_up(7'(1 << p), 8000, $sformatf("%s after ready restored", port_name(p)));
+  endtask
+
+  // Flits held in an input buffer when the partner closes must be flushed and counted
+  task automatic flush_case(input int src, input int out, input int count);
+    int flushed_before;
+    int flushed_after;
+    int held;
+    note($sformatf("%s input buffer holding flits when its partner closes", port_name(src)));
+    read_count(src, 4, flushed_before);
+    hold_drain[out] = 1;
+    for (int n = 0; n < count; n++) void'(push_to(src, 3'(2 * (n % 2)), out));
+    wait_core(600);
+    held = expect_flushed(src, 0);
+    note($sformatf("%0d flits held in the %s input", held, port_name(src)));
+    if (held == 0) error($sformatf("bench: nothing held in the %s input", port_name(src)));
+    ready_drop(src, 30, 0);
+    hold_drain[out] = 0;
+    wait_core(400);
+    read_count(src, 4, flushed_after);
+    if (flushed_after - flushed_before != held) begin
+      error($sformatf("%s: flushed count rose by %0d, %0d flits were held", port_name(src),
+                      flushed_after - flushed_before, held));
+    end
+  endtask
+
+  task automatic link_init(input int p);
+    int waited;
+    int closes_before;
+    note($sformatf("%s re-initialised by software", port_name(p)));
+    closes_before = closes[p];
+    reg_write(16'h010, 32'(1 << p));
+    waited = 0;
+    while (closes[p] == closes_before && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (closes[p] == closes_before) error($sformatf("%s: LINK_INIT did not close the link", port_name(p)));
+    wait_links_up(7'(1 << p), 8000, $sformatf("%s after LINK_INIT", port_name(p)));
+  endtask
+
+  task automatic test_ready();
+    bring_up(44, 44);
+    note($sformatf("Z round trip outside the block %0.1f ns", (44 + 44) * Z_TX_PERIOD));
+    program_place(0, 3, 7, 0, 3, 0, 3, 1, 1);
+    for (int p = 0; p < 7; p++) send_pct[p] = 80;
+    generator_depth = 12;
+    random_to_z = 40;
+    generators(GEN_LEGAL, 7'h7F);
+    wait_core(500);
+    for (int p = loop_start; p < 5; p++) begin
+      ready_drop(p, 30, 0);
+      wait_core(150);
+    end
+    ready_drop(P_ZP, 9, 0);
+    wait_core(300);
+    ready_drop(P_ZM, 300, 0);
+    wait_core(300);
+    ready_drop(P_ZM, 20, 1);
+    wait_core(300);
+    ready_drop(P_YM, 2, 0);
+    wait_core(200);
+    link_init(P_XP);
+    wait_core(200);
+    link_init(P_ZP);
+    wait_core(300);
+    abort_on_errors();
+    drain(8000, "ready");
+    flush_case(P_XP, P_YP, 200);
+    flush_case(P_NET, P_YM, 125);
+    drain(8000, "flushes");
+    final_check();
+    check_credits_home(7'h7F, "ready");
+    check_router_credits(P_ZP, P_XM, 25, "Z+ credits");
+    check_router_credits(P_ZM, P_YP, 25, "Z- credits");
+    check_router_credits(P_YP, P_YM, 40, "Y+ credits");
+    drain(8000, "credit fill");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Test discards: discards and outputs marked down
+  //--------------------------------------------------------------------------
+
+  task automatic push_reason(input int src, input bit [2:0] vc, input int reason, input int count);
+    for (int n = 0; n < count; n++) begin
+      bit [31:0] header;
+      if (!find_header(src, vc, -1, reason, header)) begin
+        error($sformatf("bench: no header from %s vc %0d gives %s", port_name(src), vc, reason_name(reason)));
+        return;
+      end
+      push(src, vc, header, INJ_NONE, 0, 0);
+      void'(push_to(src, (src < 5 && vc[2:1] == 2'd2) || (src == P_NET && vc[2:1] == 2'd3) ? 3'd0 : vc, -1));
+    end
+  endtask
+
+  task automatic test_discards();
+    int total;
+    int value;
+    int low;
+    int high;
+    bring_up(10, 10);
+    program_place(2, 1, 4, 1, 2, 0, 1, 0, 0);
+    program_entry(0, 1, 1, 3'd0);
+    program_entry(1, 1, 0, 3'd3);
+    program_entry(2, 1, 0, 3'd5);
+    program_entry(3, 1, 1, 3'd6);
+    program_entry(4, 1, 0, 3'd4);
+    program_entry(5, 0, 1, 3'd1);
+    program_entry(6, 1, 0, 3'd7);
+    program_entry(7, 1, 1, 3'd1);
+
+    // Each discard rule, with legal flits on the same VCs
+    note("discard rules");
+    push_reason(P_XP, 3'd4, R_ILLEGAL_CLASS, 3);
+    push_reason(P_YM, 3'd5, R_ILLEGAL_CLASS, 3);
+    push_reason(P_NET, 3'd4, R_ILLEGAL_CLASS, 3);
+    push_reason(P_XM, 3'd6, R_CLASS3_Z, 4);
+    push_reason(P_NET, 3'd7, R_ILLEGAL_CLASS, 2);
+    push_reason(P_YP, 3'd6, R_CLASS3_TABLE, 4);
+    push_reason(P_YM, 3'd7, R_CLASS3_TABLE, 2);
+    push_reason(P_ZP, 3'd4, R_CLASS3_TABLE, 4);
+    push_reason(P_ZM, 3'd5, R_CLASS3_TABLE, 4);
+    for (int p = loop_start; p < 5; p++) begin
+      push_reason(p, 3'd0, R_TABLE_RANGE, 3);
+      push_reason(p, 3'd2, R_TABLE_INVALID, 3);
+      push_reason(p, 3'd1, R_PORT7, 2);
+    end
+    wait_core(600);
+    drain(6000, "discard rules");
+    check_counts(7'h7F, 1);
+
+    // Outputs marked down with flits already buffered for them
+    note("X+ and Z+ marked down under load");
+    generator_depth = 10;
+    random_to_z = 40;
+    generators(GEN_LEGAL, 7'h7F);
+    hold_drain[P_XP] = 1;
+    hold_drain[P_ZP] = 1;
+    for (int n = 0; n < 150; n++) begin
+      void'(push_to(P_XM, 3'd0, P_XP));
+      void'(push_to(P_XM, 3'd0, P_YM));
+    end
+    wait_core(800);
+    reg_write(16'h00C, 32'h21);
+    void'(mark_may_lose(7'h00, 7'h21, 1));
+    note($sformatf("LINK_DOWN set with %0d flits outstanding", outstanding_total()));
+    wait_core(600);
+    drain(6000, "outputs down");
+    wait_core(200);
+    total = 0;
+    for (int p = 0; p < 7; p++) begin
+      read_count(p, 3, value);
+      total += value;
+      value = value - expect_discard[p];
+    end
+    low = expect_down_discards;
+    for (int p = 0; p < 7; p++) low += expect_discard[p];
+    high = low + down_risk_dropped;
+    foreach (outstanding[tag]) if (entries[tag].down_risk) high++;
+    if (total < low || total > high) begin
+      error($sformatf("discard counters sum to %0d, expected %0d to %0d", total, low, high));
+    end else begin
+      note($sformatf("discard counters sum to %0d (expected %0d to %0d)", total, low, high));
+    end
+    final_check();
+    reg_write(16'h00C, 32'h0);
+    hold_drain[P_XP] = 0;
+    hold_drain[P_ZP] = 0;
+    wait_core(300);
+    generators(GEN_LEGAL, 7'h7F);
+    wait_core(800);
+    drain(6000, "outputs up again");
+    final_check();
+    check_credits_home(7'h7F, "discards");
+    check_router_credits(P_XP, P_XM, 40, "X+ credits after down");
+    check_router_credits(P_ZP, P_NET, 25, "Z+ credits after down");
+    drain(6000, "credit fill");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Test apb: registers
+  //--------------------------------------------------------------------------
+
+  task automatic expect_slverr(input bit write, input bit [15:0] addr);
+    bit [31:0] data;
+    bit err;
+    string kind;
+    kind = write ? "write" : "read";
+    apb_access(write, addr, 32'hFFFF_FFFF, data, err);
+    if (!err) error($sformatf("APB %s of %h ended without pslverr", kind, addr));
+    if (!write && data != 0) error($sformatf("APB read of bad address %h returned %h", addr, data));
+  endtask
+
+  task automatic test_apb();
+    bit [31:0] data;
+    bit [15:0] bad [12];
+    int value;
+    bring_up(10, 10);
+
+    // Reset values
+    note("reset values");
+    reg_expect(16'h000, 32'h5254_0100, "ID");
+    reg_expect(16'h004, 32'h0, "COORD");
+    reg_expect(16'h008, 32'h0003_3030, "REGION");
+    reg_expect(16'h00C, 32'h0, "LINK_DOWN");
+    reg_expect(16'h014, 32'h7F, "LINK_STATUS");
+    reg_expect(16'h018, 32'h0, "IRQ_STATUS");
+    reg_expect(16'h01C, 32'h0, "IRQ_ENABLE");
+    for (int i = 0; i < table_entries; i++) reg_expect(16'(16'h100 + 4 * i), 32'h0, $sformatf("ROUTE[%0d]", i));
+    for (int p = loop_start; p < 7; p++) begin
+      for (int k = loop_start; k < 5; k++) begin
+        reg_expect(16'(32'h400 + 32 * p + 4 * k), 32'h0, $sformatf("COUNT[%0d][%0d]", p, k));
+      end
+    end
+
+    // Read and write with unused bits set
+    note("read and write");
+    reg_write(16'h004, 32'hFFFF_FFFF);
+    reg_expect(16'h004, 32'h0007_0303, "COORD all ones");
+    reg_write(16'h008, 32'hFFFF_FFFF);
+    reg_expect(16'h008, 32'h0003_3333, "REGION all ones");
+    reg_write(16'h01C, 32'hFFFF_FFFF);
+    reg_expect(16'h01C, 32'h0000_007F, "IRQ_ENABLE all ones");
+    reg_write(16'h01C, 32'h0000_0000);
+    reg_write(16'h000, 32'h1234_5678);
+    reg_expect(16'h000, 32'h5254_0100, "ID after a write");
+    for (int i = 0; i < table_entries; i++) begin
+      reg_write(16'(16'h100 + 4 * i), 32'hFFFF_FFE0 | 32'((i * 7 + 3) % 32));
+    end
+    for (int i = 0; i < table_entries; i++) begin
+      reg_expect(16'(16'h100 + 4 * i), 32'((i * 7 + 3) % 32), $sformatf("ROUTE[%0d]", i));
+    end
+    program_place(1, 2, 3, 0, 3, 0, 3, 1, 1);
+    reg_expect(16'h004, 32'h0003_0201, "COORD");
+
+    // Bad addresses
+    note("bad addresses");
+    bad = '{16'h0020, 16'h00FC, 16'h0220, 16'h02FC, 16'h03FC, 16'h0414, 16'h041C, 16'h04E0, 16'h0800, 16'hFFFC,
+            16'h0002, 16'h0101};
+    foreach (bad[i]) begin
+      expect_slverr(0, bad[i]);
+      expect_slverr(1, bad[i]);
+    end
+    reg_expect(16'h100, 32'h3, "ROUTE[0] after a write to ROUTE[72]");
+    reg_expect(16'h004, 32'h0003_0201, "COORD after bad writes");
+
+    // Link down bits, with traffic to the outputs
+    reg_write(16'h00C, 32'hFFFF_FFFF);
+    reg_expect(16'h00C, 32'h7F, "LINK_DOWN all ones");
+    reg_write(16'h00C, 32'h0);
+    reg_expect(16'h00C, 32'h0, "LINK_DOWN cleared");
+
+    // Counters clear on write
+    note("counters");
+    for (int n = loop_start; n < 3; n++) begin
+      bit [31:0] header;
+      void'(find_header(P_XP, 3'd0, -1, R_OK, header));
+      push(P_XP, 3'd0, header, INJ_PAYLOAD, 20 + n, 0);
+      void'(find_header(P_YM, 3'd2, -1, R_OK, header));
+      if (n < 2) push(P_YM, 3'd2, header, INJ_CTRL1, 5 + n, 0);
+    end
+    push_reason(P_NET, 3'd4, R_ILLEGAL_CLASS, 2);
+    drain(3000, "counter events");
+    check_counts(7'h1F, 1);
+    reg_write(16'h400, 32'h1);
+    reg_expect(16'h400, 32'h0, "COUNT[0][0] after a write");
+    reg_write(16'h400 + 32 * 3 + 4, 32'h0);
+    reg_expect(16'h400 + 32 * 3 + 4, 32'h0, "COUNT[3][1] after a write");
+    reg_write(16'h400 + 32 * 4 + 12, 32'hFFFF);
+    reg_expect(16'h400 + 32 * 4 + 12, 32'h0, "COUNT[4][3] after a write");
+    expect_crc[0] = 0;
+    expect_corrected[3] = 0;
+    expect_discard[4] = 0;
+    check_counts(7'h1F, 1);
+
+    // Interrupt status, enable and the irq output
+    note("interrupts");
+    reg_write(16'h01C, 32'h0);
+    fatal_free_case();
+    reg_expect(16'h018, 32'h2, "IRQ_STATUS after a fatal error");
+    if (apb_irq !== 1'b0) error("apb_irq high with the interrupt disabled");
+    reg_write(16'h01C, 32'h2);
+    repeat (2) @(posedge apb_clk);
+    if (apb_irq !== 1'b1) error("apb_irq low with the interrupt enabled");
+    reg_write(16'h018, 32'h0);
+    reg_expect(16'h018, 32'h2, "IRQ_STATUS after writing 0");
+    reg_write(16'h018, 32'h7D);
+    reg_expect(16'h018, 32'h2, "IRQ_STATUS after writing 1 to other bits");
+    reg_write(16'h018, 32'h2);
+    reg_expect(16'h018, 32'h0, "IRQ_STATUS after writing 1");
+    repeat (2) @(posedge apb_clk);
+    if (apb_irq !== 1'b0) error("apb_irq high after clearing");
+    reg_expect(16'h014, 32'h0000_027D, "LINK_STATUS with X- failed");
+    reg_write(16'h010, 32'h2);
+    wait_links_up(7'h02, 3000, "X- after LINK_INIT");
+    reg_expect(16'h014, 32'h7F, "LINK_STATUS after LINK_INIT");
+    link_init(P_YP);
+    reg_expect(16'h014, 32'h7F, "LINK_STATUS after a second LINK_INIT");
+
+    // Configuration in use after the writes
+    note("traffic after register writes");
+    generators(GEN_RANDOM, 7'h7F);
+    wait_core(600);
+    drain(6000, "apb");
+    final_check();
+    check_credits_home(7'h7F, "apb");
+    read_count(P_XM, 2, value);
+    if (value != 1) error($sformatf("X- fatal count %0d, expected 1", value));
+  endtask
+
+  // A fatal error on X- with no other checks, for the interrupt test
+  task automatic fatal_free_case();
+    bit [31:0] header;
+    int waited;
+    void'(find_header(P_XM, 3'd0, -1, R_OK, header));
+    push(P_XM, 3'd0, header, INJ_CTRL2, 1, 14);
+    waited = 0;
+    while (router_ready[P_XM] && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (router_ready[P_XM]) error("X-: fatal control error did not close the link");
+    wait_core(100);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Test zreset: Z alignment and two-clock queue resets
+  //--------------------------------------------------------------------------
+
+  task automatic test_zreset();
+    int waited;
+    bring_up(16, 16);
+    saved_x = 1;
+    saved_y = 1;
+    saved_z = 2;
+    restore_place();
+    for (int p = 0; p < 7; p++) send_pct[p] = 80;
+    random_to_z = 40;
+    generator_depth = 10;
+    generators(GEN_LEGAL, 7'h7F);
+    wait_core(600);
+
+    // Realign after receive resets released at both phases, partner still sending
+    for (int parity = loop_start; parity < 2; parity++) begin
+      z_rx_reset_case(P_ZP, parity, 30, 0);
+      wait_core(300);
+      z_rx_reset_case(P_ZM, parity, 30, 0);
+      wait_core(300);
+    end
+    drain(8000, "receive resets");
+
+    // Receive queue loaded when its receive side resets
+    note("Z+ receive queue loaded, then its receive reset");
+    hold_drain[P_XP] = 1;
+    for (int n = 0; n < 120; n++) void'(push_to(P_ZP, 3'd4, P_XP));
+    wait_core(700);
+    note($sformatf("%0d flits held in the Z+ receive queue", expect_flushed(P_ZP, 2)));
+    z_rx_reset_case(P_ZP, 0, 30, 0);
+    hold_drain[P_XP] = 0;
+    wait_core(300);
+    drain(8000, "loaded receive queue");
+
+    // Transmit queue loaded when its transmit side resets
+    note("Z- transmit queue loaded, then the transmit reset");
+    for (int n = 0; n < 80; n++) void'(push_to(P_XM, 3'd0, P_ZM));
+    wait_core(400);
+    drain(8000, "old flits through the transmit queue");
+    hold_drain[P_ZM] = 1;
+    for (int n = 0; n < 110; n++) void'(push_to(P_YP, 3'd0, P_ZM));
+    wait_core(700);
+    z_tx_reset_case(30);
+    hold_drain[P_ZM] = 0;
+    wait_core(300);
+    drain(8000, "loaded transmit queue");
+
+    // Transmit queue loaded when its core side resets
+    note("Z+ transmit queue loaded, then the core reset");
+    hold_drain[P_ZP] = 1;
+    for (int n = 0; n < 110; n++) void'(push_to(P_XM, 3'd0, P_ZP));
+    wait_core(700);
+    core_reset_case();
+    hold_drain[P_ZP] = 0;
+    wait_core(400);
+    drain(8000, "after the core reset");
+    final_check();
+    check_credits_home(7'h7F, "zreset");
+    check_router_credits(P_ZP, P_XM, 25, "Z+ credits");
+    check_router_credits(P_ZM, P_XP, 25, "Z- credits");
+    drain(8000, "credit fill");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Test zroute: Z flits that turn back or leave the column early
+  //--------------------------------------------------------------------------
+
+  task automatic test_zroute();
+    bring_up(8, 8);
+    program_place(1, 2, 3, 1, 2, 1, 3, 0, 0);
+    note("Z flits continue round the ring until their board, whatever their column");
+    push(P_ZP, 3'd4, make_header(my_x, my_y, my_z + 3'd1, 7'd0, 0), INJ_NONE, 0, 0);
+    push(P_ZP, 3'd5, make_header(my_x, my_y, my_z + 3'd4, 7'd0, 0), INJ_NONE, 0, 0);
+    push(P_ZM, 3'd4, make_header(my_x, my_y, my_z - 3'd2, 7'd0, 0), INJ_NONE, 0, 0);
+    push(P_ZM, 3'd4, make_header(my_x + 2'd1, my_y, my_z + 3'd2, 7'd0, 0), INJ_NONE, 0, 0);
+    push(P_ZP, 3'd5, make_header(my_x, my_y + 2'd1, my_z - 3'd1, 7'd0, 0), INJ_NONE, 0, 0);
+    push(P_ZM, 3'd4, make_header(my_x - 2'd1, my_y - 2'd1, my_z + 3'd1, 7'd0, 0), INJ_NONE, 0, 0);
+    push(P_ZP, 3'd4, make_header(my_x, my_y - 2'd1, my_z - 3'd1, 7'd0, 0), INJ_NONE, 0, 0);
+    wait_core(400);
+    drain(3000, "zroute");
+    final_check();
+    check_counts(7'h60, 1);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Run selection
+  //--------------------------------------------------------------------------
+
+  initial begin
+    int errors;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    for (int p = 0; p < 7; p++) generator[p] = GEN_OFF;
+    knobs_reset();
+    status_reset();
+    errors = self_test();
+    if (errors != 0) error($sformatf("bench CRC and SECDED self-test: %0d errors", errors));
+    note($sformatf("seed %0d, core period %0.4f ns", seed, core_period));
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "errors": test_errors();
+      "resets": test_resets();
+      "ready": test_ready();
+      "discards": test_discards();
+      "apb": test_apb();
+      "zreset": test_zreset();
+      "zroute": test_zroute();
+      default: error($sformatf("unknown test %s", test_name));
+    endcase
+    if (rx_underruns_p != 0 || rx_underruns_m != 0) error("bench: PHY receive words ran out");
+    finish_run();
+  end
+
+endmodule
