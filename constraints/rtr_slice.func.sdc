@@ -16,7 +16,13 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # Port drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+
+# Drive the clock port too, except when the timing views are written
+# The timing model would otherwise count the driving cell into every arc.
+if {![info exists ::views_sdc]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports core_clk]
+}
 set_load 10.0 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers

@@ -18,6 +18,8 @@ RTR_SLICE_2_floorplan_IN := $(RTR_SLICE_BUILD)/1_synth.v $(RTR_SLICE_SETUP) \
 RTR_SLICE_3_place_IN := $(RTR_SLICE_BUILD)/2_floorplan.odb $(RTR_SLICE_SETUP) \
   flow/common/setup.tcl flow/common/scan.tcl flow/common/report.tcl \
   flow/common/place.tcl constraints/rtr_slice.func.sdc
+RTR_SLICE_4_views_IN := $(RTR_SLICE_BUILD)/3_place.odb $(RTR_SLICE_SETUP) \
+  flow/rtr_slice/views.tcl constraints/rtr_slice.func.sdc
 
 # Content stamps
 # A stamp holds the hashes of a stage's inputs, the tool version and the
@@ -25,10 +27,11 @@ RTR_SLICE_3_place_IN := $(RTR_SLICE_BUILD)/2_floorplan.odb $(RTR_SLICE_SETUP) \
 # stamps, so a stage reruns when an input's content changes, never for a
 # newer date alone.
 $(RTR_SLICE_BUILD)/1_synth.sha: RTR_SLICE_TOOL = yosys -V
-$(RTR_SLICE_BUILD)/2_floorplan.sha $(RTR_SLICE_BUILD)/3_place.sha: RTR_SLICE_TOOL = openroad -version
+$(RTR_SLICE_BUILD)/2_floorplan.sha $(RTR_SLICE_BUILD)/3_place.sha $(RTR_SLICE_BUILD)/4_views.sha: RTR_SLICE_TOOL = openroad -version
 $(RTR_SLICE_BUILD)/1_synth.sha: rtr_slice_force
 $(RTR_SLICE_BUILD)/2_floorplan.sha: $(RTR_SLICE_BUILD)/1_synth.v rtr_slice_force
 $(RTR_SLICE_BUILD)/3_place.sha: $(RTR_SLICE_BUILD)/2_floorplan.odb rtr_slice_force
+$(RTR_SLICE_BUILD)/4_views.sha: $(RTR_SLICE_BUILD)/3_place.odb rtr_slice_force
 $(RTR_SLICE_BUILD)/%.sha:
 	@mkdir -p $(@D)
 	@{ sha256sum $(RTR_SLICE_$*_IN) && $(RTR_SLICE_TOOL) 2>&1 | tail -1 && echo "threads $(THREADS)"; } > $@.new
@@ -40,7 +43,7 @@ define rtr_slice_run
 	@echo "rtr_slice: $(1), log in $(RTR_SLICE_BUILD)/$(1).log"
 	@rm -f $(2)
 	@env $(RTR_SLICE_ENV) $(3) > $(RTR_SLICE_BUILD)/$(1).log 2>&1; status=$$?; \
-	  grep -E '^(floorplan|scan|report): ' $(RTR_SLICE_BUILD)/$(1).log; \
+	  grep -E '^(floorplan|scan|report|views): ' $(RTR_SLICE_BUILD)/$(1).log; \
 	  if [ $$status -ne 0 ]; then tail -20 $(RTR_SLICE_BUILD)/$(1).log; rm -f $(2); exit $$status; fi
 endef
 
@@ -55,6 +58,16 @@ $(RTR_SLICE_BUILD)/2_floorplan.odb: $(RTR_SLICE_BUILD)/2_floorplan.sha
 $(RTR_SLICE_BUILD)/3_place.odb: $(RTR_SLICE_BUILD)/3_place.sha
 	$(call rtr_slice_run,3_place,$@,openroad -no_init -exit flow/common/place.tcl)
 
+# Abstract and timing views for the top, one session a corner
+RTR_SLICE_VIEWS := $(RTR_SLICE_BUILD)/rtr_slice.lef $(RTR_SLICE_BUILD)/rtr_slice_ss.lib \
+  $(RTR_SLICE_BUILD)/rtr_slice_tt.lib $(RTR_SLICE_BUILD)/rtr_slice_ff.lib
+$(RTR_SLICE_BUILD)/4_views.done: $(RTR_SLICE_BUILD)/4_views.sha
+	@rm -f $@ $(RTR_SLICE_VIEWS)
+	$(call rtr_slice_run,4_views_ss,$(RTR_SLICE_BUILD)/rtr_slice_ss.lib $(RTR_SLICE_BUILD)/rtr_slice.lef,CORNER=ss openroad -no_init -exit flow/rtr_slice/views.tcl)
+	$(call rtr_slice_run,4_views_tt,$(RTR_SLICE_BUILD)/rtr_slice_tt.lib,CORNER=tt openroad -no_init -exit flow/rtr_slice/views.tcl)
+	$(call rtr_slice_run,4_views_ff,$(RTR_SLICE_BUILD)/rtr_slice_ff.lib,CORNER=ff openroad -no_init -exit flow/rtr_slice/views.tcl)
+	@touch $@
+
 # Floorplan and scan rules on the placed slice
 rtr_slice_check_floorplan: $(RTR_SLICE_BUILD)/3_place.odb
 	env $(RTR_SLICE_ENV) openroad -no_init -exit scripts/check_floorplan.tcl
@@ -66,13 +79,14 @@ rtr_slice_picture: $(RTR_SLICE_BUILD)/3_place.odb
 rtr_slice_synth: $(RTR_SLICE_BUILD)/1_synth.v
 rtr_slice_floorplan: $(RTR_SLICE_BUILD)/2_floorplan.odb
 rtr_slice_place: $(RTR_SLICE_BUILD)/3_place.odb
+rtr_slice_views: $(RTR_SLICE_BUILD)/4_views.done
 
 rtr_slice_clean:
 	rm -rf $(RTR_SLICE_BUILD)
 
 rtr_slice_force:
 
-.PHONY: rtr_slice_synth rtr_slice_floorplan rtr_slice_place rtr_slice_check_floorplan \
+.PHONY: rtr_slice_synth rtr_slice_floorplan rtr_slice_place rtr_slice_views rtr_slice_check_floorplan \
   rtr_slice_picture rtr_slice_clean rtr_slice_force
 
 # Short names when this file is run on its own
@@ -80,7 +94,8 @@ ifeq ($(words $(MAKEFILE_LIST)),1)
 synth: rtr_slice_synth
 floorplan: rtr_slice_floorplan
 place: rtr_slice_place
+views: rtr_slice_views
 check_floorplan: rtr_slice_check_floorplan
 clean: rtr_slice_clean
-.PHONY: synth floorplan place check_floorplan clean
+.PHONY: synth floorplan place views check_floorplan clean
 endif
