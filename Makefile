@@ -4,26 +4,74 @@ THREADS ?= 6
 SIGNOFF ?= signoff
 export THREADS
 
-.PHONY: all model slice-place top-place bench ci early check-floorplan signoff clean
+.PHONY: all model slice-place slice-views top-synth top-place bench bench-top bench-slice \
+  mutants early early-slice early-top check-floorplan check-floorplan-case reset-xcheck \
+  scan-shift ci clean
 
-all: slice-place top-place
+all: top-place
 
 # Murphi models, outside CI
 model:
 	$(MAKE) -C model
 
-# Slice through placement
+# Slice through placement and its views
 slice-place:
 	$(MAKE) -f flow/rtr_slice.mk place
 
-# Top through placement
-top-place:
+slice-views:
+	$(MAKE) -f flow/rtr_slice.mk views
+
+# Top through placement, on the slice's views
+top-synth: slice-views
+	$(MAKE) -f flow/rtr_top.mk synth
+
+top-place: slice-views
 	$(MAKE) -f flow/rtr_top.mk place
 
 # Bench on the RTL at both levels
-bench:
-	$(SIGNOFF) run signoff/rtr_top.toml --only lock,design,bench --out build/signoff/rtr_top.bench
-	$(SIGNOFF) run signoff/rtr_slice.toml --only lock,design,bench --out build/signoff/rtr_slice.bench
+bench: bench-top bench-slice
+
+bench-top:
+	$(SIGNOFF) run signoff/rtr_top.toml --only lock,design,bench --out build/signoff/rtr_top.bench -j 3
+
+bench-slice:
+	$(SIGNOFF) run signoff/rtr_slice.toml --only lock,design,bench --out build/signoff/rtr_slice.bench -j 3
+
+# Mutants of the RTL under the top bench
+mutants:
+	$(SIGNOFF) run signoff/rtr_top.toml --only mutants --out build/signoff/rtr_top.mutants -j 6
+
+# Constraints and taps before routing
+early: early-slice early-top
+
+early-slice: slice-place
+	$(SIGNOFF) run signoff/rtr_slice.toml --early build/rtr_slice/3_place.odb --out build/signoff/rtr_slice.early -j 3
+
+early-top: top-synth
+	$(SIGNOFF) run signoff/rtr_top.toml --early build/rtr_top/1_synth.v --out build/signoff/rtr_top.early -j 3
+
+# Floorplan and scan rules on the placed slice, and their bad input
+check-floorplan: slice-place
+	$(MAKE) -f flow/rtr_slice.mk check_floorplan
+
+check-floorplan-case: slice-place
+	mkdir -p build/cases
+	openroad -no_init -exit tests/cases/check_floorplan_bad.tcl > build/cases/check_floorplan_bad_db.log 2>&1
+	scripts/expect_failure.sh check_floorplan_bad "FAIL macro_pins_inward" \
+	  env CHECK_DB=build/rtr_slice/check_floorplan_bad.odb BLOCK=rtr_slice BUILD_DIR=build/rtr_slice THREADS=1 \
+	  openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Own checks beside the sign-off command
+reset-xcheck:
+	$(MAKE) -f flow/own_checks.mk reset-xcheck
+
+scan-shift:
+	$(MAKE) -f flow/own_checks.mk scan-shift
+
+# Continuous integration
+ci:
+	$(SIGNOFF) lock
+	$(MAKE) -j 4 bench early check-floorplan check-floorplan-case reset-xcheck
 
 clean:
 	rm -rf build/*

@@ -83,8 +83,7 @@
  "flow": {
   "config": "flow/rtr_slice.mk",
   "sdc": [
-   "constraints/rtr_slice.func.sdc",
-   "constraints/rtr_slice.shift.sdc"
+   "constraints/rtr_slice.func.sdc"
   ]
  },
  "goal": {

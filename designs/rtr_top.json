@@ -127,8 +127,7 @@
  "flow": {
   "config": "flow/rtr_top.mk",
   "sdc": [
-   "constraints/rtr_top.func.sdc",
-   "constraints/rtr_top.shift.sdc"
+   "constraints/rtr_top.func.sdc"
   ]
  },
  "goal": {

@@ -111,3 +111,14 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# The rest of the router, simulated around the slice in the top bench
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "rtr_phy"
+lef = "views/rtr_phy.lef"
+lib = { slow = "views/rtr_phy_ss.lib", typical = "views/rtr_phy_tt.lib", fast = "views/rtr_phy_ff.lib" }
+model = ["macros/rtr_phy.sv"]

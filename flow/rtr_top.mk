@@ -1,0 +1,94 @@
+# Top flow stages
+
+THREADS ?= 3
+RTR_TOP_BUILD := build/rtr_top
+RTR_TOP_SLICE_VIEWS ?= build/rtr_slice
+
+# The slice is a hardened block, so its own top module stays out of the top's
+# synthesis and enters from its views, like the PHY.
+RTR_TOP_RTL := rtl/rtr_pkg.sv \
+  $(filter-out rtl/rtr_pkg.sv rtl/rtr_slice.sv,$(sort $(wildcard rtl/*.sv))) \
+  macros/fakeregfile_128x64.sv macros/fakeregfile_64x64.sv
+RTR_TOP_ENV := BLOCK=rtr_top BUILD_DIR=$(RTR_TOP_BUILD) THREADS=$(THREADS) \
+  SLICE_VIEWS=$(RTR_TOP_SLICE_VIEWS) TMPDIR=/tmp QT_QPA_PLATFORM=offscreen
+
+# Stage inputs
+RTR_TOP_VIEWS := views/rtr_phy.lef views/rtr_phy_ss.lib views/rtr_phy_tt.lib views/rtr_phy_ff.lib \
+  $(RTR_TOP_SLICE_VIEWS)/rtr_slice.lef $(RTR_TOP_SLICE_VIEWS)/rtr_slice_ss.lib \
+  $(RTR_TOP_SLICE_VIEWS)/rtr_slice_tt.lib $(RTR_TOP_SLICE_VIEWS)/rtr_slice_ff.lib
+RTR_TOP_SETUP := flow/common/kit.tcl flow/rtr_top/setup.tcl flow/rtr_top/views.tcl
+RTR_TOP_1_synth_IN := $(RTR_TOP_RTL) $(RTR_TOP_SETUP) flow/common/synth.tcl flow/rtr_top/synth.tcl \
+  views/rtr_phy_ss.lib $(RTR_TOP_SLICE_VIEWS)/rtr_slice_ss.lib
+RTR_TOP_2_floorplan_IN := $(RTR_TOP_BUILD)/1_synth.v $(RTR_TOP_SETUP) $(RTR_TOP_VIEWS) \
+  flow/common/setup.tcl flow/common/scan.tcl flow/rtr_top/floorplan.tcl \
+  constraints/rtr_top.func.sdc
+RTR_TOP_3_place_IN := $(RTR_TOP_BUILD)/2_floorplan.odb $(RTR_TOP_SETUP) $(RTR_TOP_VIEWS) \
+  flow/common/setup.tcl flow/common/scan.tcl flow/common/report.tcl \
+  flow/common/place.tcl constraints/rtr_top.func.sdc
+
+# Content stamps
+# A stamp holds the hashes of a stage's inputs, the tool version and the
+# thread count, and is rewritten only when they change, so a stage reruns
+# when an input's content changes and not for a newer date alone.
+$(RTR_TOP_BUILD)/1_synth.sha: RTR_TOP_TOOL = yosys -V
+$(RTR_TOP_BUILD)/2_floorplan.sha $(RTR_TOP_BUILD)/3_place.sha: RTR_TOP_TOOL = openroad -version
+$(RTR_TOP_BUILD)/1_synth.sha: rtr_top_force
+$(RTR_TOP_BUILD)/2_floorplan.sha: $(RTR_TOP_BUILD)/1_synth.v rtr_top_force
+$(RTR_TOP_BUILD)/3_place.sha: $(RTR_TOP_BUILD)/2_floorplan.odb rtr_top_force
+$(RTR_TOP_BUILD)/%.sha:
+	@mkdir -p $(@D)
+	@{ sha256sum $(RTR_TOP_$*_IN) && $(RTR_TOP_TOOL) 2>&1 | tail -1 && echo "threads $(THREADS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "rtr_top: $* inputs changed"; fi
+
+# Run a stage into its log
+# On failure the stage's output is removed, so that the next run repeats it.
+define rtr_top_run
+	@echo "rtr_top: $(1), log in $(RTR_TOP_BUILD)/$(1).log"
+	@rm -f $(2)
+	@env $(RTR_TOP_ENV) $(3) > $(RTR_TOP_BUILD)/$(1).log 2>&1; status=$$?; \
+	  grep -E '^(floorplan|scan|report): ' $(RTR_TOP_BUILD)/$(1).log; \
+	  if [ $$status -ne 0 ]; then tail -20 $(RTR_TOP_BUILD)/$(1).log; rm -f $(2); exit $$status; fi
+endef
+
+# Stages
+$(RTR_TOP_BUILD)/1_synth.v: $(RTR_TOP_BUILD)/1_synth.sha
+	$(call rtr_top_run,1_synth,$@,RTL_FILES="$(RTR_TOP_RTL)" yosys -c flow/rtr_top/synth.tcl)
+	@grep -E 'cells$$|Chip area' $(RTR_TOP_BUILD)/1_synth.stat
+
+$(RTR_TOP_BUILD)/2_floorplan.odb: $(RTR_TOP_BUILD)/2_floorplan.sha
+	$(call rtr_top_run,2_floorplan,$@,openroad -no_init -threads $(THREADS) -exit flow/rtr_top/floorplan.tcl)
+
+$(RTR_TOP_BUILD)/3_place.odb: $(RTR_TOP_BUILD)/3_place.sha
+	$(call rtr_top_run,3_place,$@,openroad -no_init -threads $(THREADS) -exit flow/common/place.tcl)
+
+# Floorplan and scan rules on the placed top
+rtr_top_check_floorplan: $(RTR_TOP_BUILD)/3_place.odb
+	env $(RTR_TOP_ENV) FLOORPLAN_DB=$(RTR_TOP_BUILD)/3_place.odb \
+	  openroad -no_init -exit scripts/check_floorplan_top.tcl
+
+# Placed layout picture for the run records, reduced to 16 colours
+rtr_top_picture: $(RTR_TOP_BUILD)/3_place.odb
+	env $(RTR_TOP_ENV) openroad -no_init -exit flow/rtr_top/picture.tcl
+	convert $(RTR_TOP_BUILD)/3_place_cells.png -colors 16 runs/rtr_top_place.png
+
+rtr_top_synth: $(RTR_TOP_BUILD)/1_synth.v
+rtr_top_floorplan: $(RTR_TOP_BUILD)/2_floorplan.odb
+rtr_top_place: $(RTR_TOP_BUILD)/3_place.odb
+
+rtr_top_clean:
+	rm -rf $(RTR_TOP_BUILD)
+
+rtr_top_force:
+
+.PHONY: rtr_top_synth rtr_top_floorplan rtr_top_place rtr_top_check_floorplan \
+  rtr_top_picture rtr_top_clean rtr_top_force
+
+# Short names when this file is run on its own
+ifeq ($(words $(MAKEFILE_LIST)),1)
+synth: rtr_top_synth
+floorplan: rtr_top_floorplan
+place: rtr_top_place
+check_floorplan: rtr_top_check_floorplan
+clean: rtr_top_clean
+.PHONY: synth floorplan place check_floorplan clean
+endif

@@ -1,0 +1,390 @@
+# Top floorplan
+
+source flow/common/setup.tcl
+source flow/common/scan.tcl
+
+read_design $build/1_synth.v $sdc_func
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+proc dbu {value} {
+  global dbu
+  return [expr {round($value * $dbu)}]
+}
+
+# Instances of one master, by name
+proc instances_of {pattern} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+# Give each tie output its own cell
+set tie_vt [dict get $kit_vt_tag [lindex $synth_vts 0]]
+foreach {cell port} [list TIEHIx1_ASAP7_75t_$tie_vt H TIELOx1_ASAP7_75t_$tie_vt L] {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 2 $library/$cell/$port
+}
+
+# Drop synthesis buffers
+remove_buffers
+
+# Find the slices, the PHY and the Z macros
+set slices {}
+foreach name [instances_of rtr_slice] {
+  if {![regexp {u_slice_(xp|xm|yp|ym)$} $name -> port]} {
+    error "floorplan: slice $name is not one of u_slice_xp, _xm, _yp, _ym"
+  }
+  dict set slices $port $name
+}
+if {[dict size $slices] != 4} {
+  error "floorplan: expected 4 slices, found [dict size $slices]"
+}
+set phy [instances_of rtr_phy]
+if {[llength $phy] != 1} {
+  error "floorplan: expected one PHY, found [llength $phy]"
+}
+set slice_master [[$block findInst [dict get $slices xp]] getMaster]
+set slice_width [um [$slice_master getWidth]]
+set slice_height [um [$slice_master getHeight]]
+set phy_master [[$block findInst $phy] getMaster]
+set phy_width [um [$phy_master getWidth]]
+set phy_height [um [$phy_master getHeight]]
+puts [format "floorplan: slice %.3f x %.3f um, PHY %.3f x %.3f um" $slice_width $slice_height $phy_width $phy_height]
+
+# Size the die from the north row
+# The width is a slice, a channel, the PHY with its halo, a channel and a
+# slice. The PHY's west edge falls on 0.432 um, the common pitch of the
+# site, M3 and M5, so its pins sit on the M5 tracks. The height keeps the
+# specification's aspect unless that would widen the channel between the
+# west slices beyond its limit.
+set side [expr {$slice_margin + $slice_width + $slice_channel + $phy_halo}]
+set phy_x [expr {floor($side / 0.432) * 0.432}]
+set die_width [expr {2 * $phy_x + $phy_width}]
+set pair [expr {2 * $kit_row_height}]
+set height_low [expr {2 * ($slice_margin + $slice_height) + 2.0}]
+set height_high [expr {2 * ($slice_margin + $slice_height) + $slice_channel}]
+set die_height [expr {min(max($die_width / $die_aspect, $height_low), $height_high)}]
+set die_height [expr {floor($die_height / $pair) * $pair}]
+set core_top [expr {$die_height - $core_margin}]
+initialize_floorplan -site $kit_site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] $core_top]
+source $kit_dir/openRoad/make_tracks.tcl
+puts [format "floorplan: die %.3f x %.3f um, channel beside the PHY %.3f um" \
+  $die_width $die_height [expr {$phy_x - $phy_halo - $slice_margin - $slice_width}]]
+
+# Place the PHY
+# It sits on the north edge with its pins facing south, R0 in its own frame.
+# The core stops short of the die edge, so it is placed directly.
+set phy_y [expr {$die_height - $phy_height}]
+set phy_inst [$block findInst $phy]
+$phy_inst setOrient R0
+$phy_inst setLocation [dbu $phy_x] [dbu $phy_y]
+$phy_inst setPlacementStatus FIRM
+
+# Place the slices at the corners
+# Each slice keeps its link edge outward and its crossbar corner toward the
+# die centre: X- north-west R0, Y- south-west MX, X+ north-east MY, Y+
+# south-east R180.
+set east_x [expr {$die_width - $slice_margin - $slice_width}]
+set north_y [expr {$die_height - $slice_margin - $slice_height}]
+foreach {port x y orient} [list xm $slice_margin $north_y R0 ym $slice_margin $slice_margin MX \
+    xp $east_x $north_y MY yp $east_x $slice_margin R180] {
+  place_macro -macro_name [dict get $slices $port] -location [list $x $y] -orientation $orient
+  puts [format "floorplan: %s at %.3f %.3f %s" [dict get $slices $port] $x $y $orient]
+}
+
+# Place the Z macros in a row under the PHY halo
+# Each lane gets a group of its two receive macros (first and second half
+# words), pins facing each other across a channel for the receive word
+# registers, and its transmit macro, pins facing the transmit registers.
+# Groups sit under the PHY's lanes, Z+ west and Z- east.
+set row_top [expr {$phy_y - $phy_halo}]
+foreach {direction pattern} [list plus $z_plus_pattern minus $z_minus_pattern] {
+  set receive {}
+  set transmit {}
+  foreach name [instances_of fakeregfile_*] {
+    if {![string match $pattern $name]} {
+      continue
+    }
+    switch [[[$block findInst $name] getMaster] getName] {
+      fakeregfile_128x64 { lappend receive $name }
+      fakeregfile_64x64 { lappend transmit $name }
+    }
+  }
+  if {[llength $receive] != 4 || [llength $transmit] != 2} {
+    error "floorplan: Z $direction has [llength $receive] receive and [llength $transmit] transmit macros"
+  }
+  set first_lane [expr {$direction eq "plus" ? 0 : 2}]
+  for {set lane 0} {$lane < 2} {incr lane} {
+    set group [list [lindex $receive $lane] MY [lindex $receive [expr {$lane + 2}]] R0 [lindex $transmit $lane] R0]
+    set centre [expr {$phy_x + $phy_width / 2 + $z_lane_pitch * ($first_lane + $lane - 1.5)}]
+    set widths 0.0
+    foreach {name orient} $group {
+      set widths [expr {$widths + [um [[[$block findInst $name] getMaster] getWidth]]}]
+    }
+    set x [expr {$centre - ($widths + 2 * $z_macro_channel) / 2}]
+    foreach {name orient} $group {
+      set master [[$block findInst $name] getMaster]
+      set y [expr {floor(($row_top - [um [$master getHeight]]) / 0.048) * 0.048}]
+      place_macro -macro_name $name -location [list [expr {round($x / 0.054) * 0.054}] $y] -orientation $orient
+      set x [expr {$x + [um [$master getWidth]] + $z_macro_channel}]
+    }
+  }
+}
+
+# Keep cells out of the PHY halo and wires off the PHY
+# The halo takes no cells; signal wires and supply straps cross it to the
+# PHY's pins. Over the PHY outline only the pin openings of its abstract
+# stay free: a strip on M5 for the signal pins and the supply pin cuts on
+# M7 and M9.
+set halo [list [expr {$phy_x - $phy_halo}] [expr {$phy_y - $phy_halo}] [expr {$phy_x + $phy_width + $phy_halo}] $die_height]
+odb::dbBlockage_create $block {*}[lmap v $halo {dbu $v}]
+set phy_top [expr {$phy_y + $phy_height}]
+set openings {M5 0.6 M7 1.1 M9 1.1}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+  set bottom [expr {[dict exists $openings $layer] ? [dict get $openings $layer] : 0.0}]
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [dbu $phy_x] [dbu [expr {$phy_y + $bottom}]] [dbu [expr {$phy_x + $phy_width}]] [dbu $phy_top]
+}
+
+# Cut rows around the macros and the halo
+# tapcell cuts 2 um around every macro; rows in the halo go first.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set x1 [um [$box xMin]]
+  set y1 [um [$box yMin]]
+  set x2 [um [$box xMax]]
+  set y2 [um [$box yMax]]
+  if {$y2 <= [lindex $halo 1] || $x2 <= [lindex $halo 0] || $x1 >= [lindex $halo 2]} {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set site_width [um [$site getWidth]]
+  odb::dbRow_destroy $row
+  set left [expr {int(floor(([lindex $halo 0] - $x1) / $site_width))}]
+  if {$left > 0} {
+    odb::dbRow_create $block ${name}_west $site [dbu $x1] [dbu $y1] $orient HORIZONTAL $left [dbu $site_width]
+  }
+  set start [expr {$x1 + ceil(([lindex $halo 2] - $x1) / $site_width) * $site_width}]
+  set right [expr {int(floor(($x2 - $start) / $site_width))}]
+  if {$right > 0} {
+    odb::dbRow_create $block ${name}_east $site [dbu $start] [dbu $y1] $orient HORIZONTAL $right [dbu $site_width]
+  }
+}
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_$tie_vt \
+  -endcap_master TAPCELL_ASAP7_75t_$tie_vt \
+  -halo_width_x 2 -halo_width_y 2
+
+# Place pins
+# Link ports face the slice that serves them, on the same stretch of the
+# die edge as the slice's own link pins. Network, APB, core clock, reset and
+# scan ports are on the south edge between the south slices, and the PHY
+# clocks and resets on the north edge beside the PHY.
+proc ports {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+proc pin_span {inst patterns} {
+  global block
+  set low Inf
+  set high -Inf
+  foreach iterm [[$block findInst $inst] getITerms] {
+    set name [[$iterm getMTerm] getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set box [$iterm getBBox]
+        set low [expr {min($low, [um [$box yMin]])}]
+        set high [expr {max($high, [um [$box yMax]])}]
+      }
+    }
+  }
+  return [list [expr {floor($low)}] [expr {ceil($high)}]]
+}
+
+foreach {port edge} {xm left ym left xp right yp right} {
+  set slice [dict get $slices $port]
+  lassign [pin_span $slice {link_in_* link_peer_ready}] low high
+  set_io_pin_constraint -region $edge:$low-$high -pin_names [ports [list ${port}_in_* ${port}_peer_ready]]
+  lassign [pin_span $slice {link_out_* link_ready}] low high
+  set_io_pin_constraint -region $edge:$low-$high -pin_names [ports [list ${port}_out_* ${port}_ready]]
+}
+set south_west [expr {$slice_margin + $slice_width + 1}]
+set south_east [expr {$die_width - $slice_margin - $slice_width - 1}]
+set south_span [expr {($south_east - $south_west) / 4}]
+set_io_pin_constraint -region bottom:$south_west-[expr {$south_west + $south_span}] \
+  -pin_names [ports {apb_*}]
+set_io_pin_constraint -region bottom:[expr {$south_west + $south_span}]-[expr {$south_east - $south_span}] \
+  -pin_names [ports {net_* core_clk core_rst_n}]
+set_io_pin_constraint -region bottom:[expr {$south_east - $south_span}]-$south_east \
+  -pin_names [ports {scan_en scan_in[*] scan_out[*]}]
+set north_west [expr {$slice_margin + $slice_width + 1}]
+set north_east [expr {$die_width - $slice_margin - $slice_width - 1}]
+set_io_pin_constraint -region top:$north_west-[expr {$phy_x - 1}] \
+  -pin_names [ports {zp_rx_clk zp_rx_rst_n z_tx_clk z_tx_rst_n}]
+set_io_pin_constraint -region top:[expr {$phy_x + $phy_width + 1}]-$north_east \
+  -pin_names [ports {zm_rx_clk zm_rx_rst_n}]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+  -min_distance 2 -min_distance_in_tracks
+
+# Build the power grid
+# M1 and M2 rails, M5 and M6 straps between the macros, and a mesh of M7,
+# M8 and M9 over the whole die but the PHY. The M7 and M9 straps of each
+# rail repeat every 8 um in line with the PHY's supply pins (VDD 4 um from
+# its west edge, then VSS, alternating), so the straps that cross the halo
+# form the supply bus onto those pins. The slices' own M6 straps join the
+# M7 straps above them.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+set mesh_pitch 8.0
+set mesh_offset [expr {fmod($phy_x + 4.0 - $core_margin, $mesh_pitch)}]
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$mesh_pitch / 2 - 0.544}] \
+  -pitch $mesh_pitch -offset $mesh_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$mesh_pitch / 2 - 1.6}] \
+  -pitch $mesh_pitch -offset 1.0 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$mesh_pitch / 2 - 1.6}] \
+  -pitch $mesh_pitch -offset $mesh_offset -starts_with POWER
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells rtr_slice
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+# Keep the top's M6 straps off the slices
+# The top routes on every third M6 track there, so a temporary M6
+# obstruction over each slice holds the core grid back while it is built.
+set slice_guards {}
+foreach name [dict values $slices] {
+  set box [[$block findInst $name] getBBox]
+  lappend slice_guards [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
+    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+pdngen
+foreach guard $slice_guards {
+  odb::dbObstruction_destroy $guard
+}
+
+# Extend the bus straps onto the PHY's supply pins
+# pdngen stops the straps at the last M8 crossing below the PHY; each M7
+# and M9 strap in line with a pin of its net is drawn on to the pin's top.
+foreach net {VDD VSS} {
+  set top_ends {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ni {M7 M9}} {
+        continue
+      }
+      set key [list [[$box getTechLayer] getName] [$box xMin] [$box xMax]]
+      if {[$box yMax] <= [dbu $phy_y] && (![dict exists $top_ends $key] || [dict get $top_ends $key] < [$box yMax])} {
+        dict set top_ends $key [$box yMax]
+      }
+    }
+  }
+  set bus [odb::dbSWire_create [$block findNet $net] ROUTED]
+  set count 0
+  foreach mpin [[[$phy_inst getMaster] findMTerm $net] getMPins] {
+    foreach shape [$mpin getGeometry] {
+      set layer [[$shape getTechLayer] getName]
+      set centre [expr {[dbu $phy_x] + ([$shape xMin] + [$shape xMax]) / 2}]
+      set pin_top [expr {[dbu $phy_y] + [$shape yMax]}]
+      dict for {key end} $top_ends {
+        lassign $key strap_layer x1 x2
+        if {$strap_layer eq $layer && $x1 < $centre && $x2 > $centre} {
+          odb::dbSBox_create $bus [$shape getTechLayer] $x1 $end $x2 $pin_top STRIPE
+          incr count
+        }
+      }
+    }
+  }
+  puts "floorplan: $count $net bus straps drawn onto the PHY"
+}
+
+# Place the bumps
+# Bumps are supply pins on the M9 strap of their rail. Each rail has one
+# every 50 um both ways, the two rails 25 um apart, and a denser row along
+# the halo's south edge, each rail every 25 um, feeds the PHY's bus. None
+# stands over the PHY or its halo.
+set bump_length 8.0
+set dense_y [expr {[lindex $halo 1] - $bump_length / 2 - 1.0}]
+foreach net {VDD VSS} {
+  set bterm [odb::dbBTerm_create [$block findNet $net] $net]
+  $bterm setIoType INOUT
+  $bterm setSigType [expr {$net eq "VDD" ? "POWER" : "GROUND"}]
+  $bterm setSpecial
+}
+
+proc add_bump {net x y} {
+  global block phy_x mesh_pitch bump_length
+  set rail_offset [expr {$net eq "VDD" ? 4.0 : 0.0}]
+  set x [expr {$phy_x + $rail_offset + $mesh_pitch * round(($x - $phy_x - $rail_offset) / $mesh_pitch)}]
+  set x1 [dbu [expr {$x - 0.8}]]
+  set y1 [dbu [expr {$y - $bump_length / 2}]]
+  set x2 [dbu [expr {$x + 0.8}]]
+  set y2 [dbu [expr {$y + $bump_length / 2}]]
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && [$box xMin] <= $x1 && [$box xMax] >= $x2
+          && [$box yMin] <= $y1 && [$box yMax] >= $y2} {
+        set pin [odb::dbBPin_create [$block findBTerm $net]]
+        odb::dbBox_create $pin [$box getTechLayer] $x1 $y1 $x2 $y2
+        $pin setPlacementStatus FIRM
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set bumps 0
+foreach {net first} {VDD 25.0 VSS 50.0} {
+  for {set y $first} {$y < $die_height - 10} {set y [expr {$y + 50}]} {
+    for {set x $first} {$x < $die_width - 5} {set x [expr {$x + 50}]} {
+      if {$x > [lindex $halo 0] - 5 && $x < [lindex $halo 2] + 5 && $y > $dense_y - 15} {
+        continue
+      }
+      incr bumps [add_bump $net $x $y]
+    }
+  }
+}
+set dense 0
+for {set x [expr {[lindex $halo 0] + 6.25}]} {$x < [lindex $halo 2]} {set x [expr {$x + 12.5}]} {
+  incr dense [add_bump [expr {$dense % 2 ? "VSS" : "VDD"}] $x $dense_y]
+}
+puts "floorplan: $bumps bumps at 50 um and $dense along the halo"
+
+# Swap in scan flops
+scan_swap_flops $scan_skip_patterns
+
+write_db $build/2_floorplan.odb

@@ -1,0 +1,52 @@
+# Top block settings
+
+# Design
+set design rtr_top
+set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
+set clock_port core_clk
+set clock_period_ps 888.8
+set sdc_func constraints/rtr_top.func.sdc
+set sdc_shift constraints/rtr_top.shift.sdc
+
+# Hardened slice and PHY views
+set slice_views [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "build/rtr_slice"}]
+set block_views [dict create \
+  rtr_phy [dict create lef views/rtr_phy.lef \
+    ss views/rtr_phy_ss.lib tt views/rtr_phy_tt.lib ff views/rtr_phy_ff.lib] \
+  rtr_slice [dict create lef $slice_views/rtr_slice.lef \
+    ss $slice_views/rtr_slice_ss.lib tt $slice_views/rtr_slice_tt.lib ff $slice_views/rtr_slice_ff.lib]]
+
+# Read the slice and PHY views with the kit's
+# The shared setup reads the kit's views only. In OpenROAD these follow as
+# soon as its corners are defined, ahead of any netlist or database.
+if {[info commands define_corners] ne "" && [trace info execution define_corners] eq ""} {
+  trace add execution define_corners leave {apply {args {uplevel #0 source flow/rtr_top/views.tcl}}}
+}
+
+# Synthesis
+set synth_vts {LVT RVT SLVT}
+set synth_clock_gate_min_flops 0
+
+# Floorplan
+# Slices stand this far inside the die for the port buffers; channels are
+# the specification's 12 um at most.
+set slice_margin 4.32
+set slice_channel 12.0
+set phy_halo 10.0
+set die_aspect 1.4
+set core_margin 0.54
+set z_lane_pitch 50.0
+set z_plus_pattern {u_z_*_p.*}
+set z_minus_pattern {u_z_*_m.*}
+set z_macro_channel 11.5
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set top_routing_layer M7
+
+# Scan
+set scan_chains {core_clk {8 9 10 11} zp_rx_clk {12} zm_rx_clk {13} z_tx_clk {14} apb_clk {15}}
+set scan_skip_patterns {*.stage*}
+set scan_band 5.0
+
+# Placement
+set place_density 0.60
