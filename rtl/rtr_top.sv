@@ -157,9 +157,7 @@ module rtr_top
   logic [NUM_PORTS-1:0][4:0]          port_event;
 
   // Inner port slices
-  rtr_slice #(
-    .TABLE_ENTRIES (TABLE_ENTRIES)
-  ) u_slice_xp (
+  rtr_slice u_slice_xp (
     .core_clk        (core_clk),
     .rst_n           (core_rst_sync_n),
     .port_id         (2'd0),
@@ -192,9 +190,7 @@ module rtr_top
     .scan_out        (scan_out[1:0])
   );
 
-  rtr_slice #(
-    .TABLE_ENTRIES (TABLE_ENTRIES)
-  ) u_slice_xm (
+  rtr_slice u_slice_xm (
     .core_clk        (core_clk),
     .rst_n           (core_rst_sync_n),
     .port_id         (2'd1),
@@ -227,9 +223,7 @@ module rtr_top
     .scan_out        (scan_out[3:2])
   );
 
-  rtr_slice #(
-    .TABLE_ENTRIES (TABLE_ENTRIES)
-  ) u_slice_yp (
+  rtr_slice u_slice_yp (
     .core_clk        (core_clk),
     .rst_n           (core_rst_sync_n),
     .port_id         (2'd2),
@@ -262,9 +256,7 @@ module rtr_top
     .scan_out        (scan_out[5:4])
   );
 
-  rtr_slice #(
-    .TABLE_ENTRIES (TABLE_ENTRIES)
-  ) u_slice_ym (
+  rtr_slice u_slice_ym (
     .core_clk        (core_clk),
     .rst_n           (core_rst_sync_n),
     .port_id         (2'd3),
