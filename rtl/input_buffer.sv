@@ -126,8 +126,13 @@ module input_buffer
       if (pop) begin
         entries = {link_read, entries[3*ENTRY_BITS-1:ENTRY_BITS]};
       end
-      if (append && remaining < 8'd3) begin
-        entries[ENTRY_BITS*remaining[1:0] +: ENTRY_BITS] = new_entry;
+      // Append at a decoded position
+      // Yosys reads a write at a variable position as a shift by a negative offset, and Verilator
+      // simulates that shift wrongly once written back as Verilog. Tails are decoded for the same reason.
+      for (int k = 0; k < 3; k++) begin
+        if (append && remaining == 8'(k)) begin
+          entries[ENTRY_BITS*k +: ENTRY_BITS] = new_entry;
+        end
       end
       next_entry[3*ENTRY_BITS*v +: 3*ENTRY_BITS] = entries;
       next_count[8*v +: 8] = remaining + 8'(append);
@@ -147,10 +152,13 @@ module input_buffer
     end
   end
 
+  // Record the tail of each VC
   always_ff @(posedge clk) begin
     window_entry <= next_entry;
-    if (write) begin
-      tail[7*arrival_vc +: 7] <= alloc_slot;
+    for (int v = 0; v < NUM_VCS; v++) begin
+      if (write && arrival_vc == 3'(v)) begin
+        tail[7*v +: 7] <= alloc_slot;
+      end
     end
   end
 
