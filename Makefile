@@ -15,10 +15,12 @@ model:
 	$(MAKE) -C model
 
 # Slice through placement and its views
+# Later targets depend on these phony steps, never on the stage files, so
+# that a parallel make runs each stage once.
 slice-place:
 	$(MAKE) -f flow/rtr_slice.mk place
 
-slice-views:
+slice-views: slice-place
 	$(MAKE) -f flow/rtr_slice.mk views
 
 # Top through placement, on the slice's views
@@ -52,7 +54,7 @@ early-top: top-synth
 
 # Floorplan and scan rules on the placed slice, and their bad input
 check-floorplan: slice-place
-	$(MAKE) -f flow/rtr_slice.mk check_floorplan
+	env BLOCK=rtr_slice BUILD_DIR=build/rtr_slice THREADS=1 openroad -no_init -exit scripts/check_floorplan.tcl
 
 check-floorplan-case: slice-place
 	mkdir -p build/cases
@@ -71,7 +73,7 @@ scan-shift:
 # Continuous integration
 ci:
 	$(SIGNOFF) lock
-	$(MAKE) -j 4 bench early check-floorplan check-floorplan-case reset-xcheck
+	$(MAKE) -j 5 bench mutants early check-floorplan check-floorplan-case reset-xcheck
 
 clean:
 	rm -rf build/*

@@ -122,3 +122,38 @@ name = "rtr_phy"
 lef = "views/rtr_phy.lef"
 lib = { slow = "views/rtr_phy_ss.lib", typical = "views/rtr_phy_tt.lib", fast = "views/rtr_phy_ff.lib" }
 model = ["macros/rtr_phy.sv"]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+# Scan shift: functional ports keep the largest functional budgets
+[[timing.port]]
+name = "link_*"
+modes = ["shift"]
+input_ns = [0.0, 0.610]
+output_ns = [0.0, 0.682]
+
+[[timing.port]]
+name = "xbar_*"
+modes = ["shift"]
+input_ns = [0.0, 0.610]
+output_ns = [0.0, 0.682]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 0.610]
+output_ns = [0.0, 0.682]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 0.610]
+
+[[timing.port]]
+name = "port_id*"
+modes = ["shift"]
+input_ns = [0.0, 0.610]

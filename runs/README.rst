@@ -1,0 +1,67 @@
+Runs
+====
+
+Each row is one run that decided something. Timing is setup at the SS corner
+with ideal clocks and placement parasitics unless the row says otherwise, and
+every figure through the register files rests on their typical-only view, so
+it is an estimate. Hold, overflow and DRC are given once the run reaches the
+stage that measures them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells, area
+     - Commit
+     - Record
+   * - table size sweep
+     - slice
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 19,965 cells at 72 entries
+     - 91485b3
+     - ``table_size.rst``
+   * - slice place 1
+     - slice
+     - detailed placement
+     - -4.2
+     - -7.0
+     - not run
+     - none in a trial global route (27% used)
+     - not run
+     - 23,829 cells, 54.3% utilization
+     - 6440538
+     - ``rtr_slice_place.rst``
+   * - top place 1
+     - top
+     - detailed placement
+     - -283.1 (-169.3 on the top's own paths)
+     - -135,517
+     - not run
+     - trial global route stopped with overflow
+     - not run
+     - 70,267 cells, 58.9% utilization
+     - 25bccac (estimated slice views)
+     - ``rtr_top_place.rst``
+   * - bench 1
+     - top
+     - RTL simulation, 11 runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1.00 flit/cycle inner, 0.50 Z, 7 cycles
+     - d8e9199
+     - this page
