@@ -1,6 +1,8 @@
 // Link ready and acknowledge control
 
-module link_control (
+module link_control #(
+  parameter int ACK_GUARD_CYCLES = 32
+) (
   input  logic clk,
   input  logic rst_n,
 
@@ -16,10 +18,11 @@ module link_control (
   output logic fatal_pending
 );
 
-  logic ack_pending;
-  logic ack_seen;
-  logic peer_ready_last;
-  logic peer_fell;
+  logic       ack_pending;
+  logic       ack_seen;
+  logic [5:0] ack_guard;
+  logic       peer_ready_last;
+  logic       peer_fell;
 
   // Close on a fatal error, a software request or a falling peer ready
   assign peer_fell = peer_ready_last & ~peer_ready;
@@ -30,6 +33,7 @@ module link_control (
       receiver_open <= 1'b0;
       ack_pending <= 1'b1;
       ack_seen <= 1'b0;
+      ack_guard <= 6'(ACK_GUARD_CYCLES);
       fatal_pending <= 1'b0;
       peer_ready_last <= 1'b0;
     end else begin
@@ -43,13 +47,20 @@ module link_control (
       end
 
       // Open once the peer has acknowledged the closed state
+      // Acks that answer an earlier close can still be in flight for one link
+      // round trip after the ready rose, so none counts until the guard has run
+      // out after this close or after reset.
       if (flush) begin
         receiver_open <= 1'b0;
         ack_pending <= 1'b1;
         ack_seen <= 1'b0;
+        ack_guard <= 6'(ACK_GUARD_CYCLES);
       end else begin
+        if (ack_guard != 6'd0) begin
+          ack_guard <= ack_guard - 6'd1;
+        end
         if (!receiver_open) begin
-          ack_seen <= ack_seen | ack_received;
+          ack_seen <= ack_seen | (ack_received && (ack_guard == 6'd0));
           receiver_open <= ack_seen & ~fatal_pending;
         end
         if (receiver_open && peer_ready) begin

@@ -43,6 +43,16 @@ package rtr_bench_pkg;
   bit garbage_credit [7];
   int delay_rx_words [7];
   int delay_tx_words [7];
+  int rogue_reason [7];
+  bit credit_order_check [7];
+
+  // Z credit order check: credits received and slots known to be free, by VC
+  real z_tx_resumed_ns = 0.0;
+  int order_credits [7][2];
+  int order_freed [7][2];
+  bit order_owed [7];
+  int order_owed_vc [7];
+  int order_checked [7];
 
   // Router outputs are judged only once reset has acted on them
   bit watch_outputs = 0;
@@ -58,6 +68,7 @@ package rtr_bench_pkg;
   int send_total [7];
   longint data_received [7];
   longint data_sent [7];
+  int sent_by_vc [7][8];
   int closes [7];
   int pending_credits [7][8];
 
@@ -76,6 +87,8 @@ package rtr_bench_pkg;
       garbage_credit[p] = 0;
       delay_rx_words[p] = 8;
       delay_tx_words[p] = 8;
+      rogue_reason[p] = R_CLOSED;
+      credit_order_check[p] = 0;
     end
   endfunction
 
@@ -103,6 +116,7 @@ package rtr_bench_pkg;
         send_occupancy[p][v] = 0;
         receive_occupancy[p][v] = 0;
         pending_credits[p][v] = 0;
+        sent_by_vc[p][v] = 0;
       end
     end
   endfunction
@@ -198,10 +212,29 @@ package rtr_bench_pkg;
         pending_credits[p][v] = 0;
       end
       closes[p]++;
+      credit_order_check[p] = 0;
       void'(mark_may_lose(7'(1 << p), 7'(1 << p), 0));
     endfunction
 
   endclass
+
+  // Start checking the order of the credits from one Z link, with every credit home
+  function automatic void credit_order_start(input int p);
+    for (int b = 0; b < 2; b++) begin
+      order_credits[p][b] = 0;
+      order_freed[p][b] = 0;
+      z_freed_times[p - P_ZP][b].delete();
+    end
+    order_owed[p] = 0;
+    order_checked[p] = 0;
+    track_z_freed[p - P_ZP] = 1;
+    credit_order_check[p] = 1;
+  endfunction
+
+  function automatic void credit_order_stop(input int p);
+    credit_order_check[p] = 0;
+    track_z_freed[p - P_ZP] = 0;
+  endfunction
 
   function automatic int queued(input int p);
     return partner::queued(p);

@@ -27,6 +27,7 @@ package rtr_ref_model;
   localparam int R_CRC = 8;
   localparam int R_FATAL = 9;
   localparam int R_CLOSED = 10;
+  localparam int R_OVERFLOW = 11;
 
   // Scoreboard states
   localparam int S_EXPECT = 0;
@@ -144,6 +145,11 @@ package rtr_ref_model;
   int dropped_count = 0;
   int lost_allowed = 0;
   int next_tag = 1;
+
+  // Delivery times of flits from each Z partner by VC, while the partner checks
+  // the order of its credits; a delivered flit has left its receive queue
+  bit track_z_freed [2];
+  real z_freed_times [2][2][$];
 
   // Expected counter values since the last clear, by port
   int expect_crc [7];
@@ -397,6 +403,9 @@ package rtr_ref_model;
         end
       end
       if (order[key].size() > 0) void'(order[key].pop_front());
+      if ((e.src == P_ZP || e.src == P_ZM) && track_z_freed[e.src - P_ZP] && e.src_vc[2:1] == 2'd2) begin
+        z_freed_times[e.src - P_ZP][e.src_vc[0]].push_back($realtime);
+      end
       entries[tag].state = S_ARRIVED;
       entries[tag].arrive_cycle = cycle;
       outstanding.delete(tag);
@@ -528,6 +537,7 @@ package rtr_ref_model;
         R_CRC: return "CRC error";
         R_FATAL: return "uncorrectable control";
         R_CLOSED: return "receiver closed";
+        R_OVERFLOW: return "sent beyond the credits";
         default: return "?";
       endcase
     endfunction

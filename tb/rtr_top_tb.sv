@@ -9,6 +9,10 @@ module rtr_top_tb;
   import rtr_bench_pkg::*;
   import rtr_phy_link_pkg::*;
 
+  // Z transmit queue and staging sizes of the specification, in flits
+  localparam int Z_TX_FLITS = 32;
+  localparam int Z_STAGING_SLOTS = 2;
+
   // Clock periods in ns. The partner dies' clocks run a little faster than our
   // transmit clock, so that pass-through traffic can fill every transmit slot.
   real core_period = 0.8888;
@@ -205,9 +209,15 @@ module rtr_top_tb;
     forever #(ZM_RX_PERIOD / 2.0) zm_rx_clk = ~zm_rx_clk;
   end
 
+  // The transmit clock can be held low to stall the Z transmit side
+  bit z_tx_hold = 0;
+
   initial begin
     #0.277;
-    forever #(Z_TX_PERIOD / 2.0) z_tx_clk = ~z_tx_clk;
+    forever begin
+      #(Z_TX_PERIOD / 2.0);
+      if (z_tx_clk || !z_tx_hold) z_tx_clk = ~z_tx_clk;
+    end
   end
 
   initial begin
@@ -636,31 +646,83 @@ module rtr_top_tb;
 
   // The router's credits toward one partner, counted by filling the partner
   task automatic check_router_credits(input int port, input int src, input int per_vc, input string what);
+    check_router_credits_from(port, 7'(1 << src), per_vc, what);
+  endtask
+
+  // Queue flits for one output from some inputs and count them by output VC. Each input VC
+  // keeps one output VC, so that no flit waits behind another VC's flit. Class 3 is skipped
+  // where it cannot reach the output.
+  function automatic void push_fill(input int port, input bit [6:0] sources, input int per_vc, output int counts [8]);
+    bit [2:0] classes [4];
+    int class_vc [7][4];
+    bit class_ok [7][4];
+    classes = '{3'd0, 3'd2, 3'd1, 3'd6};
+    for (int v = 0; v < 8; v++) counts[v] = 0;
+    for (int src = 0; src < 7; src++) begin
+      for (int c = 0; c < 4; c++) begin
+        class_vc[src][c] = -1;
+        class_ok[src][c] = 1;
+      end
+    end
+    for (int n = 0; n < per_vc; n++) begin
+      for (int src = 0; src < 7; src++) begin
+        if (!sources[src]) continue;
+        for (int c = 0; c < 4; c++) begin
+          bit [31:0] header;
+          int reason;
+          int out_port;
+          bit [2:0] out_vc;
+          for (int tries = 0; tries < 50 && class_ok[src][c]; tries++) begin
+            if (!find_header(src, classes[c], port, R_OK, header)) begin
+              class_ok[src][c] = 0;
+              break;
+            end
+            route(src, classes[c], header, reason, out_port, out_vc);
+            if (class_vc[src][c] < 0) class_vc[src][c] = int'(out_vc);
+            if (int'(out_vc) == class_vc[src][c]) begin
+              counts[out_vc]++;
+              push(src, classes[c], header, INJ_NONE, 0, 0);
+              break;
+            end
+          end
+        end
+      end
+    end
+  endfunction
+
+  // The router's credits toward one partner, counted by filling the partner from some inputs
+  task automatic check_router_credits_from(input int port, input bit [6:0] sources, input int per_vc,
+                                           input string what);
     int counts [8];
     int expected;
     int pool;
     int first_count;
     int last;
     int still;
-    bit [2:0] classes [3];
-    classes = '{3'd0, 3'd2, 3'd1};
-    for (int v = 0; v < 8; v++) counts[v] = 0;
+    int saved_pct;
+    int waited;
+    int held;
+
+    // Load the partner on several VCs while it drains slowly, so that credits of one VC
+    // return while the others are held
+    saved_pct = drain_pct[port];
+    drain_pct[port] = 25;
+    push_fill(port, sources, per_vc, counts);
+    drain(6000, $sformatf("%s, slow draining", what));
+    drain_pct[port] = saved_pct;
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      waited++;
+      held = 0;
+      for (int v = 0; v < 8; v++) held += receive_occupancy[port][v];
+    end while (held > 0 && waited < 2000);
+
+    // Stall the partner and count what the router sends
     wait_core(100);
     hold_drain[port] = 1;
     first_count = int'(data_received[port]);
-    for (int n = 0; n < per_vc; n++) begin
-      for (int c = 0; c < 3; c++) begin
-        bit [31:0] header;
-        int reason;
-        int out_port;
-        bit [2:0] out_vc;
-        if (find_header(src, classes[c], port, R_OK, header)) begin
-          route(src, classes[c], header, reason, out_port, out_vc);
-          counts[out_vc]++;
-          push(src, classes[c], header, INJ_NONE, 0, 0);
-        end
-      end
-    end
+    push_fill(port, sources, per_vc, counts);
     expected = 0;
     pool = 0;
     for (int v = 0; v < 8; v++) begin
@@ -681,8 +743,11 @@ module rtr_top_tb;
       last = int'(data_received[port]);
     end
     if (last - first_count != expected) begin
-      error($sformatf("%s: router sent %0d flits into a stalled %s partner, its credits allow %0d", what,
-                      last - first_count, port_name(port), expected));
+      string s;
+      s = "";
+      for (int v = 0; v < 8; v++) s = {s, $sformatf(" %0d/%0d", receive_occupancy[port][v], counts[v])};
+      error($sformatf("%s: router sent %0d flits into a stalled %s partner, its credits allow %0d (held/sent by vc:%s)",
+                      what, last - first_count, port_name(port), expected, s));
     end else begin
       note($sformatf("%s: router filled the %s partner with exactly %0d flits", what, port_name(port), expected));
     end
@@ -768,6 +833,19 @@ module rtr_top_tb;
       r = real'(z_end[p] - z_start[p]) / real'(z_edges);
       note($sformatf("%s output: %0d flits in %0d transmit cycles", port_name(p), z_end[p] - z_start[p], z_edges));
       if (r < z_rate) z_rate = r;
+    end
+    // An inner port moves one flit per cycle and a Z link one flit per two PHY cycles
+    for (int p = 0; p < 4; p++) begin
+      if (inner_after[p] - inner_before[p] < 1600 - 2) begin
+        error($sformatf("%s output moved %0d flits in 1600 cycles, below one per cycle", port_name(p),
+                        inner_after[p] - inner_before[p]));
+      end
+    end
+    for (int p = 5; p < 7; p++) begin
+      if (z_end[p] - z_start[p] < z_edges / 2 - 2) begin
+        error($sformatf("%s output moved %0d flits in %0d transmit cycles, below one per two cycles", port_name(p),
+                        z_end[p] - z_start[p], z_edges));
+      end
     end
     $display("FIGURE inner_flits_per_cycle %0.4f", inner_rate);
     $display("FIGURE z_flits_per_cycle %0.4f", z_rate);
@@ -875,6 +953,18 @@ module rtr_top_tb;
     end
   endtask
 
+  // Read the counters again: reads must leave them as they were
+  task automatic check_reads_keep_counts();
+    int first;
+    int value;
+    check_counts(7'h7F, 1);
+    for (int p = loop_start; p < 7; p++) begin
+      read_count(p, 4, first);
+      read_count(p, 4, value);
+      if (value != first) error($sformatf("%s: flushed count read %0d, then %0d", port_name(p), first, value));
+    end
+  endtask
+
   task automatic test_errors();
     bring_up(10, 10);
     program_place(2, 1, 5, 0, 3, 0, 3, 1, 1);
@@ -925,6 +1015,7 @@ module rtr_top_tb;
     drain(6000, "fatal errors");
     final_check();
     check_counts(7'h7F, 1);
+    check_reads_keep_counts();
     check_credits_home(7'h7F, "fatal errors");
     check_router_credits(P_XP, P_XM, 40, "X+ credits");
     check_router_credits(P_NET, P_YP, 40, "net credits");
@@ -1163,12 +1254,23 @@ module rtr_top_tb;
   task automatic flush_case(input int src, input int out, input int count);
     int flushed_before;
     int flushed_after;
+    int discards_before;
+    int discards_after;
     int held;
     note($sformatf("%s input buffer holding flits when its partner closes", port_name(src)));
+
+    // Forget flits lost in earlier link events, which the held count must not include
+    final_check();
     read_count(src, 4, flushed_before);
+    read_count(src, 3, discards_before);
     hold_drain[out] = 1;
     for (int n = 0; n < count; n++) void'(push_to(src, 3'(2 * (n % 2)), out));
     wait_core(600);
+    read_count(src, 3, discards_after);
+    if (discards_after != discards_before) begin
+      error($sformatf("%s: %0d flits discarded while the partner kept to its credits", port_name(src),
+                      discards_after - discards_before));
+    end
     held = expect_flushed(src, 0);
     note($sformatf("%0d flits held in the %s input", held, port_name(src)));
     if (held == 0) error($sformatf("bench: nothing held in the %s input", port_name(src)));
@@ -1333,6 +1435,74 @@ module rtr_top_tb;
     check_router_credits(P_XP, P_XM, 40, "X+ credits after down");
     check_router_credits(P_ZP, P_NET, 25, "Z+ credits after down");
     drain(6000, "credit fill");
+    z_down_share_case(P_XM, P_ZP, P_YM);
+    z_down_share_case(P_XM, P_ZM, P_YM);
+    check_router_credits(P_XM, P_XP, 40, "X- credits");
+    check_router_credits(P_YM, P_YP, 40, "Y- credits");
+    drain(6000, "credit fill");
+    final_check();
+  endtask
+
+  // Flits of a partner that the router has taken from its input and credited
+  function automatic int credited(input int p);
+    int n;
+    n = int'(data_sent[p]) - send_total[p];
+    for (int v = 0; v < 8; v++) n -= send_occupancy[p][v];
+    return n;
+  endfunction
+
+  // Flits from a Z input for an output that is down, with its link closed, compete with three
+  // inner inputs for that output, while the Z input's other VC waits for a stalled output.
+  // Round robin over the inputs gives the Z input turns like theirs, which it shares with the
+  // blocked head of its other VC, so its flits must leave at a quarter of their rate or more.
+  task automatic z_down_share_case(input int out, input int z, input int stalled);
+    int inner [3];
+    int start [7];
+    int stop [7];
+    int z_start;
+    int z_stop;
+    int least;
+    inner = '{P_XP, P_YP, P_NET};
+    note($sformatf("%s down with its link closed, %s vc 4 and three inner inputs sending to it, %s vc 5 held by %s",
+                   port_name(out), port_name(z), port_name(z), port_name(stalled)));
+    hold_drain[stalled] = 1;
+    for (int n = 0; n < 110; n++) void'(push_to(P_YP, 3'd6, stalled));
+    wait_core(300);
+    hold_closed[out] = 1;
+    request_close[out] = 1;
+    wait_core(60);
+    reg_write(16'h00C, 32'(1 << out));
+    for (int n = 0; n < 400; n++) begin
+      foreach (inner[i]) void'(push_to(inner[i], 3'd0, out));
+    end
+    for (int n = 0; n < 250; n++) void'(push_to(z, 3'd4, out));
+    for (int n = 0; n < 70; n++) void'(push_to(z, 3'd5, stalled));
+    wait_core(500);
+    @(negedge core_clk);
+    for (int p = 0; p < 7; p++) start[p] = credited(p);
+    z_start = sent_by_vc[z][4] - send_occupancy[z][4];
+    repeat (900) @(negedge core_clk);
+    for (int p = 0; p < 7; p++) stop[p] = credited(p);
+    z_stop = sent_by_vc[z][4] - send_occupancy[z][4];
+    least = 1000;
+    foreach (inner[i]) begin
+      if (stop[inner[i]] - start[inner[i]] < least) least = stop[inner[i]] - start[inner[i]];
+    end
+    note($sformatf("in 900 cycles %s freed %0d flits of vc 4, the inner inputs at least %0d each", port_name(z),
+                   z_stop - z_start, least));
+    if (4 * (z_stop - z_start) < least) begin
+      error($sformatf("%s flits for down %s left at %0d in 900 cycles, inner inputs at %0d", port_name(z),
+                      port_name(out), z_stop - z_start, least));
+    end
+    for (int p = 0; p < 7; p++) begin
+      for (int v = 0; v < 8; v++) send_queue[p][v].delete();
+    end
+    hold_drain[stalled] = 0;
+    drain(4000, "output down and closed");
+    check_credits_home(7'h7F & ~7'(1 << out), "output down and closed");
+    reg_write(16'h00C, 32'h0);
+    hold_closed[out] = 0;
+    wait_links_up(7'(1 << out), 4000, $sformatf("%s reopened", port_name(out)));
   endtask
 
   //--------------------------------------------------------------------------
@@ -1347,6 +1517,35 @@ module rtr_top_tb;
     apb_access(write, addr, 32'hFFFF_FFFF, data, err);
     if (!err) error($sformatf("APB %s of %h ended without pslverr", kind, addr));
     if (!write && data != 0) error($sformatf("APB read of bad address %h returned %h", addr, data));
+  endtask
+
+  // Table entry of a sweep pattern: pattern 1 inverts the port and descend bits of pattern 0
+  function automatic bit [4:0] table_pattern(input int i, input int pass);
+    bit [2:0] port;
+    bit descend;
+    port = 3'(i % 8);
+    descend = 1'((i / 8) % 2);
+    if (pass == 1) return {1'b1, !descend, ~port};
+    return {1'b1, descend, port};
+  endfunction
+
+  // Route one flit through every region index on each input that reads a table
+  task automatic table_sweep(input string what);
+    for (int i = loop_start; i < table_entries; i++) begin
+      for (int p = 0; p < 5; p++) begin
+        bit [1:0] dx;
+        bit [1:0] dy;
+        dx = my_x;
+        dy = my_y;
+        while (dx == my_x && dy == my_y) begin
+          dx = 2'($urandom);
+          dy = 2'($urandom);
+        end
+        push(p, 3'd0, make_header(dx, dy, 3'($urandom), 7'(i), 0), INJ_NONE, 0, 0);
+      end
+    end
+    drain(4000, what);
+    final_check();
   endtask
 
   task automatic test_apb();
@@ -1382,11 +1581,19 @@ module rtr_top_tb;
     reg_write(16'h01C, 32'h0000_0000);
     reg_write(16'h000, 32'h1234_5678);
     reg_expect(16'h000, 32'h5254_0100, "ID after a write");
-    for (int i = 0; i < table_entries; i++) begin
-      reg_write(16'(16'h100 + 4 * i), 32'hFFFF_FFE0 | 32'((i * 7 + 3) % 32));
-    end
-    for (int i = 0; i < table_entries; i++) begin
-      reg_expect(16'(16'h100 + 4 * i), 32'((i * 7 + 3) % 32), $sformatf("ROUTE[%0d]", i));
+
+    // Every table entry in use, unprogrammed and then with two complementary patterns
+    note("route tables");
+    program_place(1, 2, 3, 1, 1, 2, 2, 0, 0);
+    table_sweep("unprogrammed tables");
+    for (int pass = loop_start; pass < 2; pass++) begin
+      for (int i = 0; i < table_entries; i++) begin
+        reg_write(16'(16'h100 + 4 * i), 32'hFFFF_FFE0 | 32'(table_pattern(i, pass)));
+      end
+      for (int i = 0; i < table_entries; i++) begin
+        reg_expect(16'(16'h100 + 4 * i), 32'(table_pattern(i, pass)), $sformatf("ROUTE[%0d]", i));
+      end
+      table_sweep($sformatf("table pattern %0d", pass));
     end
     program_place(1, 2, 3, 0, 3, 0, 3, 1, 1);
     reg_expect(16'h004, 32'h0003_0201, "COORD");
@@ -1399,7 +1606,7 @@ module rtr_top_tb;
       expect_slverr(0, bad[i]);
       expect_slverr(1, bad[i]);
     end
-    reg_expect(16'h100, 32'h3, "ROUTE[0] after a write to ROUTE[72]");
+    reg_expect(16'h100, 32'(table_pattern(0, 1)), "ROUTE[0] after a write to ROUTE[72]");
     reg_expect(16'h004, 32'h0003_0201, "COORD after bad writes");
 
     // Link down bits, with traffic to the outputs
@@ -1430,6 +1637,17 @@ module rtr_top_tb;
     expect_corrected[3] = 0;
     expect_discard[4] = 0;
     check_counts(7'h1F, 1);
+
+    // Clear every counter with a write
+    for (int p = loop_start; p < 7; p++) begin
+      for (int k = loop_start; k < 5; k++) reg_write(16'(32'h400 + 32 * p + 4 * k), 32'hFFFF_FFFF);
+    end
+    clear_expected();
+    for (int p = loop_start; p < 7; p++) begin
+      for (int k = loop_start; k < 5; k++) begin
+        reg_expect(16'(32'h400 + 32 * p + 4 * k), 32'h0, $sformatf("COUNT[%0d][%0d] after a write", p, k));
+      end
+    end
 
     // Interrupt status, enable and the irq output
     note("interrupts");
@@ -1566,6 +1784,108 @@ module rtr_top_tb;
     drain(3000, "zroute");
     final_check();
     check_counts(7'h60, 1);
+
+    // Receive queues filled to their credits, then a flit beyond them
+    z_overflow_case();
+    check_counts(7'h60, 1);
+    check_credits_home(7'h7F, "Z overflow");
+
+    // Transmit side stalled at four positions of the Z+ transmit read pointer
+    for (int episode = loop_start; episode < 4; episode++) z_hold_case(episode);
+    final_check();
+    check_credits_home(7'h7F, "transmit clock held");
+
+    // Staging slots of the crossing VCs, with the Z partners stalled
+    program_place(1, 2, 0, 1, 2, 1, 3, 0, 0);
+    check_router_credits_from(P_ZM, 7'h1F, 6, "Z- dateline VC");
+    drain(3000, "Z- dateline VC");
+    program_place(1, 2, 7, 1, 2, 1, 3, 0, 0);
+    check_router_credits_from(P_ZP, 7'h1F, 6, "Z+ dateline VC");
+    drain(3000, "Z+ dateline VC");
+    final_check();
+    check_credits_home(7'h7F, "zroute");
+  endtask
+
+  // A Z partner that sends beyond its credits must see the extra flit dropped and counted,
+  // with no credit for it
+  task automatic z_overflow_case();
+    int waited;
+    note("Z receive queues full, then one flit beyond the credits on each");
+    hold_closed[P_XP] = 1;
+    request_close[P_XP] = 1;
+    wait_core(60);
+    for (int n = 0; n < 64; n++) begin
+      void'(push_to(P_ZP, 3'd4, P_XP));
+      void'(push_to(P_ZM, 3'd4, P_XP));
+    end
+    waited = 0;
+    while ((send_occupancy[P_ZP][4] < 64 || send_occupancy[P_ZM][4] < 64) && waited < 3000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 3000) error("bench: Z partners did not fill the receive queues");
+    wait_core(100);
+    for (int p = P_ZP; p <= P_ZM; p++) begin
+      bit [31:0] header;
+      void'(find_header(p, 3'd4, P_XP, R_OK, header));
+      push_rogue(p, 3'd4, header);
+      rogue_reason[p] = R_OVERFLOW;
+      rogue[p] = 1;
+    end
+    waited = 0;
+    while ((rogue_queue[P_ZP].size() > 0 || rogue_queue[P_ZM].size() > 0) && waited < 1000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    wait_core(200);
+    for (int p = P_ZP; p <= P_ZM; p++) begin
+      rogue[p] = 0;
+      rogue_reason[p] = R_CLOSED;
+    end
+    hold_closed[P_XP] = 0;
+    wait_links_up(7'h01, 4000, "X+ reopened");
+    drain(4000, "full receive queues");
+    final_check();
+  endtask
+
+  // Hold the transmit clock while flits queue for Z+ and both Z partners send on both VCs.
+  // The router must take exactly the transmit queue and the staging slots of flits for Z+,
+  // and when the clock runs again the credits for the freed receive slots take turns by VC.
+  task automatic z_hold_case(input int episode);
+    int sent_before;
+    int accepted;
+    note($sformatf("transmit clock held, episode %0d", episode));
+    for (int p = P_ZP; p <= P_ZM; p++) credit_order_start(p);
+    @(negedge z_tx_clk);
+    z_tx_hold = 1;
+    wait_core(4);
+    sent_before = int'(data_sent[P_XM]);
+    for (int n = 0; n < 60; n++) void'(push_to(P_XM, 3'd0, P_ZP));
+    for (int n = 0; n < 48; n++) begin
+      void'(push_to(P_ZP, 3'd4, P_YP));
+      void'(push_to(P_ZP, 3'd5, P_YP));
+      void'(push_to(P_ZM, 3'd4, P_YM));
+      void'(push_to(P_ZM, 3'd5, P_YM));
+    end
+    wait_core(500);
+    accepted = int'(data_sent[P_XM]) - sent_before;
+    for (int v = 0; v < 8; v++) accepted -= send_occupancy[P_XM][v];
+    if (accepted != Z_TX_FLITS + Z_STAGING_SLOTS) begin
+      error($sformatf("with the transmit clock held the router took %0d flits for Z+, expected %0d", accepted,
+                      Z_TX_FLITS + Z_STAGING_SLOTS));
+    end else begin
+      note($sformatf("router took %0d flits for Z+ with the transmit clock held", accepted));
+    end
+    z_tx_resumed_ns = $realtime;
+    z_tx_hold = 0;
+    drain(4000, "transmit clock running again");
+    void'(push_to(P_XM, 3'd0, P_ZP));
+    drain(2000, "one flit to move the read pointer");
+    for (int p = P_ZP; p <= P_ZM; p++) begin
+      if (order_checked[p] < 90) error($sformatf("bench: only %0d %s credits checked for order", order_checked[p],
+                                                 port_name(p)));
+      credit_order_stop(p);
+    end
   endtask
 
   //--------------------------------------------------------------------------

@@ -51,7 +51,8 @@ module rtr_z_partner #(
       it = rogue_queue[PORT].pop_front();
       c = make_control(KIND_DATA, it.vc, 0, 0, partner_open[PORT], ack_bit(PORT));
       f = seal(it.body, c);
-      sent(f, int'(tag_of(it.body)), PORT, it.vc, R_CLOSED);
+      sent(f, int'(tag_of(it.body)), PORT, it.vc, rogue_reason[PORT]);
+      if (rogue_reason[PORT] == R_OVERFLOW) expect_discard[PORT]++;
       return f;
     end
     if (!up) begin
@@ -87,6 +88,7 @@ module rtr_z_partner #(
       sent(f, int'(tag_of(it.body)), PORT, 3'(pick), forced);
       send_occupancy[PORT][pick]++;
       data_sent[PORT]++;
+      sent_by_vc[PORT][pick]++;
       vc_next = pick + 1;
       return f;
     end
@@ -125,6 +127,32 @@ module rtr_z_partner #(
     decoded_t d;
     d = secded_decode(w[15:0]);
     return w[127:32] == PATTERN_A && !d.uncorrectable && d.data[1:0] == KIND_TRAIN;
+  endfunction
+
+  // Check that credits of the two VCs take turns while both are owed
+  // A slot counts as free once its flit was delivered longer ago than the credit
+  // loop takes: the freed count crossing, one credit slot and the PHY delay line.
+  function automatic void credit_order(input bit [2:0] cr_vc);
+    real cutoff;
+    int a;
+    int b;
+    cutoff = $realtime - real'(delay_tx_words[PORT] + 16) * 1.1428;
+    for (int v = 0; v < 2; v++) begin
+      while (z_freed_times[PORT - P_ZP][v].size() > 0 && z_freed_times[PORT - P_ZP][v][0] <= cutoff) begin
+        void'(z_freed_times[PORT - P_ZP][v].pop_front());
+        order_freed[PORT][v]++;
+      end
+    end
+    a = int'(cr_vc[0]);
+    b = 1 - a;
+    if (order_owed[PORT] && a != order_owed_vc[PORT]) begin
+      error($sformatf("%s: credit for vc %0d while vc %0d had its turn (%0d of its flits delivered, %0d credited)",
+                      port_name(PORT), 4 + a, 4 + b, order_freed[PORT][b], order_credits[PORT][b]));
+    end
+    order_credits[PORT][a]++;
+    order_checked[PORT]++;
+    order_owed[PORT] = order_freed[PORT][b] > order_credits[PORT][b] && cutoff >= z_tx_resumed_ns;
+    order_owed_vc[PORT] = b;
   endfunction
 
   // Lose alignment after a fault of the router's transmitter
@@ -171,6 +199,7 @@ module rtr_z_partner #(
         error($sformatf("%s: credit for vc %0d with no flit outstanding", port_name(PORT), c.cr_vc));
       end else begin
         send_occupancy[PORT][c.cr_vc]--;
+        if (credit_order_check[PORT]) credit_order(c.cr_vc);
       end
     end
     if (c.kind == KIND_DATA) begin
