@@ -68,22 +68,21 @@ set_output_delay {*}$apb -max 5000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # Scan enable
-# It stays free in this mode, so that shift paths are repaired too. It is
-# timed against core_clk with a quarter of the period outside, because the
-# other domains take it within the one-period crossing bounds below.
-set_input_delay {*}$core -max 222 [get_ports scan_en]
-set_input_delay {*}$core -min 0 [get_ports scan_en]
+# The enable is low in functional operation, so it is held there, as in the
+# slice. Shift paths are timed in the shift mode.
+set_case_analysis 0 [get_ports scan_en]
 
 # Scan chains
 # Chains 0 to 11 are on core_clk, then one each on zp_rx_clk, zm_rx_clk,
-# z_tx_clk and apb_clk; each port gets half of its clock's period.
-foreach {clock budget chains} [list $core 444 {0 11} $zp_rx 571 {12 12} $zm_rx 571 {13 13} \
-    $z_tx 571 {14 14} $apb 5000 {15 15}] {
+# z_tx_clk and apb_clk. In this mode the scan pins carry no data that an
+# outside register samples at speed, so each gets 100 ps outside; the shift
+# mode times them at the shift rate.
+foreach {clock chains} [list $core {0 11} $zp_rx {12 12} $zm_rx {13 13} $z_tx {14 14} $apb {15 15}] {
   lassign $chains first last
   for {set chain $first} {$chain <= $last} {incr chain} {
-    set_input_delay {*}$clock -max $budget [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$clock -max 100 [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$clock -min 0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$clock -max $budget [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$clock -max 100 [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$clock -min 0 [get_ports "scan_out\[$chain\]"]
   }
 }

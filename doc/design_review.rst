@@ -165,9 +165,15 @@ sign-off command.
      - high
      - A closed receiver opens only after it has received a flit with ack
        set, which the peer sends once it has stopped and reset its credits.
-       The link delivers in order, so no older flit follows.
+       The link delivers in order, so no older data flit follows. Acks that
+       answer an earlier close can still be in flight for a round trip after
+       the link came up, so an ack counts only after a guard that is loaded
+       at every close and at reset release (the link message model found the
+       case without the guard).
      - ``+test=ready`` (ready-low pulses of one cycle on each link,
-       including Z). Link message model (``make model``).
+       including Z). Link message model (``make model``), which rejects the
+       rule without the guard. The stale-ack sequence is not yet a bench
+       case, and the Z guard is not yet sized for the full Z round trip.
    * - S4
      - Flits for a down output were discarded at route compute, so flits
        buffered before the down bit was set still requested the dead link

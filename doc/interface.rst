@@ -497,8 +497,9 @@ In each cycle the slice may present one request. The grant comes back in the
 same cycle. A granted flit leaves the slice's buffer, its slot is freed and a
 credit for its input VC is queued toward the upstream neighbour. A request that
 is not granted need not be repeated, and the slice may present another VC in
-the next cycle. The flit reaches the destination's ``xbar_out_flit`` one cycle
-after the grant.
+the next cycle. The top registers the flit with the grant at its crossbar
+input, so the flit reaches the destination's ``xbar_out_flit`` two cycles after
+the grant.
 
 Each ``cfg_event`` pulse counts one event for the port ``port_id``. When two
 events of one kind fall in one cycle, the slice reports the second in a later

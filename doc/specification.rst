@@ -389,21 +389,22 @@ moment its credit frees the sender's counter, follows from the pipeline:
      - Step
    * - 0
      - grant in the sending router, occupancy + 1
-   * - 1 to 3
-     - top output register, slice input register, link output register
-   * - 4 to 7
+   * - 1 to 4
+     - crossbar input register, top output register, slice input register,
+       link output register
+   * - 5 to 8
      - receiving router: input register, route compute, buffer write, read and
        grant, which frees the slot
-   * - 8 to 9
+   * - 9 to 10
      - credit queued, placed in the next outgoing header and registered
-   * - 10 to 12
+   * - 11 to 13
      - sending router: input register, credit registered toward the top,
        occupancy − 1
 
-The loop inside the two routers is therefore 12 cycles. With L further cycles
+The loop inside the two routers is therefore 13 cycles. With L further cycles
 each way in the die-to-die link outside the block, a lone VC with its 100 slots
-keeps one flit per cycle while 12 + 2L ≤ 100, that is for L up to 44 cycles
-(39 ns). Traffic spread over all eight VCs may use all 128 slots.
+keeps one flit per cycle while 13 + 2L ≤ 100, that is for L up to 43 cycles
+(38 ns). Traffic spread over all eight VCs may use all 128 slots.
 
 A Z link sends one flit every 2 × 1.1428 ns = 2.286 ns, so the 64 flits that
 one VC may have in flight take 64 × 2.286 ns = 146 ns to send. The loop must
@@ -443,14 +444,17 @@ an uncontended flit, is planned at four cycles. The die network keeps one flit
 per cycle if it sends the next flit within four cycles of a returned credit.
 
 The staging buffer is released when the outer allocator moves a flit into the
-transmit queue. At one grant every two core cycles, two slots per direction and
-VC cover a staging loop of four core cycles. The Z link itself needs only
-0.389 flit per core cycle (437.5 Mflit/s at 1.125 GHz).
+transmit queue. The loop runs from the inner grant through the crossbar's two
+registers and the staging write to the outer grant, and the inner allocator
+counts the release in the cycle it arrives, so the loop takes four core cycles.
+At one grant every two core cycles, two slots per direction and VC cover it.
+The Z link itself needs only 0.389 flit per core cycle (437.5 Mflit/s at
+1.125 GHz).
 
 Pipeline
 ========
 
-The uncontended path from an inner port to an inner port has seven stages:
+The uncontended path from an inner port to an inner port has eight stages:
 
 .. list-table:: Inner pipeline
    :header-rows: 1
@@ -471,20 +475,23 @@ The uncontended path from an inner port to an inner port has seven stages:
        the read address of the next head flit
    * - 4
      - slice and top
-     - head flit read from the macros, request from a register, allocation and
-       crossbar traversal in the same cycle
+     - head flit read from the macros, request from a register and allocation
+       in the same cycle, flit and grant registered at the crossbar input
    * - 5
      - top
-     - output register toward the destination
+     - crossbar traversal with the registered grant
    * - 6
+     - top
+     - output register toward the destination
+   * - 7
      - slice
      - destination slice input register
-   * - 7
+   * - 8
      - slice
      - header with credit, ready and ack, SECDED and CRC, link output register
 
 A flit whose ``in_valid`` is seen in cycle 0 leaves with ``out_valid`` in cycle
-7. The bound is ten cycles and is fixed, because the neighbouring dies size
+8. The bound is ten cycles and is fixed, because the neighbouring dies size
 their buffers to it. The testbench measures the real value.
 
 Allocation takes one cycle across the boundary between the levels. The slice's
@@ -497,6 +504,13 @@ flit, so that one VC can be granted in consecutive cycles. The top also sends
 each slice a registered hint of which output VCs have credit, and
 ``vc_select`` prefers VCs whose head flit has credit. A request to an output
 that is marked down is always presented.
+
+The grant is known too late in the cycle to steer 256 bits for each output.
+The crossbar therefore registers the six requesting flits and the grants at the
+end of the request cycle, and crosses them into its output register in the
+next cycle. In the arbiter, each request is checked against the credit of every
+output in parallel, and an output's link state, which also leaves the slice
+late, only gates the arbiter's pick.
 
 Flits that enter on one input in one VC and leave on one output keep their
 order. There is no order between VCs. The request-to-grant loop is the main
@@ -601,10 +615,23 @@ arrive while the receiver is closed are dropped and counted as flushed. The
 control fields of NULL and TRAIN flits are still read.
 
 A closed receiver opens when its flush is done, its domains are out of reset,
-no fatal error is pending, and it has received a flit with ack = 1. The ack
-tells it that the peer saw its ready low and stopped, and because a link
-delivers in order, no older flit can follow. A sender clears ack and may send
-data again once it sees the peer's ready at 1 and its own receiver is open.
+no fatal error is pending, and it has received a flit with ack = 1 after an
+ack guard has run out. The ack tells it that the peer saw its ready low and
+stopped, and because a link delivers in order, no older data flit can follow.
+The guard is needed because a peer keeps sending ack until it sees our ready
+high, so for one link round trip after a link comes up, acks that answer the
+previous close are still on the wire. An end that closes again in that window
+would take one of them for the answer to its new close, reopen while the peer
+never saw its ready low, and then take a credit for a flit sent before the
+close. The guard is loaded at every close and at reset release, and no ack
+counts until it has run out. It is 32 core cycles on X, Y and the network
+port, which covers a link round trip of up to 32 cycles, and on Z it must
+cover the Z round trip with up to 100 ns outside the block. A sender clears
+ack and may send data again once it sees the peer's ready at 1 and its own
+receiver is open.
+
+The link message model found this case (see Protocol models); its sequence is
+kept as a testbench case.
 
 Once all domains have left reset, both ends of a link therefore see the other's
 ready low, send ack, open and come up without software. A fatal error keeps the
@@ -875,9 +902,9 @@ split into 180 ps in the slice up to its request pins, 430 ps in the top for
 the wires both ways, the round-robin choice and the credit check, and 252 ps
 from the grant pin to the slice's registers. The head flit leaves the macros
 about 240 ps after the clock (218 ps plus the 10% derate), and the top needs
-only wire, a multiplexer and setup after the slice pin. These budgets are a
-plan until the first placement of the top has been timed in all four
-orientations.
+only wire and the setup of the crossbar's input register after the slice pin.
+These budgets are a plan until the first placement of the top has been timed
+in all four orientations.
 
 .. list-table:: Port budgets of the slice (plan)
    :header-rows: 1
@@ -969,8 +996,9 @@ Size
 
 The top's unit list (the 6x6 crossbar's multiplexers, four CRC-32 units on the
 Z links, the staging buffer and the hold buffers at 960 Z macro inputs) points
-to more than the planned 18,000 cells. Each level is counted at its first
-synthesis and the plan below is corrected from it.
+to more than the planned 18,000 cells. Each level was counted at its first
+synthesis (ASAP7 at SS, before scan and placement), and the plan is corrected
+from it below.
 
 .. list-table:: Cell counts
    :header-rows: 1
@@ -981,16 +1009,29 @@ synthesis and the plan below is corrected from it.
      - First synthesis
    * - ``rtr_slice``
      - 20,000 cells, 4 macros
-     - to be recorded
+     - 19,965 cells at 72 table entries (3,837 flops), 4 macros
    * - ``rtr_top``
      - 18,000 cells (26,000 to 30,000 expected), 12 macros and the PHY
-     - to be recorded
+     - 51,808 cells (48,473 logic, 3,316 buffers), 10,443 flops, 12 macros
+       and the PHY
    * - whole block
      - about 98,000 cells, 28 macros and the PHY
-     - to be recorded
+     - about 131,700 cells, 28 macros and the PHY
    * - scan chain lengths
      - two chains per slice, eight at the top
-     - to be recorded
+     - 1,918 and 1,919 flops per slice; at the top four core chains of
+       2,264 or 2,265 flops and one chain each of 277 (``zp_rx_clk``), 277
+       (``zm_rx_clk``), 458 (``z_tx_clk``) and 85 (``apb_clk``) flops
+
+The top's planned size is therefore corrected to about 52,000 cells. Its
+flops explain most of the difference: the network port's eight-flit ingress
+buffer with its registers (3,056 flops), the outer stage's staging buffer and
+transmit flits (2,307), the six crossbar output registers (1,707), the Z links
+(1,673) and the APB registers (726). The top's placed area grows with it, and
+the die outline is kept, because the top's logic fits the space between the
+slices, the PHY halo and the Z macro row at 58.9% utilization (see the run
+records). The sign-off size limit of the top (36,000 cells, so at most
+54,000 synthesized) is met by synthesis with about 5,500 cells to spare.
 
 Performance targets
 ===================
@@ -1030,6 +1071,17 @@ buffer pipeline cycle by cycle. Both run outside CI with ``make model``.
    * - Model
      - Result and what it leaves out
    * - link messages
-     - to be recorded
+     - Holds with the ack guard: 416,724 states with faults on one link
+       (resets of either end, ``LINK_INIT``, uncorrectable control fields) and
+       895,080 states on the three-router ring with its dateline. Without the
+       guard it finds a stale ack taken after a quick second close, and
+       without the dateline a ring deadlock. It leaves out payload bits, the
+       CRC, wide counters, the real table, clocks and the guard's length.
    * - input buffer pipeline
-     - to be recorded
+     - Holds at 4 slots, 2 VCs, one private slot and a pool of 2 (4,692
+       states). Reading a flit's slot in the cycle that writes it returns the
+       old word, so a VC offers a flit only from the cycle after its write,
+       which the RTL's registered window already does. It follows this
+       specification rather than the RTL's own structures.
+
+The models' files, runs and counterexample sequences are in ``model/``.

@@ -46,10 +46,12 @@ module inner_alloc
   logic [INNER_OUTPUTS-1:0]                   pool_free_less_one;
   logic [1:0][1:0][1:0]                       staging_used;
   logic [1:0][1:0]                            staging_take_held;
-  logic [1:0][1:0]                            staging_give_held;
+  logic [1:0][1:0][1:0]                       staging_next;
 
   logic [INNER_OUTPUTS-1:0][NUM_VCS-1:0]      inner_ok;
   logic [1:0][1:0]                            staging_ok;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]          admit;
+  logic [NUM_XBAR-1:0]                        open;
 
   logic [NUM_XBAR-1:0][NUM_XBAR-1:0]          eligible;
   logic [NUM_XBAR-1:0][NUM_XBAR-1:0]          keep;
@@ -57,7 +59,6 @@ module inner_alloc
 
   logic [NUM_XBAR-1:0]                        z_direction;
   logic [NUM_XBAR-1:0]                        z_dateline;
-  logic [NUM_XBAR-1:0]                        z_class;
   logic [NUM_XBAR-1:0][NUM_VCS-1:0]           vc_onehot;
 
   // Check credit from the counters plus the held grant
@@ -67,52 +68,77 @@ module inner_alloc
     assign pool_grows = |(take_held[o] & ~below_private[o]);
 
     for (genvar v = 0; v < NUM_VCS; v++) begin : g_vc
-      assign inner_ok[o][v] = link_up[o]
-                              && ((take_held[o][v] ? below_private_less_one[o][v] : below_private[o][v])
-                                  || (pool_grows ? pool_free_less_one[o] : pool_free[o]));
+      assign inner_ok[o][v] = (take_held[o][v] ? below_private_less_one[o][v] : below_private[o][v])
+                              || (pool_grows ? pool_free_less_one[o] : pool_free[o]);
     end
   end
 
+  // Open each output whose link is up or that is marked down
+  // The link state leaves a slice late in the cycle, so it gates the arbiter's pick instead
+  // of entering the credit check. An output with its link down grants nothing either way.
+  for (genvar o = 0; o < INNER_OUTPUTS; o++) begin : g_open
+    assign open[o] = link_up[o] || down[o];
+  end
+
+  assign open[Z_OUTPUT] = 1'b1;
+
+  // Check staging slots, counting a release in the cycle it arrives
+  // The release comes from a register in the outer stage after the flit has left, and taking
+  // it at once closes the staging loop in four cycles, which two slots cover at the Z rate.
   for (genvar d = 0; d < 2; d++) begin : g_staging_ok
     for (genvar b = 0; b < 2; b++) begin : g_vc
-      assign staging_ok[d][b] = staging_take_held[d][b] ? (staging_used[d][b] == 2'd0)
-                                                        : (staging_used[d][b] < 2'(STAGING_SLOTS));
+      logic release_now;
+
+      assign release_now = z_release_valid[d] && (z_release_dateline[d] == 1'(b));
+
+      always_comb begin
+        staging_next[d][b] = staging_used[d][b];
+        if (staging_take_held[d][b] && !release_now) begin
+          staging_next[d][b] = staging_used[d][b] + 2'd1;
+        end else if (release_now && !staging_take_held[d][b] && staging_used[d][b] != 2'd0) begin
+          staging_next[d][b] = staging_used[d][b] - 2'd1;
+        end
+      end
+
+      assign staging_ok[d][b] = staging_next[d][b] < 2'(STAGING_SLOTS);
     end
   end
 
-  // Decode requests
-  for (genvar i = 0; i < NUM_XBAR; i++) begin : g_request
-    logic [2:0] port;
-    logic [2:0] vc;
-    logic       z_ok;
-    logic       z_down;
-    logic [3:0] staging_ok_flat;
+  // Admit each port and VC, or any VC of a down port
+  for (genvar o = 0; o < INNER_OUTPUTS; o++) begin : g_admit_inner
+    assign admit[o] = inner_ok[o] | {NUM_VCS{down[o]}};
+  end
 
-    assign port = req_port[i];
-    assign vc = req_vc[i];
-    assign z_direction[i] = port[1];
-    assign z_dateline[i] = vc[0];
-    assign z_class[i] = vc[2:1] == 2'd2;
-    assign staging_ok_flat = staging_ok;
-    assign z_ok = z_class[i] && staging_ok_flat[{z_direction[i], z_dateline[i]}];
-    assign z_down = z_direction[i] ? down[PORT_ZM] : down[PORT_ZP];
+  for (genvar d = 0; d < 2; d++) begin : g_admit_z
+    assign admit[PORT_ZP+d] = {2'b00, staging_ok[d], 4'b0000} | {NUM_VCS{down[PORT_ZP+d]}};
+  end
+
+  // Decode requests and check them against every port in parallel
+  // The port and VC arrive late from the slices, so each input is checked against all
+  // seven ports at once and the port decode only picks among the results.
+  for (genvar i = 0; i < NUM_XBAR; i++) begin : g_request
+    logic [NUM_PORTS-1:0] port_onehot;
+    logic [NUM_PORTS-1:0] port_ok;
 
     for (genvar v = 0; v < NUM_VCS; v++) begin : g_vc
-      assign vc_onehot[i][v] = vc == 3'(v);
+      assign vc_onehot[i][v] = req_vc[i] == 3'(v);
+    end
+
+    for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
+      assign port_onehot[p] = req_valid[i] && (req_port[i] == 3'(p));
+      assign port_ok[p] = |(vc_onehot[i] & admit[p]);
     end
 
     for (genvar o = 0; o < INNER_OUTPUTS; o++) begin : g_inner
-      logic [NUM_VCS-1:0] output_ok;
-
-      assign output_ok = inner_ok[o];
-      assign eligible[o][i] = req_valid[i] && (port == 3'(o)) && (output_ok[vc] || down[o]);
+      assign eligible[o][i] = port_onehot[o] && port_ok[o];
       assign keep[o][i] = !down[o];
     end
 
-    assign eligible[Z_OUTPUT][i] = req_valid[i]
-                                   && ((port == 3'(PORT_ZP)) || (port == 3'(PORT_ZM)))
-                                   && (z_ok || z_down);
-    assign keep[Z_OUTPUT][i] = !z_down;
+    assign eligible[Z_OUTPUT][i] = (port_onehot[PORT_ZP] && port_ok[PORT_ZP])
+                                   || (port_onehot[PORT_ZM] && port_ok[PORT_ZM]);
+    assign z_direction[i] = req_port[i][1];
+    assign z_dateline[i] = req_vc[i][0];
+    assign keep[Z_OUTPUT][i] = z_direction[i] ? !down[PORT_ZM] : !down[PORT_ZP];
   end
 
   // List the inputs served ahead of a target when priority starts at another
@@ -128,21 +154,22 @@ module inner_alloc
   endfunction
 
   // Pick one input per output, round robin from the priority input
+  // The inputs ahead of each input follow from the priority register alone, so the late
+  // requests pass one AND-OR level and one AND.
   for (genvar o = 0; o < NUM_XBAR; o++) begin : g_arbiter
-    logic [NUM_XBAR-1:0] requests;
-
-    assign requests = eligible[o];
-
     for (genvar i = 0; i < NUM_XBAR; i++) begin : g_input
-      logic [NUM_XBAR-1:0] first_from;
+      logic [NUM_XBAR-1:0] ahead;
 
-      for (genvar k = 0; k < NUM_XBAR; k++) begin : g_start
-        localparam logic [NUM_XBAR-1:0] AHEAD = ahead_of(k, i);
-
-        assign first_from[k] = priority_onehot[o][k] && !(|(requests & AHEAD));
+      always_comb begin
+        ahead = '0;
+        for (int k = 0; k < NUM_XBAR; k++) begin
+          if (priority_onehot[o][k]) begin
+            ahead = ahead | ahead_of(k, i);
+          end
+        end
       end
 
-      assign select[o][i] = requests[i] && (|first_from);
+      assign select[o][i] = open[o] && eligible[o][i] && !(|(eligible[o] & ahead));
     end
 
     assign load[o] = |(select[o] & keep[o]);
@@ -263,16 +290,10 @@ module inner_alloc
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           staging_take_held[d][b] <= 1'b0;
-          staging_give_held[d][b] <= 1'b0;
           staging_used[d][b] <= '0;
         end else begin
           staging_take_held[d][b] <= take;
-          staging_give_held[d][b] <= z_release_valid[d] && (z_release_dateline[d] == 1'(b));
-          if (staging_take_held[d][b] && !staging_give_held[d][b]) begin
-            staging_used[d][b] <= staging_used[d][b] + 2'd1;
-          end else if (staging_give_held[d][b] && !staging_take_held[d][b] && staging_used[d][b] != 2'd0) begin
-            staging_used[d][b] <= staging_used[d][b] - 2'd1;
-          end
+          staging_used[d][b] <= staging_next[d][b];
         end
       end
     end
@@ -283,7 +304,7 @@ module inner_alloc
   logic [NUM_PORTS-1:0]         drop_now;
 
   for (genvar o = 0; o < INNER_OUTPUTS; o++) begin : g_inner_hint
-    assign credit_ok_now[o*NUM_VCS +: NUM_VCS] = inner_ok[o];
+    assign credit_ok_now[o*NUM_VCS +: NUM_VCS] = inner_ok[o] & {NUM_VCS{link_up[o]}};
     assign drop_now[o] = (|select[o]) && down[o];
   end
 

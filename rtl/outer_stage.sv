@@ -33,7 +33,8 @@ module outer_stage
   input  logic                 zp_rx_head_crc_ok,
   input  logic [FLIT_BITS-1:0] zp_rx_head_flit,
   input  logic                 zp_rx_other_nonempty,
-  output logic                 zp_rx_head_pop,
+  output logic                 zp_rx_pop_granted,
+  output logic                 zp_rx_pop_denied,
   output logic                 zp_rx_head_switch,
   input  logic [1:0]           zp_rx_credit_return,
   input  logic                 zp_rx_event_corrected,
@@ -48,7 +49,8 @@ module outer_stage
   input  logic                 zm_rx_head_crc_ok,
   input  logic [FLIT_BITS-1:0] zm_rx_head_flit,
   input  logic                 zm_rx_other_nonempty,
-  output logic                 zm_rx_head_pop,
+  output logic                 zm_rx_pop_granted,
+  output logic                 zm_rx_pop_denied,
   output logic                 zm_rx_head_switch,
   input  logic [1:0]           zm_rx_credit_return,
   input  logic                 zm_rx_event_corrected,
@@ -105,8 +107,9 @@ module outer_stage
   logic [1:0]                        hint_ok;
   logic [1:0]                        blocked;
   logic [1:0]                        pop;
+  logic [1:0]                        pop_granted;
+  logic [1:0]                        pop_denied;
   logic [1:0]                        switch_vc;
-  logic [1:0]                        inner_grant;
   logic [1:0]                        next_inner;
   logic                              inner_select;
 
@@ -207,11 +210,13 @@ module outer_stage
     assign present[d] = route_valid[d] && rx_receive_open[d] && !switch_pending[d];
     assign route_discard[d] = route_valid[d] && rx_receive_open[d] && !route_to_z[d] && !route_to_inner[d];
     assign hint_ok[d] = xbar_credit_ok[hint_index];
-    assign inner_grant[d] = xbar_grant && (inner_select == 1'(d));
     assign out_credit_ok = route_vc[d][0] ? credit_ok[1-d][1] : credit_ok[1-d][0];
 
     // Release the head when it leaves or is dropped
-    assign pop[d] = route_discard[d] || (present[d] && route_to_inner[d] && inner_grant[d]) || grant[1-d][2];
+    // Both answers of the crossbar are prepared, so that its late grant only picks one of them.
+    assign pop_denied[d] = route_discard[d] || grant[1-d][2];
+    assign pop_granted[d] = pop_denied[d] || (present[d] && route_to_inner[d] && (inner_select == 1'(d)));
+    assign pop[d] = xbar_grant ? pop_granted[d] : pop_denied[d];
     assign switch_vc[d] = route_valid[d] && rx_receive_open[d] && switch_pending[d] && rx_other_nonempty[d];
 
     // Give up a blocked head when the other VC waits behind it
@@ -412,8 +417,10 @@ module outer_stage
 
   assign zp_event = event_out[0];
   assign zm_event = event_out[1];
-  assign zp_rx_head_pop = pop[0];
-  assign zm_rx_head_pop = pop[1];
+  assign zp_rx_pop_granted = pop_granted[0];
+  assign zp_rx_pop_denied = pop_denied[0];
+  assign zm_rx_pop_granted = pop_granted[1];
+  assign zm_rx_pop_denied = pop_denied[1];
   assign zp_rx_head_switch = switch_vc[0];
   assign zm_rx_head_switch = switch_vc[1];
 

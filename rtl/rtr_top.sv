@@ -156,6 +156,17 @@ module rtr_top
   logic [NUM_PORTS-1:0]               link_up;
   logic [NUM_PORTS-1:0][4:0]          port_event;
 
+  // Tie the constant bits of the X and Y link outputs
+  // Type bit 1 (no TRAIN flit on X or Y) and the reserved bit 31 are always 0.
+  // The slice's timing view has no arc for a constant pin, so the top drives
+  // these port bits itself and every other bit comes from the slice.
+  logic [3:0][FLIT_BITS-1:0] slice_link_flit;
+
+  assign xp_out_flit = {slice_link_flit[0][FLIT_BITS-1:32], 1'b0, slice_link_flit[0][30:2], 1'b0, slice_link_flit[0][0]};
+  assign xm_out_flit = {slice_link_flit[1][FLIT_BITS-1:32], 1'b0, slice_link_flit[1][30:2], 1'b0, slice_link_flit[1][0]};
+  assign yp_out_flit = {slice_link_flit[2][FLIT_BITS-1:32], 1'b0, slice_link_flit[2][30:2], 1'b0, slice_link_flit[2][0]};
+  assign ym_out_flit = {slice_link_flit[3][FLIT_BITS-1:32], 1'b0, slice_link_flit[3][30:2], 1'b0, slice_link_flit[3][0]};
+
   // Inner port slices
   rtr_slice u_slice_xp (
     .core_clk        (core_clk),
@@ -165,7 +176,7 @@ module rtr_top
     .link_in_flit    (xp_in_flit),
     .link_peer_ready (xp_peer_ready),
     .link_out_valid  (xp_out_valid),
-    .link_out_flit   (xp_out_flit),
+    .link_out_flit   (slice_link_flit[0]),
     .link_ready      (xp_ready),
     .xbar_req_valid  (req_valid[0]),
     .xbar_req_port   (req_port[0]),
@@ -198,7 +209,7 @@ module rtr_top
     .link_in_flit    (xm_in_flit),
     .link_peer_ready (xm_peer_ready),
     .link_out_valid  (xm_out_valid),
-    .link_out_flit   (xm_out_flit),
+    .link_out_flit   (slice_link_flit[1]),
     .link_ready      (xm_ready),
     .xbar_req_valid  (req_valid[1]),
     .xbar_req_port   (req_port[1]),
@@ -231,7 +242,7 @@ module rtr_top
     .link_in_flit    (yp_in_flit),
     .link_peer_ready (yp_peer_ready),
     .link_out_valid  (yp_out_valid),
-    .link_out_flit   (yp_out_flit),
+    .link_out_flit   (slice_link_flit[2]),
     .link_ready      (yp_ready),
     .xbar_req_valid  (req_valid[2]),
     .xbar_req_port   (req_port[2]),
@@ -264,7 +275,7 @@ module rtr_top
     .link_in_flit    (ym_in_flit),
     .link_peer_ready (ym_peer_ready),
     .link_out_valid  (ym_out_valid),
-    .link_out_flit   (ym_out_flit),
+    .link_out_flit   (slice_link_flit[3]),
     .link_ready      (ym_ready),
     .xbar_req_valid  (req_valid[3]),
     .xbar_req_port   (req_port[3]),
@@ -349,6 +360,7 @@ module rtr_top
     .clk         (core_clk),
     .rst_n       (core_rst_sync_n),
     .scan_en     (scan_en),
+    .in_valid    (req_valid),
     .in_flit     (req_flit),
     .in_port     (req_port),
     .in_vc       (req_vc),
@@ -367,7 +379,8 @@ module rtr_top
   logic                 zp_head_crc_ok;
   logic [FLIT_BITS-1:0] zp_head_flit;
   logic                 zp_other_nonempty;
-  logic                 zp_head_pop;
+  logic                 zp_pop_granted;
+  logic                 zp_pop_denied;
   logic                 zp_head_switch;
   logic [1:0]           zp_credit_return;
   logic                 zp_event_corrected;
@@ -392,7 +405,8 @@ module rtr_top
   logic                 zm_head_crc_ok;
   logic [FLIT_BITS-1:0] zm_head_flit;
   logic                 zm_other_nonempty;
-  logic                 zm_head_pop;
+  logic                 zm_pop_granted;
+  logic                 zm_pop_denied;
   logic                 zm_head_switch;
   logic [1:0]           zm_credit_return;
   logic                 zm_event_corrected;
@@ -439,7 +453,8 @@ module rtr_top
     .zp_rx_head_crc_ok      (zp_head_crc_ok),
     .zp_rx_head_flit        (zp_head_flit),
     .zp_rx_other_nonempty   (zp_other_nonempty),
-    .zp_rx_head_pop         (zp_head_pop),
+    .zp_rx_pop_granted      (zp_pop_granted),
+    .zp_rx_pop_denied       (zp_pop_denied),
     .zp_rx_head_switch      (zp_head_switch),
     .zp_rx_credit_return    (zp_credit_return),
     .zp_rx_event_corrected  (zp_event_corrected),
@@ -453,7 +468,8 @@ module rtr_top
     .zm_rx_head_crc_ok      (zm_head_crc_ok),
     .zm_rx_head_flit        (zm_head_flit),
     .zm_rx_other_nonempty   (zm_other_nonempty),
-    .zm_rx_head_pop         (zm_head_pop),
+    .zm_rx_pop_granted      (zm_pop_granted),
+    .zm_rx_pop_denied       (zm_pop_denied),
     .zm_rx_head_switch      (zm_head_switch),
     .zm_rx_credit_return    (zm_credit_return),
     .zm_rx_event_corrected  (zm_event_corrected),
@@ -485,7 +501,9 @@ module rtr_top
     .core_head_crc_ok     (zp_head_crc_ok),
     .core_head_flit       (zp_head_flit),
     .core_other_nonempty  (zp_other_nonempty),
-    .core_head_pop        (zp_head_pop),
+    .core_grant           (grant[5]),
+    .core_pop_granted     (zp_pop_granted),
+    .core_pop_denied      (zp_pop_denied),
     .core_head_switch     (zp_head_switch),
     .core_credit_return   (zp_credit_return),
     .core_event_corrected (zp_event_corrected),
@@ -532,7 +550,9 @@ module rtr_top
     .core_head_crc_ok     (zm_head_crc_ok),
     .core_head_flit       (zm_head_flit),
     .core_other_nonempty  (zm_other_nonempty),
-    .core_head_pop        (zm_head_pop),
+    .core_grant           (grant[5]),
+    .core_pop_granted     (zm_pop_granted),
+    .core_pop_denied      (zm_pop_denied),
     .core_head_switch     (zm_head_switch),
     .core_credit_return   (zm_credit_return),
     .core_event_corrected (zm_event_corrected),

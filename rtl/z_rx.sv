@@ -19,7 +19,9 @@ module z_rx
   output logic                 core_head_crc_ok,
   output logic [FLIT_BITS-1:0] core_head_flit,
   output logic                 core_other_nonempty,
-  input  logic                 core_head_pop,
+  input  logic                 core_grant,
+  input  logic                 core_pop_granted,
+  input  logic                 core_pop_denied,
   input  logic                 core_head_switch,
 
   output logic [1:0]           core_credit_return,
@@ -39,7 +41,7 @@ module z_rx
 
   localparam logic [31:0] CRC_INIT = 32'hFFFF_FFFF;
   localparam logic [31:0] CRC_RESIDUE = 32'hDEBB_20E3;
-  localparam logic [4:0] SETTLE_DONE = 5'd31;
+  localparam logic [7:0] SETTLE_DONE = 8'd255;
   localparam logic [3:0] QUIET_DONE = 4'd8;
 
   // Correct every bit of the control word, check bits included
@@ -111,11 +113,14 @@ module z_rx
 
   logic [31:0]                 crc_first;
   logic [31:0]                 crc_next;
-  logic                        crc_ok;
+  logic [CTRL_BITS-1:0]        control_flip;
+  logic [31:0]                 crc_fix;
+  logic [31:0]                 crc_remainder;
 
   logic                        peer_ready;
   logic                        peer_ready_fall;
   logic                        rx_link_up;
+  logic [1:0]                  credit_take;
   logic [1:0][6:0]             credit_count;
   logic [1:0][6:0]             credit_gray;
   logic                        link_init_rx;
@@ -125,7 +130,7 @@ module z_rx
   logic                        tx_quiet_seen;
   logic                        tx_busy_seen;
   logic                        close_event;
-  logic [4:0]                  settle_count;
+  logic [7:0]                  settle_count;
   logic                        ack_seen;
 
   logic                        arrival_flushed_core;
@@ -143,19 +148,29 @@ module z_rx
   logic                        head_valid;
   logic                        head_read;
   logic [6:0]                  head_address;
-  logic                        next_vc;
   logic                        idle_vc;
   logic                        hold_vc;
   logic                        hold_read;
+  logic [6:0]                  hold_address;
   logic [6:0]                  popped_count;
   logic [5:0]                  other_count;
-  logic [5:0]                  hold_count;
   logic                        popped_nonempty;
   logic                        pop_vc;
   logic                        pop_read;
   logic [6:0]                  pop_address;
+  logic                        granted_read;
+  logic [6:0]                  granted_address;
+  logic                        granted_valid;
+  logic                        granted_vc;
+  logic                        denied_read;
+  logic [6:0]                  denied_address;
+  logic                        denied_valid;
+  logic                        denied_vc;
   logic                        drain_vc;
   logic                        drain;
+  logic [1:0]                  granted_take;
+  logic [1:0]                  denied_take;
+  logic [1:0]                  read_take;
   logic [5:0]                  flushed_pending;
   logic [1:0][6:0]             credit_seen;
   logic [3:0]                  send_down_count;
@@ -260,25 +275,40 @@ module z_rx
     end
   end
 
-  // Check the CRC over both halves with one 128-bit step
-  // The corrected control word takes part, so a corrected control error does not fail the CRC.
+  // Run the CRC over both halves with one 128-bit step on the received bits
   crc32_step #(
     .DATA_BITS (128)
   ) u_crc (
     .state (phase ? crc_first : CRC_INIT),
-    .data  (phase ? word : {word[127:CTRL_BITS], control_word}),
+    .data  (word),
     .next  (crc_next)
   );
 
-  assign crc_ok = crc_next == CRC_RESIDUE;
-
+  // Hold the first half's CRC and the bits the correction flipped
   always_ff @(posedge rx_clk) begin
     if (!phase) begin
       crc_first <= crc_next;
+      control_flip <= control_word ^ word[CTRL_BITS-1:0];
     end
   end
 
-  // Store both halves; the CRC result replaces bit 224
+  // Add the share of a corrected control bit in the second half
+  // The CRC is linear, so the share of the flipped bit, carried over both halves, is added at the
+  // end instead of placing the correction in front of the step. A corrected control error then
+  // does not fail the CRC.
+  crc32_step #(
+    .DATA_BITS (256)
+  ) u_crc_fix (
+    .state (32'd0),
+    .data  ({(256 - CTRL_BITS)'(0), control_flip}),
+    .next  (crc_fix)
+  );
+
+  // Store the remainder in place of the CRC field, zero for a good flit
+  // The core side tests it when the flit is read, which keeps the compare out of this cycle.
+  assign crc_remainder = crc_next ^ crc_fix ^ CRC_RESIDUE;
+
+  // Store both halves
   rtr_sram_128x64 u_buffer_0 (
     .wclk  (rx_clk),
     .wen   (store_first),
@@ -316,7 +346,7 @@ module z_rx
     .wclk  (rx_clk),
     .wen   (store_second),
     .waddr (second_address),
-    .wdata ({word[127:97], crc_ok, word[95:64]}),
+    .wdata ({crc_remainder, word[95:64]}),
     .rclk  (core_clk),
     .ren   (head_read),
     .raddr (head_address),
@@ -337,13 +367,18 @@ module z_rx
   assign rx_peer_ready = peer_ready;
   assign rx_link_up = rx_open && peer_ready;
 
-  // Count credits returned by the peer
+  // Count credits returned by the peer, one cycle after the decode
   always_ff @(posedge rx_clk) begin
     for (int v = 0; v < 2; v++) begin
+      if (!rx_rst_n) begin
+        credit_take[v] <= 1'b0;
+      end else begin
+        credit_take[v] <= control_good && rx_link_up && control.cr_valid && (control.cr_vc == {2'd2, 1'(v)});
+      end
       if (rx_queue_clear) begin
         credit_count[v] <= '0;
         credit_gray[v] <= '0;
-      end else if (control_good && rx_link_up && control.cr_valid && (control.cr_vc == {2'd2, 1'(v)})) begin
+      end else if (credit_take[v]) begin
         credit_count[v] <= credit_count[v] + 7'd1;
         credit_gray[v] <= to_gray(credit_count[v] + 7'd1);
       end
@@ -384,9 +419,10 @@ module z_rx
   );
 
   // Open and close the receiver
-  // After a close, the flush levels from the core and transmit clocks are trusted only after
-  // SETTLE_DONE cycles, longer than their round trip through three synchronizers, so that a
-  // level left over from before the close cannot reopen the receiver.
+  // After a close, the flush levels from the core and transmit clocks and the peer's ack are
+  // trusted only after SETTLE_DONE cycles (291 ns). That is longer than the levels' round trip
+  // through three synchronizers, and longer than the Z round trip with 100 ns outside the block,
+  // so that neither a level nor an ack answering an earlier close can reopen the receiver.
   assign close_event = !locked || !rx_queue_open || tx_busy_seen || fatal || slip || link_init_rx || peer_ready_fall;
 
   always_ff @(posedge rx_clk) begin
@@ -396,9 +432,9 @@ module z_rx
       ack_seen <= 1'b0;
     end else if (!rx_open) begin
       if (settle_count != SETTLE_DONE) begin
-        settle_count <= settle_count + 5'd1;
+        settle_count <= settle_count + 8'd1;
       end
-      if (control_good && control.ack) begin
+      if (control_good && control.ack && (settle_count == SETTLE_DONE)) begin
         ack_seen <= 1'b1;
       end
       if ((settle_count == SETTLE_DONE) && !fatal_pending && core_flushed_seen && tx_quiet_seen && ack_seen) begin
@@ -486,6 +522,7 @@ module z_rx
   assign idle_vc = nonempty[!core_head_vc] ? !core_head_vc : core_head_vc;
   assign hold_vc = core_head_switch ? !core_head_vc : idle_vc;
   assign hold_read = core_receive_open && (!head_valid || core_head_switch) && nonempty[hold_vc];
+  assign hold_address = {hold_vc, 6'(read_count[hold_vc])};
 
   // Choose the next head after a pop, taking the other VC first
   assign popped_count = read_count[core_head_vc] + 7'd1;
@@ -495,28 +532,36 @@ module z_rx
   assign other_count = 6'(read_count[!core_head_vc]);
   assign pop_address = nonempty[!core_head_vc] ? {!core_head_vc, other_count} : {core_head_vc, popped_count[5:0]};
 
-  // Let the late pop pick between the two prepared reads
-  assign head_read = core_head_pop ? pop_read : hold_read;
-  assign hold_count = 6'(read_count[hold_vc]);
-  assign head_address = core_head_pop ? pop_address : {hold_vc, hold_count};
-  assign next_vc = core_head_pop ? pop_vc : hold_vc;
+  // Prepare the read and the head state for either answer of the crossbar
+  assign granted_read = core_pop_granted ? pop_read : hold_read;
+  assign granted_address = core_pop_granted ? pop_address : hold_address;
+  assign granted_valid = granted_read || (head_valid && !core_pop_granted && !core_head_switch);
+  assign granted_vc = !granted_read ? core_head_vc : (core_pop_granted ? pop_vc : hold_vc);
+  assign denied_read = core_pop_denied ? pop_read : hold_read;
+  assign denied_address = core_pop_denied ? pop_address : hold_address;
+  assign denied_valid = denied_read || (head_valid && !core_pop_denied && !core_head_switch);
+  assign denied_vc = !denied_read ? core_head_vc : (core_pop_denied ? pop_vc : hold_vc);
+
+  // Let the late grant pick one of the two prepared states
+  assign head_read = core_grant ? granted_read : denied_read;
+  assign head_address = core_grant ? granted_address : denied_address;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n || !core_receive_open) begin
       head_valid <= 1'b0;
       core_head_new <= 1'b0;
     end else begin
-      head_valid <= head_read || (head_valid && !core_head_pop && !core_head_switch);
+      head_valid <= core_grant ? granted_valid : denied_valid;
       core_head_new <= head_read;
     end
     if (!core_rst_n) begin
       core_head_vc <= 1'b0;
-    end else if (head_read) begin
-      core_head_vc <= next_vc;
+    end else begin
+      core_head_vc <= core_grant ? granted_vc : denied_vc;
     end
   end
 
-  assign core_head_crc_ok = core_head_flit[CRC_LO];
+  assign core_head_crc_ok = core_head_flit[FLIT_BITS-1:CRC_LO] == '0;
   assign core_other_nonempty = nonempty[!core_head_vc];
 
   // Drain the queues while the receiver is closed and both pointers hold
@@ -524,13 +569,20 @@ module z_rx
   assign drain = !core_receive_open && core_queue_idle && !core_queue_acknowledge && nonempty[drain_vc];
   assign core_queue_hold = core_queue_idle && ((receive_closed_count != QUIET_DONE) || nonempty[0] || nonempty[1]);
 
-  // Move the read pointers
+  // Move the read pointers, the grant picking one of the two prepared steps
+  for (genvar v = 0; v < 2; v++) begin : g_take
+    assign granted_take[v] = (core_pop_granted && core_receive_open && (core_head_vc == 1'(v))) || (drain && (drain_vc == 1'(v)));
+    assign denied_take[v] = (core_pop_denied && core_receive_open && (core_head_vc == 1'(v))) || (drain && (drain_vc == 1'(v)));
+  end
+
+  assign read_take = core_grant ? granted_take : denied_take;
+
   always_ff @(posedge core_clk) begin
     for (int v = 0; v < 2; v++) begin
       if (core_queue_clear) begin
         read_count[v] <= '0;
         read_gray[v] <= '0;
-      end else if ((core_head_pop && core_receive_open && (core_head_vc == 1'(v))) || (drain && (drain_vc == 1'(v)))) begin
+      end else if (read_take[v]) begin
         read_count[v] <= read_count[v] + 7'd1;
         read_gray[v] <= to_gray(read_count[v] + 7'd1);
       end

@@ -50,12 +50,16 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# Scan ports in the functional mode: the enable a quarter of core_clk, chains half their clock
+# Scan pins in the functional mode: no outside register samples them at speed
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.222]
-output_ns = [0.0, 0.444]
+input_ns = [0.0, 0.100]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.100]
 
 # Scan shift: functional ports keep their functional budgets, scan ports half the shift period
 [[timing.port]]

@@ -20,12 +20,14 @@ buffer_ports -inputs -outputs
 repair_design
 
 # Legalize
-detailed_placement
+# Long-wire buffers on the PHY's nets can land deep in its halo, beyond the
+# placer's default window of 100 rows, so the window is widened.
+detailed_placement -max_displacement {1000 400}
 
 # Repair setup at the slow corner
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100
-detailed_placement
+detailed_placement -max_displacement {1000 400}
 optimize_mirroring
 check_placement -verbose
 

@@ -26,6 +26,15 @@ if {[info commands define_corners] ne "" && [trace info execution define_corners
 # Synthesis
 set synth_vts {LVT RVT SLVT}
 set synth_clock_gate_min_flops 0
+# The late crossbar grant selects between the Z queues' precomputed read states.
+set synth_keep_wires {}
+foreach direction {p m} {
+  foreach state {granted denied} {
+    foreach signal {read address valid vc take} {
+      lappend synth_keep_wires u_z_rx_$direction.${state}_$signal
+    }
+  }
+}
 
 # Floorplan
 # Slices stand this far inside the die for the port buffers; channels are

@@ -50,6 +50,7 @@ module inner_alloc_tb;
   );
 
   // Reference state: the downstream buffers, and the allocator's view one cycle behind
+  // A staging release counts in the cycle it arrives.
   int occupancy [5][NUM_VCS];
   int staging [2][2];
   int committed [5][NUM_VCS];
@@ -57,7 +58,6 @@ module inner_alloc_tb;
   int pending_give [5][NUM_VCS];
   int staging_committed [2][2];
   int staging_take [2][2];
-  int staging_give [2][2];
   int waits [NUM_XBAR][NUM_XBAR];
   logic [NUM_PORTS*NUM_VCS-1:0] expected_hint;
   logic [NUM_PORTS-1:0] expected_drop;
@@ -101,6 +101,7 @@ module inner_alloc_tb;
   // allocator's view (counters plus the grants of the last cycle)
   function automatic logic model_credit_ok(input int port, input int vc, input logic view);
     logic [NUM_VCS*8-1:0] packed_occupancy;
+    int released;
     if (port <= 4) begin
       if (!link_up[port]) begin
         return 1'b0;
@@ -113,10 +114,13 @@ module inner_alloc_tb;
     if (vc != 4 && vc != 5) begin
       return 1'b0;
     end
+
+    // The outer stage signals a release in the cycle after the flit left its staging slot
+    released = (z_release_valid[port-5] && z_release_dateline[port-5] == 1'(vc - 4)) ? 1 : 0;
     if (view) begin
-      return staging_committed[port-5][vc-4] + staging_take[port-5][vc-4] < STAGING_SLOTS;
+      return staging_committed[port-5][vc-4] + staging_take[port-5][vc-4] - released < STAGING_SLOTS;
     end
-    return staging[port-5][vc-4] < STAGING_SLOTS;
+    return staging[port-5][vc-4] - released < STAGING_SLOTS;
   endfunction
 
   function automatic logic model_eligible(input int i, input logic view);
@@ -296,13 +300,14 @@ module inner_alloc_tb;
     end
     for (int d = 0; d < 2; d++) begin
       for (int b = 0; b < 2; b++) begin
-        if (staging_take[d][b] != 0 && staging_give[d][b] == 0) begin
+        logic released;
+        released = z_release_valid[d] && z_release_dateline[d] == 1'(b);
+        if (staging_take[d][b] != 0 && !released) begin
           staging_committed[d][b]++;
-        end else if (staging_give[d][b] != 0 && staging_take[d][b] == 0 && staging_committed[d][b] > 0) begin
+        end else if (released && staging_take[d][b] == 0 && staging_committed[d][b] > 0) begin
           staging_committed[d][b]--;
         end
         staging_take[d][b] = 0;
-        staging_give[d][b] = 0;
       end
     end
 
@@ -340,7 +345,6 @@ module inner_alloc_tb;
     for (int d = 0; d < 2; d++) begin
       if (z_release_valid[d]) begin
         staging[d][z_release_dateline[d]]--;
-        staging_give[d][z_release_dateline[d]] = 1;
       end
     end
     for (int o = 0; o < 5; o++) begin
@@ -443,7 +447,6 @@ module inner_alloc_tb;
         staging[d][b] = 0;
         staging_committed[d][b] = 0;
         staging_take[d][b] = 0;
-        staging_give[d][b] = 0;
       end
     end
     for (int o = 0; o < NUM_XBAR; o++) begin

@@ -61,7 +61,8 @@ module outer_stage_tb;
   logic [1:0]                 head_crc_ok;
   logic [1:0][FLIT_BITS-1:0]  head_flit;
   logic [1:0]                 other_nonempty;
-  logic [1:0]                 head_pop;
+  logic [1:0]                 pop_granted;
+  logic [1:0]                 pop_denied;
   logic [1:0]                 head_switch;
   logic [1:0][1:0]            credit_return;
   logic [1:0]                 event_corrected;
@@ -162,7 +163,8 @@ module outer_stage_tb;
     .zp_rx_head_crc_ok      (head_crc_ok[0]),
     .zp_rx_head_flit        (head_flit[0]),
     .zp_rx_other_nonempty   (other_nonempty[0]),
-    .zp_rx_head_pop         (head_pop[0]),
+    .zp_rx_pop_granted      (pop_granted[0]),
+    .zp_rx_pop_denied       (pop_denied[0]),
     .zp_rx_head_switch      (head_switch[0]),
     .zp_rx_credit_return    (credit_return[0]),
     .zp_rx_event_corrected  (event_corrected[0]),
@@ -176,7 +178,8 @@ module outer_stage_tb;
     .zm_rx_head_crc_ok      (head_crc_ok[1]),
     .zm_rx_head_flit        (head_flit[1]),
     .zm_rx_other_nonempty   (other_nonempty[1]),
-    .zm_rx_head_pop         (head_pop[1]),
+    .zm_rx_pop_granted      (pop_granted[1]),
+    .zm_rx_pop_denied       (pop_denied[1]),
     .zm_rx_head_switch      (head_switch[1]),
     .zm_rx_credit_return    (credit_return[1]),
     .zm_rx_event_corrected  (event_corrected[1]),
@@ -200,7 +203,8 @@ module outer_stage_tb;
       .core_receive_open (receive_open[d]), .core_link_up (link_up[d]),
       .core_head_new (head_new[d]), .core_head_vc (head_vc[d]), .core_head_crc_ok (head_crc_ok[d]),
       .core_head_flit (head_flit[d]), .core_other_nonempty (other_nonempty[d]),
-      .core_head_pop (head_pop[d]), .core_head_switch (head_switch[d]),
+      .core_grant (grant), .core_pop_granted (pop_granted[d]), .core_pop_denied (pop_denied[d]),
+      .core_head_switch (head_switch[d]),
       .core_credit_return (credit_return[d]),
       .core_event_corrected (event_corrected[d]), .core_event_fatal (event_fatal[d]),
       .core_event_flushed (event_flushed[d]), .core_event_discard (event_discard[d]),
@@ -222,7 +226,7 @@ module outer_stage_tb;
       .core_receive_open (far_receive_open[d]), .core_link_up (far_link_up[d]),
       .core_head_new (far_head_new[d]), .core_head_vc (far_head_vc[d]), .core_head_crc_ok (far_head_crc_ok[d]),
       .core_head_flit (far_head_flit[d]), .core_other_nonempty (far_other_nonempty[d]),
-      .core_head_pop (far_head_pop[d]), .core_head_switch (1'b0),
+      .core_grant (1'b0), .core_pop_granted (1'b0), .core_pop_denied (far_head_pop[d]), .core_head_switch (1'b0),
       .core_credit_return (far_credit_return[d]),
       .core_event_corrected (), .core_event_fatal (), .core_event_flushed (), .core_event_discard (),
       .core_freed_gray (far_freed_gray[d]), .core_send_quiet (far_send_quiet[d]),

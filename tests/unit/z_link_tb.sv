@@ -47,6 +47,9 @@ module z_link_tb;
   logic [ENDS-1:0][FLIT_BITS-1:0]  head_flit;
   logic [ENDS-1:0]                 other_nonempty;
   logic [ENDS-1:0]                 head_pop;
+  logic [ENDS-1:0]                 grant;
+  logic [ENDS-1:0]                 pop_granted;
+  logic [ENDS-1:0]                 pop_denied;
   logic [ENDS-1:0]                 head_switch;
   logic [ENDS-1:0][1:0]            credit_return;
   logic [ENDS-1:0]                 event_corrected;
@@ -207,7 +210,9 @@ module z_link_tb;
       .core_head_crc_ok     (head_crc_ok[e]),
       .core_head_flit       (head_flit[e]),
       .core_other_nonempty  (other_nonempty[e]),
-      .core_head_pop        (head_pop[e]),
+      .core_grant           (grant[e]),
+      .core_pop_granted     (pop_granted[e]),
+      .core_pop_denied      (pop_denied[e]),
       .core_head_switch     (head_switch[e]),
       .core_credit_return   (credit_return[e]),
       .core_event_corrected (event_corrected[e]),
@@ -276,6 +281,19 @@ module z_link_tb;
 
     assign head_pop[e] = pop_wish && receive_open[e];
     assign head_switch[e] = switch_wish && receive_open[e];
+
+    // Offer the pop on the side that the grant picks, and noise on the other side
+    logic grant_draw;
+    logic noise_draw;
+
+    always @(posedge core_clk[e]) begin
+      grant_draw <= 1'($urandom_range(0, 1));
+      noise_draw <= 1'($urandom_range(0, 1));
+    end
+
+    assign grant[e] = grant_draw;
+    assign pop_granted[e] = grant_draw ? head_pop[e] : noise_draw;
+    assign pop_denied[e] = grant_draw ? noise_draw : head_pop[e];
 
     always @(posedge core_clk[e]) begin
       pop_wish <= 1'b0;
