@@ -54,6 +54,39 @@ stage that measures them.
      - 70,267 cells, 58.9% utilization
      - 25bccac (estimated slice views)
      - ``rtr_top_place.rst``
+   * - top place 2
+     - top
+     - detailed placement
+     - -99.9 (grant loop)
+     - -667
+     - not run
+     - trial global route stopped with overflow
+     - not run
+     - 70,856 cells, 60.5% utilization
+     - b9fb0f9 (slice views)
+     - ``rtr_top_place2.rst``
+   * - slice place 2
+     - slice
+     - detailed placement
+     - -3.0
+     - -4.5
+     - not run
+     - not run
+     - not run
+     - 23,347 cells, 53.9% utilization
+     - b9fb0f9
+     - ``rtr_top_place2.rst``
+   * - bench 2
+     - top
+     - RTL simulation, 11 runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1.00 flit/cycle inner, 0.50 Z, 8 cycles; mutants 30 of 30 and 18 of 20
+     - b9fb0f9
+     - this page
    * - bench 1
      - top
      - RTL simulation, 11 runs

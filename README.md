@@ -10,7 +10,7 @@ slice `rtr_slice`, hardened once and placed four times at the corners, and the
 top `rtr_top` with the crossbars, the Z links, the PHY black box and the APB
 registers.
 
-![Placed slice](runs/rtr_slice_place.png)
+![Placed top](runs/rtr_top_place2.png)
 
 The design is **not signed off**. This is the trial netlist: full-size RTL,
 testbench, constraints and the flow through placement. Routing, clock trees,
@@ -23,15 +23,22 @@ Figures name the run and the commit that made them. Runs are recorded in
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Inner port throughput, sustained | ≥ 1.0 flit per cycle | 1.00 | bench `+test=workload`, d8e9199 |
-| Z link throughput, 64 ns outside round trip | ≥ 0.5 flit per `z_tx_clk` cycle | 0.50 | bench `+test=workload`, d8e9199 |
-| Inner port to port, uncontended | ≤ 10 cycles | 7 | bench `+test=workload`, d8e9199 |
+| Inner port throughput, sustained | ≥ 1.0 flit per cycle | 1.00 | bench `+test=workload`, b9fb0f9 |
+| Z link throughput, 64 ns outside round trip | ≥ 0.5 flit per `z_tx_clk` cycle | 0.50 | bench `+test=workload`, b9fb0f9 |
+| Inner port to port, uncontended | ≤ 10 cycles | 8 | bench `+test=workload`, b9fb0f9 |
+| Mutants caught, all modules / control | ≥ 85% / ≥ 70% | 100% / 90% | signoff `--only mutants`, b9fb0f9 |
 | Slice cells (first synthesis) | planned 20,000 | 19,965 at 72 table entries | `runs/table_size.rst`, 91485b3 |
-| Slice placed setup slack at SS | trial goal ≥ −44 ps | −4.2 ps | `runs/rtr_slice_place.rst`, 6440538 |
-| Slice utilization | 54% | 54.3% | `runs/rtr_slice_place.rst`, 6440538 |
-| Slice SLVT share | ≤ 28% | 1.7% | `runs/rtr_slice_place.rst`, 6440538 |
-| Top cells (first synthesis) | planned 18,000 | 51,808 | top synthesis, see `runs/` |
-| Top placed setup slack at SS | trial goal ≥ −44 ps | open | |
+| Slice placed setup slack at SS | trial goal ≥ −44 ps | −3.0 ps | `runs/rtr_top_place2.rst`, b9fb0f9 |
+| Slice utilization | 54% | 53.9% | `runs/rtr_top_place2.rst`, b9fb0f9 |
+| Slice SLVT share | ≤ 28% | 1.8% | `runs/rtr_top_place2.rst`, b9fb0f9 |
+| Top cells (first synthesis) | planned 18,000; at most 54,000 at synthesis | 51,808 (corrected plan about 52,000) | `runs/rtr_top_place.rst`, 25bccac |
+| Top placed setup slack at SS | trial goal ≥ −44 ps | **−99.9 ps, missed** (grant loop) | `runs/rtr_top_place2.rst`, b9fb0f9 |
+| Top SLVT share | ≤ 28% | 3.5% | `runs/rtr_top_place2.rst`, b9fb0f9 |
+| Hold, routing, IR drop, DRC, LVS | specification's limits | not run yet | |
+
+Open items stand in `signoff/pending`. Placed figures use ideal clocks and
+placement parasitics, and every figure through the register files rests on
+their typical-only view, so they are estimates.
 
 ## Tools
 
@@ -46,9 +53,13 @@ CI runs `.ci/run`, which calls:
 
     make ci
 
-That runs `signoff run --only lock,design,bench` at both levels, the slice's
-flow through placement with its floorplan check (and the check's bad-input
-case), the top's synthesis, and `signoff run --early` at both levels.
+That runs `signoff run --only lock,design,bench` at both levels and the
+mutants at the top, the slice's flow through placement with its views and its
+floorplan check (and the check's bad-input case), the top's synthesis,
+`signoff run --early` at both levels, and the four-state reset check.
+`make reset-xcheck` and `make scan-shift` run the project's own checks,
+`make top-place` the top through placement, and `make model` the protocol
+models.
 
 ## Layout of the repository
 
