@@ -496,7 +496,7 @@ their buffers to it. The testbench measures the real value.
 
 Allocation takes one cycle across the boundary between the levels. The slice's
 request register (valid, port, VC) reaches the top's arbiter for that output,
-which picks among its six inputs in round-robin order and checks the credit of
+which picks one of its six inputs in round-robin order and checks the credit of
 the requested VC. The grant returns into the slice in the same cycle. In the
 slice it only chooses between two precomputed next states, granted and not
 granted, so the grant path is short. Each VC keeps a register with its second
@@ -505,12 +505,21 @@ each slice a registered hint of which output VCs have credit, and
 ``vc_select`` prefers VCs whose head flit has credit. A request to an output
 that is marked down is always presented.
 
+The VC arrives too late to pass through both the credit check and the round
+robin, so the arbiter picks among the requests alone and checks the credit of
+the winner in parallel. A winner without credit is not granted, and the
+output's priority still moves past it, so that the next request in turn is
+served in the following cycle. The output then stays idle for that cycle even
+if another input had credit. A winner lacks credit when a grant took the last
+slot in the cycle before, or when its slice presents a VC without the credit
+hint, which ``vc_select`` does only when none of its VCs has the hint. An
+output's link state, which also leaves the slice late, likewise only gates the
+winner.
+
 The grant is known too late in the cycle to steer 256 bits for each output.
 The crossbar therefore registers the six requesting flits and the grants at the
 end of the request cycle, and crosses them into its output register in the
-next cycle. In the arbiter, each request is checked against the credit of every
-output in parallel, and an output's link state, which also leaves the slice
-late, only gates the arbiter's pick.
+next cycle.
 
 Flits that enter on one input in one VC and leave on one output keep their
 order. There is no order between VCs. The request-to-grant loop is the main

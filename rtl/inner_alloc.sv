@@ -53,7 +53,9 @@ module inner_alloc
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]          admit;
   logic [NUM_XBAR-1:0]                        open;
 
+  logic [NUM_XBAR-1:0][NUM_XBAR-1:0]          requested;
   logic [NUM_XBAR-1:0][NUM_XBAR-1:0]          eligible;
+  logic [NUM_XBAR-1:0][NUM_XBAR-1:0]          winner;
   logic [NUM_XBAR-1:0][NUM_XBAR-1:0]          keep;
   logic [NUM_XBAR-1:0][NUM_XBAR-1:0]          priority_onehot;
 
@@ -130,10 +132,12 @@ module inner_alloc
     end
 
     for (genvar o = 0; o < INNER_OUTPUTS; o++) begin : g_inner
+      assign requested[o][i] = port_onehot[o];
       assign eligible[o][i] = port_onehot[o] && port_ok[o];
       assign keep[o][i] = !down[o];
     end
 
+    assign requested[Z_OUTPUT][i] = port_onehot[PORT_ZP] || port_onehot[PORT_ZM];
     assign eligible[Z_OUTPUT][i] = (port_onehot[PORT_ZP] && port_ok[PORT_ZP])
                                    || (port_onehot[PORT_ZM] && port_ok[PORT_ZM]);
     assign z_direction[i] = req_port[i][1];
@@ -153,9 +157,11 @@ module inner_alloc
     return mask;
   endfunction
 
-  // Pick one input per output, round robin from the priority input
-  // The inputs ahead of each input follow from the priority register alone, so the late
-  // requests pass one AND-OR level and one AND.
+  // Pick one request per output, round robin from the priority input
+  // The pick runs on the requests alone and the credit check is applied to the winner, because
+  // the VC arrives too late to pass through both. A winner without credit is not granted, and
+  // the priority still moves past it, so that a request on another VC of that output is not
+  // starved. The inputs ahead of each input follow from the priority register alone.
   for (genvar o = 0; o < NUM_XBAR; o++) begin : g_arbiter
     for (genvar i = 0; i < NUM_XBAR; i++) begin : g_input
       logic [NUM_XBAR-1:0] ahead;
@@ -169,17 +175,18 @@ module inner_alloc
         end
       end
 
-      assign select[o][i] = open[o] && eligible[o][i] && !(|(eligible[o] & ahead));
+      assign winner[o][i] = requested[o][i] && !(|(requested[o] & ahead));
+      assign select[o][i] = open[o] && winner[o][i] && eligible[o][i];
     end
 
     assign load[o] = |(select[o] & keep[o]);
 
-    // Move priority past the winner
+    // Move priority past the winner, granted or not
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         priority_onehot[o] <= NUM_XBAR'(1);
-      end else if (|select[o]) begin
-        priority_onehot[o] <= {select[o][NUM_XBAR-2:0], select[o][NUM_XBAR-1]};
+      end else if (|winner[o]) begin
+        priority_onehot[o] <= {winner[o][NUM_XBAR-2:0], winner[o][NUM_XBAR-1]};
       end
     end
   end

@@ -54,6 +54,17 @@ stage that measures them.
      - 70,267 cells, 58.9% utilization
      - 25bccac (estimated slice views)
      - ``rtr_top_place.rst``
+   * - top place 3
+     - top
+     - detailed placement
+     - -26.0 (grant loop)
+     - -42.4
+     - not run
+     - trial global route stopped
+     - not run
+     - 70,498 cells, 60.5% utilization
+     - see ``rtr_top_place3.rst`` (slice views from before the ack guard)
+     - ``rtr_top_place3.rst``
    * - top place 2
      - top
      - detailed placement

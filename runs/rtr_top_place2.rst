@@ -20,7 +20,10 @@ each was fixed at the cause:
 
 - The slices' registered ``xbar_link_up`` entered the allocator's credit check
   directly, so a slice's clock-to-output and a corner-to-centre wire sat at
-  the start of the grant loop. The allocator now registers it.
+  the start of the grant loop. It now gates the round-robin winner instead,
+  off the deep part of the cone, with the same function. (Registering it was
+  tried first and failed the bench's ready run: one more cycle of grants to a
+  link that had just gone down lost two flits.)
 - The late grant selected the crossbar's 256-bit multiplexers in the same
   cycle, through a six-buffer select tree, 23 levels in all. The crossbar now
   registers its six input flits with the grant matrix and crosses in the next
@@ -58,10 +61,10 @@ Every failing core path is the grant loop: ``xbar_req_vc`` leaves the slice
 at 146 ps, two buffers carry it to the centre (114 ps), the eligibility,
 round robin and the OR over the outputs take about 320 ps, and the grant
 reaches the far slice at 677 ps against a required 617 ps. The slice's own
-half of the loop (its 245 ps of grant setup) is as the slice run left it. A
-placement of this RTL in a scratch folder, on slice views from before the ack
-guard was added, read -28.8 ps, so the loop lies near the goal of -44 ps, but
-this run misses it.
+half of the loop (its 245 ps of grant setup) is as the slice run left it. This
+run used the allocator as committed in b9fb0f9, which arbitrates among the
+eligible requests after their credit check. The next run
+(``rtr_top_place3.rst``) moves the credit check behind the pick.
 
 Not done in this run
 --------------------

@@ -59,6 +59,8 @@ module inner_alloc_tb;
   int staging_committed [2][2];
   int staging_take [2][2];
   int waits [NUM_XBAR][NUM_XBAR];
+  int first [NUM_XBAR];
+  int round_winner [NUM_XBAR];
   logic [NUM_PORTS*NUM_VCS-1:0] expected_hint;
   logic [NUM_PORTS-1:0] expected_drop;
   logic [NUM_XBAR-1:0] granted_last;
@@ -203,18 +205,28 @@ module inner_alloc_tb;
   endtask
 
   // Check the grants of this cycle against the reference
+  // Each output picks the first request in round-robin order from the input after its last
+  // pick, and grants it if it has credit or its output is down.
   task automatic check_grants();
     for (int o = 0; o < NUM_XBAR; o++) begin
       int count;
       int winner;
-      logic any_eligible;
+      int expected;
       count = 0;
       winner = -1;
-      any_eligible = 1'b0;
-      for (int i = 0; i < NUM_XBAR; i++) begin
-        if (model_eligible(i, 1'b1) && target_output(req_port[i]) == o) begin
-          any_eligible = 1'b1;
+      round_winner[o] = -1;
+      for (int k = 0; k < NUM_XBAR; k++) begin
+        int i;
+        i = (first[o] + k) % NUM_XBAR;
+        if (round_winner[o] < 0 && req_valid[i] && target_output(req_port[i]) == o) begin
+          round_winner[o] = i;
         end
+      end
+      expected = -1;
+      if (round_winner[o] >= 0 && model_eligible(round_winner[o], 1'b1)) begin
+        expected = round_winner[o];
+      end
+      for (int i = 0; i < NUM_XBAR; i++) begin
         if (select[o][i]) begin
           count++;
           winner = i;
@@ -230,8 +242,9 @@ module inner_alloc_tb;
       if (count > 1) begin
         fail($sformatf("output %0d grants %0d inputs", o, count));
       end
-      if (any_eligible && count == 0) begin
-        fail($sformatf("output %0d idles with an eligible request", o));
+      if (count <= 1 && winner != expected) begin
+        fail($sformatf("output %0d grants input %0d, expected %0d (round-robin pick %0d)", o, winner, expected,
+                       round_winner[o]));
       end
       if (winner >= 0) begin
         logic dropped;
@@ -275,6 +288,11 @@ module inner_alloc_tb;
   // Advance the reference by one clock edge
   task automatic update_model();
     expected_drop = '0;
+    for (int o = 0; o < NUM_XBAR; o++) begin
+      if (round_winner[o] >= 0) begin
+        first[o] = (round_winner[o] + 1) % NUM_XBAR;
+      end
+    end
     for (int p = 0; p < 5; p++) begin
       for (int v = 0; v < NUM_VCS; v++) begin
         expected_hint[p*NUM_VCS + v] = model_credit_ok(p, v, 1'b1);
@@ -450,6 +468,8 @@ module inner_alloc_tb;
       end
     end
     for (int o = 0; o < NUM_XBAR; o++) begin
+      first[o] = 0;
+      round_winner[o] = -1;
       for (int i = 0; i < NUM_XBAR; i++) begin
         waits[o][i] = 0;
       end

@@ -10,7 +10,7 @@ slice `rtr_slice`, hardened once and placed four times at the corners, and the
 top `rtr_top` with the crossbars, the Z links, the PHY black box and the APB
 registers.
 
-![Placed top](runs/rtr_top_place2.png)
+![Placed top](runs/rtr_top_place3.png)
 
 The design is **not signed off**. This is the trial netlist: full-size RTL,
 testbench, constraints and the flow through placement. Routing, clock trees,
@@ -32,8 +32,8 @@ Figures name the run and the commit that made them. Runs are recorded in
 | Slice utilization | 54% | 53.9% | `runs/rtr_top_place2.rst`, b9fb0f9 |
 | Slice SLVT share | ≤ 28% | 1.8% | `runs/rtr_top_place2.rst`, b9fb0f9 |
 | Top cells (first synthesis) | planned 18,000; at most 54,000 at synthesis | 51,808 (corrected plan about 52,000) | `runs/rtr_top_place.rst`, 25bccac |
-| Top placed setup slack at SS | trial goal ≥ −44 ps | **−99.9 ps, missed** (grant loop) | `runs/rtr_top_place2.rst`, b9fb0f9 |
-| Top SLVT share | ≤ 28% | 3.5% | `runs/rtr_top_place2.rst`, b9fb0f9 |
+| Top placed setup slack at SS | trial goal ≥ −44 ps | −26.0 ps (grant loop; slice views from before the ack guard) | `runs/rtr_top_place3.rst`, speculative allocator commit |
+| Top SLVT share | ≤ 28% | 2.3% | `runs/rtr_top_place3.rst`, speculative allocator commit |
 | Hold, routing, IR drop, DRC, LVS | specification's limits | not run yet | |
 
 Open items stand in `signoff/pending`. Placed figures use ideal clocks and
