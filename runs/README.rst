@@ -63,7 +63,7 @@ stage that measures them.
      - trial global route stopped
      - not run
      - 70,498 cells, 60.5% utilization
-     - see ``rtr_top_place3.rst`` (slice views from before the ack guard)
+     - f245663 (slice views from before the ack guard)
      - ``rtr_top_place3.rst``
    * - top place 2
      - top

@@ -3,7 +3,7 @@ Top placement 3
 
 This run took the top through synthesis, floorplan, scan stitching and
 placement with ``make -f flow/rtr_top.mk RTR_TOP_BUILD=build/rtl-timing/top
-THREADS=4 place``, on the RTL of the commit that follows b9fb0f9 (every RTL
+THREADS=4 place``, on the RTL of commit f245663 (every RTL
 file's hash in the stage stamp equals that commit's). The slice views were
 those written at 17:17 from the slice placed before the ack guard was added;
 the guard changes only the link state machine inside the slice, so its port

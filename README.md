@@ -32,8 +32,8 @@ Figures name the run and the commit that made them. Runs are recorded in
 | Slice utilization | 54% | 53.9% | `runs/rtr_top_place2.rst`, b9fb0f9 |
 | Slice SLVT share | ≤ 28% | 1.8% | `runs/rtr_top_place2.rst`, b9fb0f9 |
 | Top cells (first synthesis) | planned 18,000; at most 54,000 at synthesis | 51,808 (corrected plan about 52,000) | `runs/rtr_top_place.rst`, 25bccac |
-| Top placed setup slack at SS | trial goal ≥ −44 ps | −26.0 ps (grant loop; slice views from before the ack guard) | `runs/rtr_top_place3.rst`, speculative allocator commit |
-| Top SLVT share | ≤ 28% | 2.3% | `runs/rtr_top_place3.rst`, speculative allocator commit |
+| Top placed setup slack at SS | trial goal ≥ −44 ps | −26.0 ps (grant loop; slice views from before the ack guard) | `runs/rtr_top_place3.rst`, f245663 |
+| Top SLVT share | ≤ 28% | 2.3% | `runs/rtr_top_place3.rst`, f245663 |
 | Hold, routing, IR drop, DRC, LVS | specification's limits | not run yet | |
 
 Open items stand in `signoff/pending`. Placed figures use ideal clocks and
