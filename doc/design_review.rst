@@ -171,9 +171,13 @@ sign-off command.
        at every close and at reset release (the link message model found the
        case without the guard).
      - ``+test=ready`` (ready-low pulses of one cycle on each link,
-       including Z). Link message model (``make model``), which rejects the
-       rule without the guard. The stale-ack sequence is not yet a bench
-       case, and the Z guard is not yet sized for the full Z round trip.
+       including Z, and the model's stale-ack sequence on X+ and Z+, with
+       acks from before the second close still in flight; every partner
+       checks that the router opens no sooner than one round trip after the
+       first ack that answers its latest close). Link message model
+       (``make model``), which rejects the rule without the guard. The Z
+       guard of 255 receive cycles (291 ns) covers the bench's 97 ns Z round
+       trip.
    * - S4
      - Flits for a down output were discarded at route compute, so flits
        buffered before the down bit was set still requested the dead link

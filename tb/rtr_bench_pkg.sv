@@ -45,6 +45,11 @@ package rtr_bench_pkg;
   int delay_tx_words [7];
   int rogue_reason [7];
   bit credit_order_check [7];
+  bit hold_ack [7];
+
+  // Wire cycles each way on an X or Y link, set before bring-up
+  int wire_delay [7] = '{0, 0, 0, 0, 0, 0, 0};
+  real core_period_ns = 0.8888;
 
   // Z credit order check: credits received and slots known to be free, by VC
   real z_tx_resumed_ns = 0.0;
@@ -56,6 +61,16 @@ package rtr_bench_pkg;
 
   // Router outputs are judged only once reset has acted on them
   bit watch_outputs = 0;
+  longint core_reset_cycle = 0;
+
+  // Acks that answer the router's present close, and acks still on the wire from an earlier one
+  bit fresh_ack_sent [7];
+  real fresh_ack_ns [7];
+  real ack_times [8][$];
+  real last_credit_ns [7];
+  real ready_fall_ns [7];
+  real ready_rise_ns [7];
+  int late_stale_acks [7];
 
   // Partner status
   bit partner_open [7];
@@ -89,6 +104,7 @@ package rtr_bench_pkg;
       delay_tx_words[p] = 8;
       rogue_reason[p] = R_CLOSED;
       credit_order_check[p] = 0;
+      hold_ack[p] = 0;
     end
   endfunction
 
@@ -96,9 +112,51 @@ package rtr_bench_pkg;
     return partner_open[p] && router_ready[p];
   endfunction
 
-  // Ack only while the router's ready is seen low
+  // Ack only while the router's ready is seen low, and note when
+  // Every call builds a flit that goes on the wire.
   function automatic bit ack_bit(input int p);
-    return ack_flag[p] && !router_ready[p];
+    bit a;
+    a = ack_flag[p] && !router_ready[p] && !hold_ack[p];
+    if (a) begin
+      ack_times[p].push_back($realtime);
+      while ($realtime - ack_times[p][0] > 1000.0) void'(ack_times[p].pop_front());
+      if (!fresh_ack_sent[p]) fresh_ack_ns[p] = $realtime;
+      fresh_ack_sent[p] = 1;
+    end
+    return a;
+  endfunction
+
+  // Shortest time from a partner's flit to the router's answer as the partner sees it, outside the router
+  // The PHY model's queues may pass a Z word up to three cycles early.
+  function automatic real wire_round_trip_ns(input int p);
+    if (p == P_ZP || p == P_ZM) return real'(delay_rx_words[p] + delay_tx_words[p] - 3) * 1.1420;
+    return 2.0 * real'(wire_delay[p]) * core_period_ns;
+  endfunction
+
+  // Follow the router's ready as the partner sees it, one wire round trip after the router
+  // An ack that answers a close can only be sent once the partner has seen the ready fall, and
+  // reaches the router one round trip before the partner can see the ready rise again. A rise
+  // seen sooner means the router opened on an ack that answered an earlier close.
+  function automatic void follow_ready(input int p, input bit r);
+    real round_trip_ns;
+    round_trip_ns = wire_round_trip_ns(p);
+    if (router_ready[p] && !r) begin
+      ready_fall_ns[p] = $realtime;
+      foreach (ack_times[p][i]) begin
+        if (ack_times[p][i] > $realtime - round_trip_ns + 2.0) late_stale_acks[p]++;
+      end
+      fresh_ack_sent[p] = 0;
+    end else if (!router_ready[p] && r) begin
+      ready_rise_ns[p] = $realtime;
+      if (watch_outputs && !fresh_ack_sent[p]) begin
+        error($sformatf("%s: router opened with no ack sent since its close", port_name(p)));
+      end else if (watch_outputs && $realtime - fresh_ack_ns[p] < round_trip_ns) begin
+        error($sformatf("%s: router opened %0.1f ns after the first ack that answers its close, %s %0.1f ns",
+                        port_name(p), $realtime - fresh_ack_ns[p], "so on an older ack, as the wire round trip is",
+                        round_trip_ns));
+      end
+    end
+    router_ready[p] = r;
   endfunction
 
   function automatic void status_reset();
@@ -112,6 +170,13 @@ package rtr_bench_pkg;
       data_received[p] = 0;
       data_sent[p] = 0;
       closes[p] = 0;
+      fresh_ack_sent[p] = 0;
+      fresh_ack_ns[p] = 0.0;
+      ack_times[p].delete();
+      ready_fall_ns[p] = 0.0;
+      ready_rise_ns[p] = 0.0;
+      last_credit_ns[p] = -1.0e6;
+      late_stale_acks[p] = 0;
       for (int v = 0; v < 8; v++) begin
         send_occupancy[p][v] = 0;
         receive_occupancy[p][v] = 0;

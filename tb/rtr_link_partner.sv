@@ -25,6 +25,7 @@ module rtr_link_partner #(
 
   bit ready_before = 0;
   bit ready_earlier = 0;
+  bit ready_announce = 0;
   int ready_low_cycles = 0;
   int drain_next = 0;
   int credit_next = 0;
@@ -42,19 +43,31 @@ module rtr_link_partner #(
     return int'($urandom % 100) < percent;
   endfunction
 
+  // Wire toward the router and back, wire_delay cycles each way
+  typedef struct {
+    bit valid;
+    bit [255:0] flit;
+    bit ready;
+  } wire_t;
+
+  wire_t to_router [$];
+  wire_t from_router [$];
+  wire_t seen;
+  wire_t next;
+
   // Check one flit from the router
   function automatic void receive();
     decoded_t d;
     control_t c;
-    d = secded_decode(out_flit[15:0]);
+    d = secded_decode(seen.flit[15:0]);
     if (d.corrected || d.uncorrectable) begin
-      error($sformatf("%s: router sent a bad control field %h", port_name(PORT), out_flit[15:0]));
+      error($sformatf("%s: router sent a bad control field %h", port_name(PORT), seen.flit[15:0]));
       return;
     end
-    if (!crc_good(out_flit)) error($sformatf("%s: router sent a bad CRC", port_name(PORT)));
+    if (!crc_good(seen.flit)) error($sformatf("%s: router sent a bad CRC", port_name(PORT)));
     c = control_t'(d.data);
-    if (c.ready != ready && c.ready != ready_earlier) begin
-      error($sformatf("%s: ready bit %0d in the header, ready port %0d", port_name(PORT), c.ready, ready));
+    if (c.ready != seen.ready && c.ready != ready_earlier) begin
+      error($sformatf("%s: ready bit %0d in the header, ready port %0d", port_name(PORT), c.ready, seen.ready));
     end
     if (c.kind != KIND_NULL && c.kind != KIND_DATA) begin
       error($sformatf("%s: router sent flit type %0d", port_name(PORT), c.kind));
@@ -77,14 +90,14 @@ module rtr_link_partner #(
         end
         receive_occupancy[PORT][c.vc]++;
         data_received[PORT]++;
-        arrive(PORT, out_flit);
+        arrive(PORT, seen.flit);
       end else begin
         if (!partner_open[PORT] && got_ack[PORT]) begin
           error($sformatf("%s: router sent data after its ack", port_name(PORT)));
         end else if (ready_low_cycles > 3) begin
           error($sformatf("%s: router sent data with its ready low", port_name(PORT)));
         end
-        partner_dropped(PORT, out_flit);
+        partner_dropped(PORT, seen.flit);
       end
     end
     if (c.ack && !partner_open[PORT]) got_ack[PORT] = 1;
@@ -138,15 +151,15 @@ module rtr_link_partner #(
       cr_valid = chance(50);
       cr_vc = 3'($urandom);
     end
-    in_valid <= 0;
+    next.valid = 0;
     if (rogue[PORT] && rogue_queue[PORT].size() > 0) begin
       item_t it;
       it = rogue_queue[PORT].pop_front();
       c = make_control(KIND_DATA, it.vc, 0, 0, partner_open[PORT], ack_bit(PORT));
       f = seal(it.body, c);
       sent(f, int'(tag_of(it.body)), PORT, it.vc, R_CLOSED);
-      in_valid <= 1;
-      in_flit <= f;
+      next.valid = 1;
+      next.flit = f;
       return;
     end
     if (up && enable_tx[PORT] && null_inject[PORT].size() == 0 && chance(send_pct[PORT])) begin
@@ -164,6 +177,7 @@ module rtr_link_partner #(
     if (!NET && cr_valid && pick >= 0) begin
       pending_credits[PORT][cr_vc]--;
       credit_next = int'(cr_vc) + 1;
+      last_credit_ns[PORT] = $realtime;
     end
     if (pick >= 0) begin
       item_t it;
@@ -175,13 +189,14 @@ module rtr_link_partner #(
       else send_occupancy[PORT][pick]++;
       data_sent[PORT]++;
       vc_next = pick + 1;
-      in_valid <= 1;
-      in_flit <= f;
+      next.valid = 1;
+      next.flit = f;
     end else if ((cr_valid && !NET) || (ack_flag[PORT] && !router_ready[PORT]) || null_inject[PORT].size() > 0 ||
                  chance(null_pct[PORT])) begin
       if (!NET && cr_valid) begin
         pending_credits[PORT][cr_vc]--;
         credit_next = int'(cr_vc) + 1;
+        last_credit_ns[PORT] = $realtime;
       end
       c = make_control(KIND_NULL, 3'd0, cr_valid, cr_vc, partner_open[PORT], ack_bit(PORT));
       f = seal('0, c);
@@ -192,14 +207,23 @@ module rtr_link_partner #(
         if ($countones(mask) == 1) expect_corrected[PORT]++;
         else expect_fatal[PORT]++;
       end
-      in_valid <= 1;
-      in_flit <= f;
+      next.valid = 1;
+      next.flit = f;
     end
   endfunction
 
   always @(posedge clk) begin
     bit r;
-    r = ready;
+    bit changed;
+    wire_t w;
+    w.valid = out_valid;
+    w.flit = out_flit;
+    w.ready = ready;
+    from_router.push_back(w);
+    seen = '{default: 0};
+    while (from_router.size() > wire_delay[PORT]) seen = from_router.pop_front();
+    r = seen.ready;
+    changed = r != ready_before;
     credit_in_valid <= 0;
 
     // Follow the router's ready
@@ -207,7 +231,7 @@ module rtr_link_partner #(
       if (partner_open[PORT]) partner_close(PORT);
       else void'(mark_may_lose(7'(1 << PORT), 7'(1 << PORT), 0));
     end
-    router_ready[PORT] = r;
+    follow_ready(PORT, r);
     ready_low_cycles = r ? 0 : ready_low_cycles + 1;
     ready_earlier = ready_before;
     ready_before = r;
@@ -216,8 +240,21 @@ module rtr_link_partner #(
       request_close[PORT] = 0;
     end
 
+    // Expect each change of the ready port in the header of the next flit, as ready travels with the flits
+    // A reset of the core domain clears the link output register as it lowers ready.
+    if (ready_announce && watch_outputs && cycle - core_reset_cycle > longint'(wire_delay[PORT] + 5)) begin
+      decoded_t d;
+      control_t c;
+      d = secded_decode(seen.flit[15:0]);
+      c = control_t'(d.data);
+      if (!seen.valid || c.ready != ready_earlier) begin
+        error($sformatf("%s: router ready went to %0d with no flit that carries it", port_name(PORT), ready_earlier));
+      end
+    end
+    ready_announce = changed;
+
     // Take the router's flit and credits
-    if (out_valid && watch_outputs) receive();
+    if (seen.valid && watch_outputs) receive();
     if (NET && credit_out_valid && watch_outputs) begin
       if (link_is_up(PORT)) begin
         if (send_total[PORT] == 0) error("net: ingress credit returned with no flit outstanding");
@@ -231,7 +268,13 @@ module rtr_link_partner #(
 
     drain();
     send();
-    peer_ready <= partner_open[PORT];
+    next.ready = partner_open[PORT];
+    to_router.push_back(next);
+    w = '{default: 0};
+    while (to_router.size() > wire_delay[PORT]) w = to_router.pop_front();
+    in_valid <= w.valid;
+    in_flit <= w.flit;
+    peer_ready <= w.ready;
   end
 
 endmodule

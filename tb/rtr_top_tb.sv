@@ -194,6 +194,7 @@ module rtr_top_tb;
   initial begin
     real half;
     void'($value$plusargs("period_ns=%f", core_period));
+    core_period_ns = core_period;
     half = core_period / 2.0;
     #0.137;
     forever #(half) core_clk = ~core_clk;
@@ -226,6 +227,10 @@ module rtr_top_tb;
   end
 
   always @(posedge core_clk) cycle <= cycle + 1;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) core_reset_cycle <= cycle;
+  end
 
   // Watchdog
   initial begin
@@ -1064,9 +1069,22 @@ module rtr_top_tb;
     note("core reset in mid-traffic");
     for (int p = 0; p < 7; p++) closes_core[p] = closes[p];
     traffic_enable(0);
-    @(posedge core_clk);
-    #0.2;
-    core_rst_n = 0;
+
+    // Assert the reset while an APB write waits for the core, which must end it in the next cycle
+    // The write repeats the present coordinates, because the core may apply it before the reset.
+    fork
+      begin
+        real fell;
+        wait (apb_penable === 1'b1);
+        #3.0;
+        core_rst_n = 0;
+        fell = $realtime;
+        wait (apb_pready === 1'b1);
+        if (apb_pslverr !== 1'b1) error("APB write waiting for the core when its reset fell ended without pslverr");
+        if ($realtime - fell > APB_PERIOD) error("APB write waiting for the core did not end in the cycle after its reset");
+      end
+      apb_access(1, 16'h004, coord_value(), data, err);
+    join
     void'(mark_may_lose(7'h7F, 7'h7F, 0));
     wait_core(8);
     void'(find_header(P_XP, 3'd0, -1, R_OK, header));
@@ -1299,7 +1317,133 @@ module rtr_top_tb;
     wait_links_up(7'(1 << p), 8000, $sformatf("%s after LINK_INIT", port_name(p)));
   endtask
 
+  //--------------------------------------------------------------------------
+  // Stale ack after a quick second close, from the link message model
+  //--------------------------------------------------------------------------
+
+  // Close the link from the partner, which then opens and holds back its ack
+  task automatic close_holding_ack(input int p, input int settle_cycles);
+    int waited;
+    hold_ack[p] = 1;
+    hold_closed[p] = 1;
+    request_close[p] = 1;
+    waited = 0;
+    while (router_ready[p] && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    wait_core(settle_cycles);
+    hold_closed[p] = 0;
+    waited = 0;
+    while (!partner_open[p] && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (router_ready[p] || !partner_open[p]) error($sformatf("%s: link not held closed for the stale ack case",
+                                                             port_name(p)));
+    wait_core(40);
+  endtask
+
+  // Write LINK_INIT from an APB clock edge and time the ready fall that the partner sees
+  task automatic timed_link_init(input int p, output real latency);
+    real start;
+    bit [31:0] data;
+    bit err;
+    @(posedge apb_clk);
+    start = $realtime;
+    fork
+      begin
+        apb_access(1, 16'h010, 32'(1 << p), data, err, 1);
+        if (err) error($sformatf("%s: LINK_INIT write failed with pslverr", port_name(p)));
+      end
+      begin
+        int waited;
+        waited = 0;
+        while (ready_fall_ns[p] < start && waited < 2000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+      end
+    join
+    latency = ready_fall_ns[p] - start;
+    if (latency < 0.0) error($sformatf("%s: LINK_INIT did not close the link", port_name(p)));
+  endtask
+
+  // The link opens on the partner's ack, and LINK_INIT closes it again while the acks that the
+  // partner sent before it saw the ready rise are still on the wire. The partner also returns
+  // the credit of a data flit that the router sent in that short opening. The router must stay
+  // closed until an ack that answers the second close arrives, so the partner sees its ready
+  // low and closes as well, and the late credit finds the link down.
+  task automatic stale_ack_case(input int p, input int src, input bit [2:0] vc, input int settle_cycles,
+                                input real gap_ns);
+    real init_latency;
+    real open_latency;
+    real released;
+    real edge_ns;
+    real start_ns;
+    real release_ns;
+    int stale_before;
+    int edges;
+    int tag;
+    bit late_credit;
+    note($sformatf("%s: stale ack after a quick second close", port_name(p)));
+
+    // Time LINK_INIT and an opening on the partner's ack
+    timed_link_init(p, init_latency);
+    wait_links_up(7'(1 << p), 8000, $sformatf("%s after LINK_INIT", port_name(p)));
+    close_holding_ack(p, settle_cycles);
+    released = $realtime;
+    hold_ack[p] = 0;
+    wait_links_up(7'(1 << p), 8000, $sformatf("%s after the held ack", port_name(p)));
+    open_latency = ready_rise_ns[p] - released;
+    note($sformatf("%s: the partner sees the ready fall %0.1f ns after a LINK_INIT write and rise %0.1f ns after an ack",
+                   port_name(p), init_latency, open_latency));
+
+    // Open on the ack, send one flit and close again a gap later
+    close_holding_ack(p, settle_cycles);
+    tag = push_to(src, vc, p);
+    stale_before = late_stale_acks[p];
+    @(posedge apb_clk);
+    edge_ns = $realtime;
+    edges = 1;
+    while (edge_ns + real'(edges) * APB_PERIOD + init_latency - open_latency - gap_ns < $realtime + 1.0) edges++;
+    start_ns = edge_ns + real'(edges) * APB_PERIOD;
+    release_ns = start_ns + init_latency - open_latency - gap_ns;
+    fork
+      begin
+        #(release_ns - $realtime);
+        hold_ack[p] = 0;
+      end
+      begin
+        bit [31:0] data;
+        bit err;
+        repeat (edges) @(posedge apb_clk);
+        apb_access(1, 16'h010, 32'(1 << p), data, err, 1);
+        if (err) error($sformatf("%s: LINK_INIT write failed with pslverr", port_name(p)));
+      end
+    join
+    while (ready_fall_ns[p] < start_ns && $realtime < start_ns + 2.0 * init_latency + 100.0) @(posedge core_clk);
+    if (ready_fall_ns[p] < start_ns) error($sformatf("%s: LINK_INIT did not close the link", port_name(p)));
+    note($sformatf("%s: seen open for %0.1f ns, %0d acks from before the second close reached the router after it",
+                   port_name(p), ready_fall_ns[p] - ready_rise_ns[p], late_stale_acks[p] - stale_before));
+    late_credit = last_credit_ns[p] > ready_fall_ns[p] - wire_round_trip_ns(p) + 2.0;
+    wait_links_up(7'(1 << p), 8000, $sformatf("%s after the second close", port_name(p)));
+    if (tag != 0 && entries.exists(tag) && entries[tag].state == S_ARRIVED && late_credit) begin
+      note($sformatf("%s: the data flit of the short opening was delivered, and its credit came after the close",
+                     port_name(p)));
+    end else if (tag != 0 && entries.exists(tag) && entries[tag].state == S_ARRIVED) begin
+      note($sformatf("%s: the data flit of the short opening was delivered, and its credit came before the close",
+                     port_name(p)));
+    end else begin
+      note($sformatf("%s: the data flit of the short opening was dropped at the close", port_name(p)));
+    end
+    if (late_stale_acks[p] == stale_before) begin
+      error($sformatf("bench: LINK_INIT on %s missed the acks still on the wire", port_name(p)));
+    end
+  endtask
+
   task automatic test_ready();
+    wire_delay[P_XP] = 10;
     bring_up(44, 44);
     note($sformatf("Z round trip outside the block %0.1f ns", (44 + 44) * Z_TX_PERIOD));
     program_place(0, 3, 7, 0, 3, 0, 3, 1, 1);
@@ -1326,6 +1470,9 @@ module rtr_top_tb;
     wait_core(300);
     abort_on_errors();
     drain(8000, "ready");
+    stale_ack_case(P_XP, P_XM, 3'd0, 100, 12.0 * core_period);
+    stale_ack_case(P_ZP, P_XM, 3'd0, 500, 40.0);
+    drain(8000, "stale acks");
     flush_case(P_XP, P_YP, 200);
     flush_case(P_NET, P_YM, 125);
     drain(8000, "flushes");
@@ -1334,6 +1481,7 @@ module rtr_top_tb;
     check_router_credits(P_ZP, P_XM, 25, "Z+ credits");
     check_router_credits(P_ZM, P_YP, 25, "Z- credits");
     check_router_credits(P_YP, P_YM, 40, "Y+ credits");
+    check_router_credits(P_XP, P_XM, 40, "X+ credits");
     drain(8000, "credit fill");
   endtask
 
@@ -1785,6 +1933,19 @@ module rtr_top_tb;
     final_check();
     check_counts(7'h60, 1);
 
+    // Z flits that land on a board whose region wraps through x = 3 to 0
+    program_place(1, 2, 3, 2, 1, 1, 3, 1, 0);
+    for (int n = loop_start; n < 4; n++) begin
+      void'(push_to(P_ZP, 3'd4, P_XP));
+      void'(push_to(P_ZM, 3'd5, P_XM));
+      void'(push_to(P_ZP, 3'd5, P_NET));
+    end
+    push_reason(P_ZM, 3'd4, R_CLASS3_TABLE, 2);
+    drain(3000, "region wrapping in x");
+    final_check();
+    check_counts(7'h60, 1);
+    program_place(1, 2, 3, 1, 2, 1, 3, 0, 0);
+
     // Receive queues filled to their credits, then a flit beyond them
     z_overflow_case();
     check_counts(7'h60, 1);
@@ -1802,6 +1963,15 @@ module rtr_top_tb;
     program_place(1, 2, 7, 1, 2, 1, 3, 0, 0);
     check_router_credits_from(P_ZP, 7'h1F, 6, "Z+ dateline VC");
     drain(3000, "Z+ dateline VC");
+
+    // Inner flits and passing flits from Z- take turns on Z+, both on the dateline VC
+    note("inner and passing flits contend for Z+ on the dateline VC");
+    for (int n = loop_start; n < 24; n++) begin
+      void'(push_to(P_XM, 3'd0, P_ZP));
+      void'(push_to(P_YP, 3'd2, P_ZP));
+      void'(push_to(P_ZM, 3'd5, P_ZP));
+    end
+    drain(3000, "inner and passing flits on Z+");
     final_check();
     check_credits_home(7'h7F, "zroute");
   endtask

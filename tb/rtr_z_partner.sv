@@ -67,6 +67,7 @@ module rtr_z_partner #(
         cr_vc = 3'(v);
         pending_credits[PORT][v]--;
         credit_next = v + 1;
+        last_credit_ns[PORT] = $realtime;
         break;
       end
     end
@@ -184,7 +185,7 @@ module rtr_z_partner #(
       if (partner_open[PORT]) partner_close(PORT);
       else void'(mark_may_lose(7'(1 << PORT), 7'(1 << PORT), 0));
     end
-    router_ready[PORT] = r;
+    follow_ready(PORT, r);
     if (!r && c.kind != KIND_TRAIN) error($sformatf("%s: router sent type %0d with its receiver closed",
                                                    port_name(PORT), c.kind));
     if (c.kind == KIND_TRAIN) begin
