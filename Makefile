@@ -6,7 +6,7 @@ export THREADS
 
 .PHONY: all model slice-place slice-views top-synth top-place bench bench-top bench-slice \
   mutants early early-slice early-top check-floorplan check-floorplan-case reset-xcheck \
-  scan-shift ci clean
+  scan-shift own-checks own-checks-ci ci clean
 
 all: top-place
 
@@ -34,7 +34,7 @@ top-place: slice-views
 bench: bench-top bench-slice
 
 bench-top:
-	$(SIGNOFF) run signoff/rtr_top.toml --only lock,design,bench --out build/signoff/rtr_top.bench -j 3
+	$(SIGNOFF) run signoff/rtr_top.toml --only lock,design,bench,goals --out build/signoff/rtr_top.bench -j 3
 
 bench-slice:
 	$(SIGNOFF) run signoff/rtr_slice.toml --only lock,design,bench --out build/signoff/rtr_slice.bench -j 3
@@ -70,10 +70,18 @@ reset-xcheck:
 scan-shift:
 	$(MAKE) -f flow/own_checks.mk scan-shift
 
+# SLVT share, utilization, channels, PHY halo and flat timing, each with its bad input
+own-checks: slice-place top-place
+	$(MAKE) -k -f flow/own_checks.mk own-checks
+
+# Own checks that need no routed database, on the placed slice
+own-checks-ci: slice-place
+	$(MAKE) -f flow/own_checks.mk slvt-share-slice utilization-slice slvt-share-case utilization-slice-case
+
 # Continuous integration
 ci:
 	$(SIGNOFF) lock
-	$(MAKE) -j 5 bench mutants early check-floorplan check-floorplan-case reset-xcheck
+	$(MAKE) -j 5 bench mutants early check-floorplan check-floorplan-case reset-xcheck own-checks-ci
 
 clean:
 	rm -rf build/*

@@ -2,8 +2,9 @@
 
 # Usage, from the repository root:
 #   openroad -no_init -exit scripts/check_floorplan_top.tcl
-# FLOORPLAN_DB names the database (default build/rtr_top/3_place.odb), and
-# FLOORPLAN_CASE a Tcl file that edits it first, as the cases in tests/cases do.
+# FLOORPLAN_DB names the database (default build/rtr_top/3_place.odb),
+# FLOORPLAN_CASE a Tcl file that edits it first, as the cases in tests/cases do,
+# and FLOORPLAN_ITEMS the glob patterns of the items to judge (default all).
 
 source flow/rtr_top/setup.tcl
 set database build/rtr_top/3_place.odb
@@ -34,8 +35,23 @@ proc um {value} {
   return [expr {double($value) / $dbu}]
 }
 
+set items *
+if {[info exists ::env(FLOORPLAN_ITEMS)]} {
+  set items $::env(FLOORPLAN_ITEMS)
+  puts "check_floorplan_top: judging $items"
+}
+
 proc result {name ok detail} {
-  global failures
+  global failures items
+  set chosen 0
+  foreach pattern $items {
+    if {[string match $pattern $name]} {
+      set chosen 1
+    }
+  }
+  if {!$chosen} {
+    return
+  }
   if {$ok} {
     puts "PASS $name: $detail"
   } else {
@@ -334,6 +350,15 @@ foreach inst $macros {
 }
 result macros/z [expr {[llength $macros] == 12 && [llength $misplaced] == 0}] \
   "[llength $macros] macros, [llength $misplaced] misplaced [some $misplaced]"
+
+# Check the channels between neighbouring Z macros
+set edges [lsort -integer -index 0 [lmap inst $macros {list [[$inst getBBox] xMin] [[$inst getBBox] xMax]}]]
+set widest 0
+for {set i 1} {$i < [llength $edges]} {incr i} {
+  set widest [expr {max($widest, [lindex $edges $i 0] - [lindex $edges $i-1 1])}]
+}
+result channels/z_macros [expr {[llength $edges] > 1 && [um $widest] <= $channel_um}] \
+  [format "widest %.2f um between neighbouring Z macros" [um $widest]]
 
 # Trace each scan chain to its clock domain
 # A flop's domain is the clock port reached backwards through buffers,
