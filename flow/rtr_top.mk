@@ -24,7 +24,7 @@ RTR_TOP_2_floorplan_IN := $(RTR_TOP_BUILD)/1_synth.v $(RTR_TOP_SETUP) $(RTR_TOP_
   constraints/rtr_top.func.sdc
 RTR_TOP_3_place_IN := $(RTR_TOP_BUILD)/2_floorplan.odb $(RTR_TOP_SETUP) $(RTR_TOP_VIEWS) \
   flow/common/setup.tcl flow/common/scan.tcl flow/common/report.tcl \
-  flow/common/place.tcl constraints/rtr_top.func.sdc
+  flow/rtr_top/place.tcl constraints/rtr_top.func.sdc
 
 # Content stamps
 # A stamp holds the hashes of a stage's inputs, the tool version and the
@@ -59,7 +59,7 @@ $(RTR_TOP_BUILD)/2_floorplan.odb: $(RTR_TOP_BUILD)/2_floorplan.sha
 	$(call rtr_top_run,2_floorplan,$@,openroad -no_init -threads $(THREADS) -exit flow/rtr_top/floorplan.tcl)
 
 $(RTR_TOP_BUILD)/3_place.odb: $(RTR_TOP_BUILD)/3_place.sha
-	$(call rtr_top_run,3_place,$@,openroad -no_init -threads $(THREADS) -exit flow/common/place.tcl)
+	$(call rtr_top_run,3_place,$@,openroad -no_init -threads $(THREADS) -exit flow/rtr_top/place.tcl)
 
 # Floorplan and scan rules on the placed top
 rtr_top_check_floorplan: $(RTR_TOP_BUILD)/3_place.odb
@@ -67,9 +67,10 @@ rtr_top_check_floorplan: $(RTR_TOP_BUILD)/3_place.odb
 	  openroad -no_init -exit scripts/check_floorplan_top.tcl
 
 # Placed layout picture for the run records, reduced to 16 colours
+RTR_TOP_PICTURE ?= runs/rtr_top_place.png
 rtr_top_picture: $(RTR_TOP_BUILD)/3_place.odb
 	env $(RTR_TOP_ENV) openroad -no_init -exit flow/rtr_top/picture.tcl
-	convert $(RTR_TOP_BUILD)/3_place_cells.png -colors 16 runs/rtr_top_place.png
+	convert $(RTR_TOP_BUILD)/3_place_cells.png -colors 16 $(RTR_TOP_PICTURE)
 
 rtr_top_synth: $(RTR_TOP_BUILD)/1_synth.v
 rtr_top_floorplan: $(RTR_TOP_BUILD)/2_floorplan.odb

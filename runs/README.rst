@@ -109,3 +109,14 @@ stage that measures them.
      - 1.00 flit/cycle inner, 0.50 Z, 7 cycles
      - d8e9199
      - this page
+   * - top place 4
+     - top
+     - detailed placement, trial global route
+     - -10.9
+     - -17.2
+     - not run
+     - 89 (10 extra passes)
+     - not run
+     - 70,686 cells, 58.3%
+     - 9668811
+     - ``rtr_top_place4.rst``

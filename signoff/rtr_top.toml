@@ -108,3 +108,19 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# Coverage exclusions: code that no input can reach
+[[coverage.exclude]]
+module = "link_tx"
+text = ["if (load_offer) begin"]
+reason = "load_offer is ~offer_valid | sending, and sending contains offer_valid, so load_offer is always 1 and the hold arm never runs"
+
+[[coverage.exclude]]
+module = "input_buffer"
+text = ["end else if (queued_slots == 2'd0) begin"]
+reason = "the slot queue empties only when all 128 slots are taken, but the admission rule stops at 120 flits, because VCs 4 and 5 are discarded at an inner input and never stored"
+
+[[coverage.exclude]]
+module = "route_config"
+text = ["end else if (table_hit) begin"]
+reason = "the top drives cfg_addr only with COORD, REGION or a table entry below TABLE_ENTRIES, since APB rejects every other address, so a read always hits one of the three"

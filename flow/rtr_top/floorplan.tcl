@@ -65,17 +65,19 @@ puts [format "floorplan: slice %.3f x %.3f um, PHY %.3f x %.3f um" $slice_width 
 # Size the die from the north row
 # The width is a slice, a channel, the PHY with its halo, a channel and a
 # slice. The PHY's west edge falls on 0.432 um, the common pitch of the
-# site, M3 and M5, so its pins sit on the M5 tracks. The height keeps the
-# specification's aspect unless that would widen the channel between the
-# west slices beyond its limit.
+# site, M3 and M5, so its pins sit on the M5 tracks.
 set side [expr {$slice_margin + $slice_width + $slice_channel + $phy_halo}]
 set phy_x [expr {floor($side / 0.432) * 0.432}]
 set die_width [expr {2 * $phy_x + $phy_width}]
+
+# Size the die's height from the channel between north and south slices
+# The crossbar output and configuration pins of a north and a south slice
+# face each other across this channel, and about 600 nets leave it sideways
+# toward the centre. At the 1.4 aspect the channel was 2.2 um and the trial
+# global route overflowed there, so the channel takes its full width and
+# the aspect follows (about 1.35).
 set pair [expr {2 * $kit_row_height}]
-set height_low [expr {2 * ($slice_margin + $slice_height) + 2.0}]
-set height_high [expr {2 * ($slice_margin + $slice_height) + $slice_channel}]
-set die_height [expr {min(max($die_width / $die_aspect, $height_low), $height_high)}]
-set die_height [expr {floor($die_height / $pair) * $pair}]
+set die_height [expr {floor((2 * ($slice_margin + $slice_height) + $slice_channel) / $pair) * $pair}]
 set core_top [expr {$die_height - $core_margin}]
 initialize_floorplan -site $kit_site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -96,13 +98,23 @@ $phy_inst setPlacementStatus FIRM
 # Place the slices at the corners
 # Each slice keeps its link edge outward and its crossbar corner toward the
 # die centre: X- north-west R0, Y- south-west MX, X+ north-east MY, Y+
-# south-east R180.
+# south-east R180. place_macro moves the mirrored copies onto the pin
+# tracks. The north slices stand the full channel above the south ones,
+# with their origins on 0.192 um, so that the M6 track each leaves to the
+# top is one of the top's own M6 tracks.
 set east_x [expr {$die_width - $slice_margin - $slice_width}]
-set north_y [expr {$die_height - $slice_margin - $slice_height}]
-foreach {port x y orient} [list xm $slice_margin $north_y R0 ym $slice_margin $slice_margin MX \
-    xp $east_x $north_y MY yp $east_x $slice_margin R180] {
-  place_macro -macro_name [dict get $slices $port] -location [list $x $y] -orientation $orient
-  puts [format "floorplan: %s at %.3f %.3f %s" [dict get $slices $port] $x $y $orient]
+foreach {port x orient} [list ym $slice_margin MX yp $east_x R180] {
+  place_macro -macro_name [dict get $slices $port] -location [list $x $slice_margin] -orientation $orient
+}
+set south_top [um [[[$block findInst [dict get $slices ym]] getBBox] yMax]]
+set north_y [expr {floor(($south_top + $slice_channel) / 0.192) * 0.192}]
+foreach {port x orient} [list xm $slice_margin R0 xp $east_x MY] {
+  place_macro -macro_name [dict get $slices $port] -location [list $x $north_y] -orientation $orient
+}
+foreach port {xm ym xp yp} {
+  set inst [$block findInst [dict get $slices $port]]
+  lassign [$inst getLocation] x y
+  puts [format "floorplan: %s at %.3f %.3f %s" [$inst getName] [um $x] [um $y] [$inst getOrient]]
 }
 
 # Place the Z macros in a row under the PHY halo
@@ -144,13 +156,9 @@ foreach {direction pattern} [list plus $z_plus_pattern minus $z_minus_pattern] {
   }
 }
 
-# Keep cells out of the PHY halo and wires off the PHY
-# The halo takes no cells; signal wires and supply straps cross it to the
-# PHY's pins. Over the PHY outline only the pin openings of its abstract
-# stay free: a strip on M5 for the signal pins and the supply pin cuts on
-# M7 and M9.
-set halo [list [expr {$phy_x - $phy_halo}] [expr {$phy_y - $phy_halo}] [expr {$phy_x + $phy_width + $phy_halo}] $die_height]
-odb::dbBlockage_create $block {*}[lmap v $halo {dbu $v}]
+# Keep wires off the PHY
+# Over the PHY outline only the pin openings of its abstract stay free: a
+# strip on M5 for the signal pins and the supply pin cuts on M7 and M9.
 set phy_top [expr {$phy_y + $phy_height}]
 set openings {M5 0.6 M7 1.1 M9 1.1}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
@@ -159,30 +167,72 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
     [dbu $phy_x] [dbu [expr {$phy_y + $bottom}]] [dbu [expr {$phy_x + $phy_width}]] [dbu $phy_top]
 }
 
-# Cut rows around the macros and the halo
-# tapcell cuts 2 um around every macro; rows in the halo go first.
+# Keep cells out of the PHY halo and the channels between slices
+# The halo takes no cells; signal wires and supply straps cross it to the
+# PHY's pins. The channel between a north and a south slice carries their
+# crossbar and configuration buses, so the top places no logic there, nor
+# just past its mouth, where the buses fan out toward the centre. Both are
+# cut out of the rows rather than blocked, because the global placer counts
+# every placement blockage into the allocator's fence below and then
+# diverges.
+set halo [list [expr {$phy_x - $phy_halo}] [expr {$phy_y - $phy_halo}] [expr {$phy_x + $phy_width + $phy_halo}] $die_height]
+set keep_out [list $halo]
+foreach {north south} {xm ym xp yp} {
+  set upper [[$block findInst [dict get $slices $north]] getBBox]
+  set lower [[$block findInst [dict get $slices $south]] getBBox]
+  set west [expr {$north eq "xm" ? 0.0 : [um [$upper xMin]] - $channel_mouth}]
+  set east [expr {$north eq "xm" ? [um [$upper xMax]] + $channel_mouth : $die_width}]
+  lappend keep_out [list $west [um [$lower yMax]] $east [um [$upper yMin]]]
+  puts [format "floorplan: channel %.3f to %.3f um kept for wiring" [um [$lower yMax]] [um [$upper yMin]]]
+}
+
+# Cut the rows
+# tapcell cuts 2 um around every macro; rows in the halo and the channels
+# go first.
 foreach row [$block getRows] {
   set box [$row getBBox]
   set x1 [um [$box xMin]]
   set y1 [um [$box yMin]]
   set x2 [um [$box xMax]]
   set y2 [um [$box yMax]]
-  if {$y2 <= [lindex $halo 1] || $x2 <= [lindex $halo 0] || $x1 >= [lindex $halo 2]} {
+  set site [$row getSite]
+  set site_width [um [$site getWidth]]
+  set spans [list [list $x1 $x2]]
+  foreach area $keep_out {
+    lassign $area kx1 ky1 kx2 ky2
+    if {$y2 <= $ky1 || $y1 >= $ky2} {
+      continue
+    }
+    set kept {}
+    foreach span $spans {
+      lassign $span sx1 sx2
+      if {$sx2 <= $kx1 || $sx1 >= $kx2} {
+        lappend kept $span
+        continue
+      }
+      if {$kx1 > $sx1} {
+        lappend kept [list $sx1 [expr {$x1 + floor(($kx1 - $x1) / $site_width) * $site_width}]]
+      }
+      if {$kx2 < $sx2} {
+        lappend kept [list [expr {$x1 + ceil(($kx2 - $x1) / $site_width) * $site_width}] $sx2]
+      }
+    }
+    set spans $kept
+  }
+  if {$spans eq [list [list $x1 $x2]]} {
     continue
   }
   set name [$row getName]
-  set site [$row getSite]
   set orient [$row getOrient]
-  set site_width [um [$site getWidth]]
   odb::dbRow_destroy $row
-  set left [expr {int(floor(([lindex $halo 0] - $x1) / $site_width))}]
-  if {$left > 0} {
-    odb::dbRow_create $block ${name}_west $site [dbu $x1] [dbu $y1] $orient HORIZONTAL $left [dbu $site_width]
-  }
-  set start [expr {$x1 + ceil(([lindex $halo 2] - $x1) / $site_width) * $site_width}]
-  set right [expr {int(floor(($x2 - $start) / $site_width))}]
-  if {$right > 0} {
-    odb::dbRow_create $block ${name}_east $site [dbu $start] [dbu $y1] $orient HORIZONTAL $right [dbu $site_width]
+  set part 0
+  foreach span $spans {
+    lassign $span sx1 sx2
+    set sites [expr {int(round(($sx2 - $sx1) / $site_width))}]
+    if {$sites > 0} {
+      odb::dbRow_create $block ${name}_$part $site [dbu $sx1] [dbu $y1] $orient HORIZONTAL $sites [dbu $site_width]
+      incr part
+    }
   }
 }
 tapcell -distance 25 \
@@ -282,14 +332,28 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid macros -layers {M4 M5}
 
-# Keep the top's M6 straps off the slices
-# The top routes on every third M6 track there, so a temporary M6
-# obstruction over each slice holds the core grid back while it is built.
-set slice_guards {}
+# Keep the top's M5 and M6 straps off the slices and the channels
+# The slice routes its signals on M5 and the top on every third M6 track
+# there, so a temporary obstruction over each slice holds the core grid
+# back while it is built. The placed slice's abstract shows only its own
+# straps on M5, which left room for the top's. The channels between north
+# and south slices hold no cells, so their M5 and M6 go to the buses; the
+# guard stops 1 um inside each channel, so that the M5 straps still reach
+# the rails of the short rows beside it.
+set guarded {}
 foreach name [dict values $slices] {
   set box [[$block findInst $name] getBBox]
-  lappend slice_guards [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
-    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend guarded [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach channel [lrange $keep_out 1 end] {
+  lassign $channel x1 y1 x2 y2
+  lappend guarded [list [dbu $x1] [dbu [expr {$y1 + 1.0}]] [dbu $x2] [dbu [expr {$y2 - 1.0}]]]
+}
+set slice_guards {}
+foreach area $guarded {
+  foreach layer {M5 M6} {
+    lappend slice_guards [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$area]
+  }
 }
 pdngen
 foreach guard $slice_guards {
@@ -330,6 +394,35 @@ foreach net {VDD VSS} {
   }
   puts "floorplan: $count $net bus straps drawn onto the PHY"
 }
+
+# Reserve the slices' routing layers
+# The slice routes on M2 to M6 and leaves the top one M6 track in three, at
+# 0.144 um in each 0.192 um of its own frame. An abstract of the placed
+# slice shows only its straps on M3 to M6, so the top's router would take
+# those layers over the slices for itself. These obstructions hold M3 to M5
+# (clear of the pins along the edges) and the two M6 tracks that the slice
+# keeps, as a band from 0 to 0.096 um in each 0.192 um.
+set m6_band 0.096
+set m6_period 0.192
+set pin_clearance 0.5
+set reserved 0
+foreach name [dict values $slices] {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  foreach layer {M3 M4 M5} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [expr {[$box xMin] + [dbu $pin_clearance]}] [expr {[$box yMin] + [dbu $pin_clearance]}] \
+      [expr {[$box xMax] - [dbu $pin_clearance]}] [expr {[$box yMax] - [dbu $pin_clearance]}]
+  }
+  set flipped [expr {[$inst getOrient] in {MX R180}}]
+  for {set offset 0} {$offset + [dbu $m6_band] <= [$box yMax] - [$box yMin]} {incr offset [dbu $m6_period]} {
+    set y [expr {$flipped ? [$box yMax] - $offset - [dbu $m6_band] : [$box yMin] + $offset}]
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
+      [$box xMin] $y [$box xMax] [expr {$y + [dbu $m6_band]}]
+    incr reserved
+  }
+}
+puts "floorplan: M3 to M5 and $reserved M6 bands reserved over the slices"
 
 # Place the bumps
 # Bumps are supply pins on the M9 strap of their rail. Each rail has one
@@ -383,6 +476,77 @@ for {set x [expr {[lindex $halo 0] + 6.25}]} {$x < [lindex $halo 2]} {set x [exp
   incr dense [add_bump [expr {$dense % 2 ? "VSS" : "VDD"}] $x $dense_y]
 }
 puts "floorplan: $bumps bumps at 50 um and $dense along the halo"
+
+# Fence the allocator at the centre of the slices' loop pins
+# A slice's request reaches the allocator and every slice's grant returns
+# in the same cycle, so the allocator's cells (the fan-in of the slices'
+# grant pins back to registers and pins) are fenced in a square at the
+# centre of the request and grant pins. The square has three times the
+# cells' area, which leaves room for repair.
+proc is_sequential {master} {
+  return [expr {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ASYNC_DFF|ICG)} [$master getName]]}]
+}
+
+set loop_pins {}
+set cone [dict create]
+set nets {}
+foreach name [dict values $slices] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^xbar_(grant|req_valid|req_port|req_vc)} $pin]} {
+      lappend loop_pins [$iterm getBBox]
+    }
+    if {$pin eq "xbar_grant"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+}
+while {[llength $nets] > 0} {
+  set net [lindex $nets end]
+  set nets [lrange $nets 0 end-1]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[dict exists $cone [$inst getName]] || [is_sequential [$inst getMaster]]} {
+      continue
+    }
+    dict set cone [$inst getName] $inst
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend nets [$input getNet]
+      }
+    }
+  }
+}
+set cone_area 0.0
+foreach inst [dict values $cone] {
+  set master [$inst getMaster]
+  set cone_area [expr {$cone_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set x1 Inf
+set y1 Inf
+set x2 -Inf
+set y2 -Inf
+foreach box $loop_pins {
+  set x1 [expr {min($x1, [um [$box xMin]])}]
+  set y1 [expr {min($y1, [um [$box yMin]])}]
+  set x2 [expr {max($x2, [um [$box xMax]])}]
+  set y2 [expr {max($y2, [um [$box yMax]])}]
+}
+set fence_side [expr {ceil(sqrt(3 * $cone_area) / $pair) * $pair}]
+set fence_x [expr {round((($x1 + $x2 - $fence_side) / 2) / 0.054) * 0.054}]
+set fence_y [expr {round((($y1 + $y2 - $fence_side) / 2) / $pair) * $pair + $core_margin}]
+set fence [odb::dbRegion_create $block allocator]
+$fence setRegionType EXCLUSIVE
+odb::dbBox_create $fence [dbu $fence_x] [dbu $fence_y] [dbu [expr {$fence_x + $fence_side}]] [dbu [expr {$fence_y + $fence_side}]]
+set group [odb::dbGroup_create $fence allocator]
+foreach inst [dict values $cone] {
+  $group addInst $inst
+}
+puts [format "floorplan: allocator of %d cells (%.0f um2) fenced in %.2f um square at %.3f %.3f" \
+  [dict size $cone] $cone_area $fence_side $fence_x $fence_y]
 
 # Swap in scan flops
 scan_swap_flops $scan_skip_patterns

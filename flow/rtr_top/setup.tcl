@@ -38,11 +38,12 @@ foreach direction {p m} {
 
 # Floorplan
 # Slices stand this far inside the die for the port buffers; channels are
-# the specification's 12 um at most.
+# the specification's 12 um at most, and the channels between north and
+# south slices stay free of cells for 10 um past their mouths.
 set slice_margin 4.32
 set slice_channel 12.0
+set channel_mouth 10.0
 set phy_halo 10.0
-set die_aspect 1.4
 set core_margin 0.54
 set z_lane_pitch 50.0
 set z_plus_pattern {u_z_*_p.*}
@@ -59,3 +60,5 @@ set scan_band 5.0
 
 # Placement
 set place_density 0.60
+set loop_buffer BUFx6f_ASAP7_75t_L
+set trial_route_iterations 10
