@@ -73,7 +73,6 @@ module link_tx
   logic [NUM_VCS-1:0]      has_credit;
   logic [NUM_VCS-1:0]      upper;
   logic [2:0]              next_vc;
-  logic                    load_offer;
   logic                    sending;
   logic                    send_data;
   logic                    ready_sent;
@@ -85,6 +84,7 @@ module link_tx
   end
 
   // Pick the next VC after the last one offered
+  // The offer register reloads every cycle, because an offer is always sent.
   assign upper = has_credit & ~((NUM_VCS'(2) << offer_vc) - NUM_VCS'(1));
 
   always_comb begin
@@ -101,8 +101,6 @@ module link_tx
     end
   end
 
-  assign load_offer = ~offer_valid | sending;
-
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       pending <= '0;
@@ -112,19 +110,17 @@ module link_tx
         logic [1:0] added;
         logic       taken;
         added = 2'(release_last && release_vc_last == 3'(v)) + 2'(discard_last && discard_vc_last == 3'(v));
-        taken = load_offer && has_credit[v] && next_vc == 3'(v);
+        taken = has_credit[v] && next_vc == 3'(v);
         pending[8*v +: 8] <= pending[8*v +: 8] + 8'(added) - 8'(taken);
       end
-      if (load_offer) begin
-        offer_valid <= |has_credit;
-      end
+      offer_valid <= |has_credit;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       offer_vc <= '0;
-    end else if (load_offer && (|has_credit)) begin
+    end else if (|has_credit) begin
       offer_vc <= next_vc;
     end
   end

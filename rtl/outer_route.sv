@@ -41,14 +41,16 @@ module outer_route
   assign z_crossing = z_direction ? (config_region.my_z == 3'd0) : (config_region.my_z == 3'd7);
 
   // Pick the inner direction in dimension order, X first
+  // Without wrap, offsets from the box's low edge keep the flit inside a box
+  // that runs through 3 to 0.
   always_comb begin
     if (dest_x != config_region.my_x) begin
       plus = config_region.wrap_x ? ((2'(dest_x - config_region.my_x) == 2'd1) || (2'(dest_x - config_region.my_x) == 2'd2))
-                                  : (dest_x > config_region.my_x);
+                                  : (2'(dest_x - config_region.x_lo) > 2'(config_region.my_x - config_region.x_lo));
       crossing = plus ? (config_region.my_x == 2'd3) : (config_region.my_x == 2'd0);
     end else begin
       plus = config_region.wrap_y ? ((2'(dest_y - config_region.my_y) == 2'd1) || (2'(dest_y - config_region.my_y) == 2'd2))
-                                  : (dest_y > config_region.my_y);
+                                  : (2'(dest_y - config_region.y_lo) > 2'(config_region.my_y - config_region.y_lo));
       crossing = plus ? (config_region.my_y == 2'd3) : (config_region.my_y == 2'd0);
     end
   end

@@ -45,13 +45,20 @@ module route_compute
   endfunction
 
   // Choose a direction in one dimension
-  function automatic logic plus_way(input logic [1:0] dest, input logic [1:0] mine, input logic wrap);
+  // Without wrap the box may still run through 3 to 0, so both coordinates
+  // are taken as offsets from its low edge to keep the flit inside the box.
+  function automatic logic plus_way(input logic [1:0] dest, input logic [1:0] mine, input logic [1:0] low,
+                                    input logic wrap);
     logic [1:0] distance;
+    logic [1:0] dest_offset;
+    logic [1:0] mine_offset;
     distance = dest - mine;
+    dest_offset = dest - low;
+    mine_offset = mine - low;
     if (wrap) begin
       return distance == 2'd1 || distance == 2'd2;
     end
-    return dest > mine;
+    return dest_offset > mine_offset;
   endfunction
 
   // Locate the destination
@@ -81,9 +88,9 @@ module route_compute
 
   always_comb begin
     if (dest_x != region_cfg.my_x) begin
-      box_port = plus_way(dest_x, region_cfg.my_x, region_cfg.wrap_x) ? PORT_XP : PORT_XM;
+      box_port = plus_way(dest_x, region_cfg.my_x, region_cfg.x_lo, region_cfg.wrap_x) ? PORT_XP : PORT_XM;
     end else begin
-      box_port = plus_way(dest_y, region_cfg.my_y, region_cfg.wrap_y) ? PORT_YP : PORT_YM;
+      box_port = plus_way(dest_y, region_cfg.my_y, region_cfg.y_lo, region_cfg.wrap_y) ? PORT_YP : PORT_YM;
     end
   end
 

@@ -80,6 +80,18 @@ package rtr_ref_model;
     return v >= lo || v <= hi;
   endfunction
 
+  // Pick the way inside the box in one dimension, 1 for +
+  // Without wrap, compare offsets from the low edge of the box, because a box
+  // that runs through 3 to 0 must not be left on the way to the destination.
+  function automatic bit box_plus(input bit [1:0] dest, input bit [1:0] mine, input bit [1:0] lo, input bit wrap);
+    bit [1:0] dest_offset;
+    bit [1:0] mine_offset;
+    if (wrap) return 2'(dest - mine) == 1 || 2'(dest - mine) == 2;
+    dest_offset = dest - lo;
+    mine_offset = mine - lo;
+    return dest_offset > mine_offset;
+  endfunction
+
   // Dateline crossing of one hop out of this die
   function automatic bit crosses(input int port);
     case (port)
@@ -267,11 +279,9 @@ package rtr_ref_model;
         end
       end else if (in_range(dx, x_lo, x_hi) && in_range(dy, y_lo, y_hi)) begin
         if (dx != my_x) begin
-          if (wrap_x) out_port = (2'(dx - my_x) <= 2) ? P_XP : P_XM;
-          else out_port = (dx > my_x) ? P_XP : P_XM;
+          out_port = box_plus(dx, my_x, x_lo, wrap_x) ? P_XP : P_XM;
         end else begin
-          if (wrap_y) out_port = (2'(dy - my_y) <= 2) ? P_YP : P_YM;
-          else out_port = (dy > my_y) ? P_YP : P_YM;
+          out_port = box_plus(dy, my_y, y_lo, wrap_y) ? P_YP : P_YM;
         end
         out_cls = from_z ? 2'd3 : cls;
         dateline = crosses(out_port) || (continues(in_port, out_port) && in_vc[0]);

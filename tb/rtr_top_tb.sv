@@ -1917,6 +1917,31 @@ module rtr_top_tb;
   // Test zroute: Z flits that turn back or leave the column early
   //--------------------------------------------------------------------------
 
+  // Send one destination inside the box from every inner input and both Z inputs.
+  // The expected port is written here from the routing rules, so that the
+  // model's own answer is checked before it judges the router.
+  task automatic box_case(input bit [1:0] dx, input bit [1:0] dy, input int expected);
+    bit [2:0] vcs [5];
+    int reason;
+    int port;
+    bit [2:0] out_vc;
+    vcs = '{3'd0, 3'd3, 3'd6, 3'd1, 3'd2};
+    route(P_XP, 3'd0, make_header(dx, dy, my_z, 7'd0, 0), reason, port, out_vc);
+    if (reason != R_OK || port != expected) begin
+      error($sformatf("bench: model routes (%0d,%0d) to %s, the box rule gives %s", dx, dy, port_name(port),
+                      port_name(expected)));
+    end
+
+    // Inner inputs, to any board
+    for (int p = loop_start; p < 5; p++) begin
+      push(p, vcs[p], make_header(dx, dy, 3'($urandom), 7'($urandom % 16), 0), INJ_NONE, 0, 0);
+    end
+
+    // Z inputs, landing on this board
+    push(P_ZP, 3'd4, make_header(dx, dy, my_z, 7'($urandom % 16), 0), INJ_NONE, 0, 0);
+    push(P_ZM, 3'd5, make_header(dx, dy, my_z, 7'($urandom % 16), 0), INJ_NONE, 0, 0);
+  endtask
+
   task automatic test_zroute();
     bring_up(8, 8);
     program_place(1, 2, 3, 1, 2, 1, 3, 0, 0);
@@ -1944,6 +1969,28 @@ module rtr_top_tb;
     drain(3000, "region wrapping in x");
     final_check();
     check_counts(7'h60, 1);
+
+    // Boxes through 3 to 0 with wrap clear: the flit must stay inside the box
+    note("region wrapping through x = 3 to 0 with wrap_x clear");
+    program_place(0, 2, 3, 3, 1, 1, 3, 0, 0);
+    box_case(2'd3, 2'd2, P_XM);
+    box_case(2'd3, 2'd1, P_XM);
+    box_case(2'd1, 2'd3, P_XP);
+    drain(3000, "x box through 3 to 0, router at x = 0");
+    program_place(3, 1, 3, 3, 1, 0, 2, 0, 0);
+    box_case(2'd0, 2'd1, P_XP);
+    box_case(2'd1, 2'd0, P_XP);
+    drain(3000, "x box through 3 to 0, router at x = 3");
+    note("region wrapping through y = 3 to 0 with wrap_y clear");
+    program_place(1, 0, 3, 0, 3, 2, 0, 0, 0);
+    box_case(2'd1, 2'd2, P_YM);
+    box_case(2'd1, 2'd3, P_YM);
+    drain(3000, "y box through 3 to 0, router at y = 0");
+    program_place(1, 2, 3, 1, 2, 2, 0, 0, 0);
+    box_case(2'd1, 2'd0, P_YP);
+    box_case(2'd1, 2'd3, P_YP);
+    drain(3000, "y box through 3 to 0, router at y = 2");
+    final_check();
     program_place(1, 2, 3, 1, 2, 1, 3, 0, 0);
 
     // Receive queues filled to their credits, then a flit beyond them
