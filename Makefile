@@ -4,31 +4,52 @@ THREADS ?= 6
 SIGNOFF ?= signoff
 export THREADS
 
-.PHONY: all model slice-place slice-views top-synth top-place bench bench-top bench-slice \
+.PHONY: all model slice-place slice-placed-views slice-final top-synth top-place top-final signoff \
+  signoff-slice signoff-top bench bench-top bench-slice \
   mutants early early-slice early-top check-floorplan check-floorplan-case reset-xcheck \
   scan-shift own-checks own-checks-ci ci clean
 
-all: top-place
+all: top-final
 
 # Murphi models, outside CI
 model:
 	$(MAKE) -C model
 
-# Slice through placement and its views
+# Slice through placement, and its views from the placed database
 # Later targets depend on these phony steps, never on the stage files, so
 # that a parallel make runs each stage once.
 slice-place:
 	$(MAKE) -f flow/rtr_slice.mk place
 
-slice-views: slice-place
-	$(MAKE) -f flow/rtr_slice.mk views
+slice-placed-views: slice-place
+	$(MAKE) -f flow/rtr_slice.mk placed_views
 
-# Top through placement, on the slice's views
-top-synth: slice-views
-	$(MAKE) -f flow/rtr_top.mk synth
+# Slice to GDS, and its hand-off views from the routed database
+slice-final:
+	$(MAKE) -f flow/rtr_slice.mk final views
 
-top-place: slice-views
+# Top through synthesis on the placed slice's views, as CI runs it
+top-synth: slice-placed-views
+	$(MAKE) -f flow/rtr_top.mk synth RTR_TOP_SLICE_VIEWS=build/rtr_slice/placed
+
+# Top through placement and to GDS, on the routed slice's views and GDS
+top-place: slice-final
 	$(MAKE) -f flow/rtr_top.mk place
+
+top-final: slice-final
+	$(MAKE) -f flow/rtr_top.mk final
+
+# Every level to GDS, its whole sign-off and the own checks
+# The slice's run goes first, into the folder where the top's levels check
+# looks for it. A failing run does not stop the others.
+signoff:
+	$(MAKE) -k signoff-slice signoff-top own-checks
+
+signoff-slice: slice-final
+	$(SIGNOFF) run signoff/rtr_slice.toml -j $(THREADS)
+
+signoff-top: top-final
+	$(SIGNOFF) run signoff/rtr_top.toml -j $(THREADS)
 
 # Bench on the RTL at both levels
 bench: bench-top bench-slice
@@ -50,7 +71,7 @@ early-slice: slice-place
 	$(SIGNOFF) run signoff/rtr_slice.toml --early build/rtr_slice/3_place.odb --out build/signoff/rtr_slice.early -j 3
 
 early-top: top-synth
-	$(SIGNOFF) run signoff/rtr_top.toml --early build/rtr_top/1_synth.v --out build/signoff/rtr_top.early -j 3
+	$(SIGNOFF) run signoff/rtr_top.toml --early build/rtr_top/1_synth.v -D slice_views=build/rtr_slice/placed --out build/signoff/rtr_top.early -j 3
 
 # Floorplan and scan rules on the placed slice, and their bad input
 check-floorplan: slice-place
@@ -71,7 +92,7 @@ scan-shift:
 	$(MAKE) -f flow/own_checks.mk scan-shift
 
 # SLVT share, utilization, channels, PHY halo and flat timing, each with its bad input
-own-checks: slice-place top-place
+own-checks: slice-final top-final
 	$(MAKE) -k -f flow/own_checks.mk own-checks
 
 # Own checks that need no routed database, on the placed slice

@@ -2,7 +2,7 @@
 Williton-RTR integration notes
 ==============================
 
-Williton-RTR is delivered as one hard block, ``rtr_top``, of about 360 x 257 um
+Williton-RTR is delivered as one hard block, ``rtr_top``, of 366.624 x 271.080 um
 in ASAP7. It contains the four inner port slices and the four-lane SerDes PHY
 ``rtr_phy``, which sits on its north edge under the cable escape. The block
 uses the routing layers up to M7 for signals and M8 and M9 for its power grid.

@@ -787,8 +787,12 @@ copies stay on the rows.
 
 The die width is set by the north row: an edge margin of about 4 um, a slice
 (64 um), a channel (12 um), the PHY with its halo (200 um), a channel, a slice
-and a margin, or 360 um in all. At 1.4:1 the height is 257 um, which holds two
-slices and a channel (252 um) with about 2.5 um at each edge. The top's area
+and a margin, or 360 um in all. A first outline of 1.4:1 gave a height of
+257 um, which left only 2.2 um between the north and south slices once they
+were sized from the first synthesis (67.392 x 125.280 um). The height is
+therefore set by the west column instead: two slices, a channel of 11.88 um
+and about 4.3 um at each edge, which gives a die of 366.624 x 271.080 um
+(about 1.35:1). The top's area
 outside the slices and the halo is about 47,800 um². Its 18,000 to 30,000 cells
 (2,700 to 4,500 um²) and twelve Z macros (3,180 um²) fill less than a fifth of
 it, so the top is limited by wiring and by the PHY edge, not by area.
@@ -801,7 +805,7 @@ it, so the top is limited by wiring and by the PHY edge, not by area.
      - Size (um)
      - Place
    * - die
-     - about 360 x 257
+     - 366.624 x 271.080
      -
    * - PHY ``rtr_phy``
      - 180 x 60, long side on the edge
@@ -836,11 +840,16 @@ it, so the top is limited by wiring and by the PHY edge, not by area.
 
 The X− and Y− links leave on the west edge, X+ and Y+ on the east edge. Each
 slice has its link pins on its outer edge (west in the R0 orientation) and its
-crossbar pins at its inner corner, on the south end of its east edge and the
-east end of its south edge. One abstract thus serves all four mirrored
-placements. A slice has about 516 link pins and 677 crossbar, configuration
-and scan pins. At twice the M4 or M5 track pitch (0.096 um) the crossbar pins
-need about 65 um of edge, about 33 um on each side of the inner corner.
+crossbar pins at its inner corner, on the south half of its east edge, which
+faces the top's crossbar. One abstract thus serves all four mirrored
+placements. A slice has about 516 link pins, 580 crossbar pins and about 100
+configuration, clock and scan pins. The crossbar pins stand 0.106 um apart,
+just over twice the M4 track pitch, with the request and grant handshake
+nearest the corner. The configuration and scan pins take the west half of the
+south edge. The crossbar buses were first split over both sides of the
+corner, but the half on the south edge then had to leave sideways through the
+12 um channel between the north and south slices, about 600 nets a side, and
+the top's trial global route overflowed there.
 Inside the slice the four buffer macros form a 2x2 group between the link side
 and the crossbar side, pins facing inward.
 

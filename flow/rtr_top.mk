@@ -3,6 +3,7 @@
 THREADS ?= 3
 RTR_TOP_BUILD := build/rtr_top
 RTR_TOP_SLICE_VIEWS ?= build/rtr_slice
+RTR_TOP_SLICE_GDS ?= build/rtr_slice/6_final.gds
 
 # The slice is a hardened block, so its own top module stays out of the top's
 # synthesis and enters from its views, like the PHY.
@@ -10,7 +11,7 @@ RTR_TOP_RTL := rtl/rtr_pkg.sv \
   $(filter-out rtl/rtr_pkg.sv rtl/rtr_slice.sv,$(sort $(wildcard rtl/*.sv))) \
   macros/fakeregfile_128x64.sv macros/fakeregfile_64x64.sv
 RTR_TOP_ENV := BLOCK=rtr_top BUILD_DIR=$(RTR_TOP_BUILD) THREADS=$(THREADS) \
-  SLICE_VIEWS=$(RTR_TOP_SLICE_VIEWS) TMPDIR=/tmp QT_QPA_PLATFORM=offscreen
+  SLICE_VIEWS=$(RTR_TOP_SLICE_VIEWS) SLICE_GDS=$(RTR_TOP_SLICE_GDS) TMPDIR=/tmp QT_QPA_PLATFORM=offscreen
 
 # Stage inputs
 RTR_TOP_VIEWS := views/rtr_phy.lef views/rtr_phy_ss.lib views/rtr_phy_tt.lib views/rtr_phy_ff.lib \
@@ -25,16 +26,30 @@ RTR_TOP_2_floorplan_IN := $(RTR_TOP_BUILD)/1_synth.v $(RTR_TOP_SETUP) $(RTR_TOP_
 RTR_TOP_3_place_IN := $(RTR_TOP_BUILD)/2_floorplan.odb $(RTR_TOP_SETUP) $(RTR_TOP_VIEWS) \
   flow/common/setup.tcl flow/common/scan.tcl flow/common/report.tcl \
   flow/rtr_top/place.tcl constraints/rtr_top.func.sdc
+RTR_TOP_4_cts_IN := $(RTR_TOP_BUILD)/3_place.odb $(RTR_TOP_SETUP) $(RTR_TOP_VIEWS) \
+  flow/common/setup.tcl flow/common/report.tcl flow/common/cts.tcl \
+  flow/rtr_top/clock.tcl constraints/rtr_top.func.sdc
+RTR_TOP_5_route_IN := $(RTR_TOP_BUILD)/4_cts.odb $(RTR_TOP_SETUP) $(RTR_TOP_VIEWS) \
+  flow/common/setup.tcl flow/common/report.tcl flow/common/route.tcl \
+  flow/rtr_top/clock.tcl constraints/rtr_top.func.sdc
+RTR_TOP_6_final_IN := $(RTR_TOP_BUILD)/5_route.odb $(RTR_TOP_SETUP) $(RTR_TOP_VIEWS) \
+  flow/common/setup.tcl flow/common/report.tcl flow/common/final.tcl \
+  flow/common/stream.py constraints/rtr_top.func.sdc $(RTR_TOP_SLICE_GDS)
 
 # Content stamps
 # A stamp holds the hashes of a stage's inputs, the tool version and the
 # thread count, and is rewritten only when they change, so a stage reruns
 # when an input's content changes and not for a newer date alone.
 $(RTR_TOP_BUILD)/1_synth.sha: RTR_TOP_TOOL = yosys -V
-$(RTR_TOP_BUILD)/2_floorplan.sha $(RTR_TOP_BUILD)/3_place.sha: RTR_TOP_TOOL = openroad -version
+$(RTR_TOP_BUILD)/2_floorplan.sha $(RTR_TOP_BUILD)/3_place.sha $(RTR_TOP_BUILD)/4_cts.sha \
+  $(RTR_TOP_BUILD)/5_route.sha: RTR_TOP_TOOL = openroad -version
+$(RTR_TOP_BUILD)/6_final.sha: RTR_TOP_TOOL = openroad -version && klayout -v
 $(RTR_TOP_BUILD)/1_synth.sha: rtr_top_force
 $(RTR_TOP_BUILD)/2_floorplan.sha: $(RTR_TOP_BUILD)/1_synth.v rtr_top_force
 $(RTR_TOP_BUILD)/3_place.sha: $(RTR_TOP_BUILD)/2_floorplan.odb rtr_top_force
+$(RTR_TOP_BUILD)/4_cts.sha: $(RTR_TOP_BUILD)/3_place.odb rtr_top_force
+$(RTR_TOP_BUILD)/5_route.sha: $(RTR_TOP_BUILD)/4_cts.odb rtr_top_force
+$(RTR_TOP_BUILD)/6_final.sha: $(RTR_TOP_BUILD)/5_route.odb rtr_top_force
 $(RTR_TOP_BUILD)/%.sha:
 	@mkdir -p $(@D)
 	@{ sha256sum $(RTR_TOP_$*_IN) && $(RTR_TOP_TOOL) 2>&1 | tail -1 && echo "threads $(THREADS)"; } > $@.new
@@ -46,7 +61,7 @@ define rtr_top_run
 	@echo "rtr_top: $(1), log in $(RTR_TOP_BUILD)/$(1).log"
 	@rm -f $(2)
 	@env $(RTR_TOP_ENV) $(3) > $(RTR_TOP_BUILD)/$(1).log 2>&1; status=$$?; \
-	  grep -E '^(floorplan|scan|report): ' $(RTR_TOP_BUILD)/$(1).log; \
+	  grep -E '^(floorplan|scan|cts|route|final|report): ' $(RTR_TOP_BUILD)/$(1).log; \
 	  if [ $$status -ne 0 ]; then tail -20 $(RTR_TOP_BUILD)/$(1).log; rm -f $(2); exit $$status; fi
 endef
 
@@ -60,6 +75,18 @@ $(RTR_TOP_BUILD)/2_floorplan.odb: $(RTR_TOP_BUILD)/2_floorplan.sha
 
 $(RTR_TOP_BUILD)/3_place.odb: $(RTR_TOP_BUILD)/3_place.sha
 	$(call rtr_top_run,3_place,$@,openroad -no_init -threads $(THREADS) -exit flow/rtr_top/place.tcl)
+
+$(RTR_TOP_BUILD)/4_cts.odb: $(RTR_TOP_BUILD)/4_cts.sha
+	$(call rtr_top_run,4_cts,$@,openroad -no_init -threads $(THREADS) -exit flow/common/cts.tcl)
+
+# Global routing that leaves overflow stops the stage ahead of detailed
+# routing, and keeps 5_1_grt.odb with its reports.
+$(RTR_TOP_BUILD)/5_route.odb: $(RTR_TOP_BUILD)/5_route.sha
+	$(call rtr_top_run,5_route,$@,openroad -no_init -threads $(THREADS) -exit flow/common/route.tcl)
+
+# The GDS is written with the database, so both go when the stage fails.
+$(RTR_TOP_BUILD)/6_final.odb: $(RTR_TOP_BUILD)/6_final.sha
+	$(call rtr_top_run,6_final,$@ $(RTR_TOP_BUILD)/6_final.gds,openroad -no_init -threads $(THREADS) -exit flow/common/final.tcl)
 
 # Floorplan and scan rules on the placed top
 rtr_top_check_floorplan: $(RTR_TOP_BUILD)/3_place.odb
@@ -75,13 +102,17 @@ rtr_top_picture: $(RTR_TOP_BUILD)/3_place.odb
 rtr_top_synth: $(RTR_TOP_BUILD)/1_synth.v
 rtr_top_floorplan: $(RTR_TOP_BUILD)/2_floorplan.odb
 rtr_top_place: $(RTR_TOP_BUILD)/3_place.odb
+rtr_top_cts: $(RTR_TOP_BUILD)/4_cts.odb
+rtr_top_route: $(RTR_TOP_BUILD)/5_route.odb
+rtr_top_final: $(RTR_TOP_BUILD)/6_final.odb
 
 rtr_top_clean:
 	rm -rf $(RTR_TOP_BUILD)
 
 rtr_top_force:
 
-.PHONY: rtr_top_synth rtr_top_floorplan rtr_top_place rtr_top_check_floorplan \
+.PHONY: rtr_top_synth rtr_top_floorplan rtr_top_place rtr_top_cts rtr_top_route rtr_top_final \
+  rtr_top_check_floorplan \
   rtr_top_picture rtr_top_clean rtr_top_force
 
 # Short names when this file is run on its own
@@ -89,7 +120,10 @@ ifeq ($(words $(MAKEFILE_LIST)),1)
 synth: rtr_top_synth
 floorplan: rtr_top_floorplan
 place: rtr_top_place
+cts: rtr_top_cts
+route: rtr_top_route
+final: rtr_top_final
 check_floorplan: rtr_top_check_floorplan
 clean: rtr_top_clean
-.PHONY: synth floorplan place check_floorplan clean
+.PHONY: synth floorplan place cts route final check_floorplan clean
 endif

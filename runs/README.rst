@@ -120,3 +120,25 @@ stage that measures them.
      - 70,686 cells, 58.3%
      - 9668811
      - ``rtr_top_place4.rst``
+   * - slice route 1
+     - slice
+     - GDS, full sign-off (FAIL: slack, ir)
+     - -41.6 (sign-off)
+     - n/a
+     - -10.7 ps at FF
+     - 0
+     - 0
+     - 25,659 cells, 60.0%
+     - 9668811
+     - ``rtr_slice_route.rst``
+   * - top route 1
+     - top
+     - clock tree, global route
+     - -24.1 (global route)
+     - n/a
+     - -48.1 ps at FF before repair
+     - 82 (20 extra passes)
+     - not run
+     - 81,989 cells, 59.4%
+     - 9668811
+     - ``rtr_top_route1.rst``

@@ -8,6 +8,61 @@ synth = "build/rtr_slice/1_synth.v"
 odb = "build/rtr_slice/6_final.odb"
 gds = "build/rtr_slice/6_final.gds"
 
+# Supply feed points where the top's M7 straps cross the slice's M6 pins,
+# in the copy placed R0, from the top's floorplan by flow/rtr_slice/feed_points.tcl
+[power]
+sources.VDD = [
+  ["M6", 4.992, 5.968], ["M6", 12.992, 5.968], ["M6", 20.992, 5.968], ["M6", 28.992, 5.968], ["M6", 36.992, 5.968], ["M6", 44.992, 5.968], ["M6", 52.992, 5.968], ["M6", 60.992, 5.968],
+  ["M6", 4.992, 11.344], ["M6", 12.992, 11.344], ["M6", 20.992, 11.344], ["M6", 28.992, 11.344], ["M6", 36.992, 11.344], ["M6", 44.992, 11.344], ["M6", 52.992, 11.344], ["M6", 60.992, 11.344],
+  ["M6", 4.992, 16.720], ["M6", 12.992, 16.720], ["M6", 20.992, 16.720], ["M6", 28.992, 16.720], ["M6", 36.992, 16.720], ["M6", 44.992, 16.720], ["M6", 52.992, 16.720], ["M6", 60.992, 16.720],
+  ["M6", 4.992, 22.096], ["M6", 12.992, 22.096], ["M6", 20.992, 22.096], ["M6", 28.992, 22.096], ["M6", 36.992, 22.096], ["M6", 44.992, 22.096], ["M6", 52.992, 22.096], ["M6", 60.992, 22.096],
+  ["M6", 4.992, 27.472], ["M6", 12.992, 27.472], ["M6", 20.992, 27.472], ["M6", 28.992, 27.472], ["M6", 36.992, 27.472], ["M6", 44.992, 27.472], ["M6", 52.992, 27.472], ["M6", 60.992, 27.472],
+  ["M6", 4.992, 32.848], ["M6", 12.992, 32.848], ["M6", 20.992, 32.848], ["M6", 28.992, 32.848], ["M6", 36.992, 32.848], ["M6", 44.992, 32.848], ["M6", 52.992, 32.848], ["M6", 60.992, 32.848],
+  ["M6", 4.992, 38.224], ["M6", 12.992, 38.224], ["M6", 20.992, 38.224], ["M6", 28.992, 38.224], ["M6", 36.992, 38.224], ["M6", 44.992, 38.224], ["M6", 52.992, 38.224], ["M6", 60.992, 38.224],
+  ["M6", 4.992, 43.600], ["M6", 12.992, 43.600], ["M6", 20.992, 43.600], ["M6", 28.992, 43.600], ["M6", 36.992, 43.600], ["M6", 44.992, 43.600], ["M6", 52.992, 43.600], ["M6", 60.992, 43.600],
+  ["M6", 4.992, 48.976], ["M6", 12.992, 48.976], ["M6", 20.992, 48.976], ["M6", 28.992, 48.976], ["M6", 36.992, 48.976], ["M6", 44.992, 48.976], ["M6", 52.992, 48.976], ["M6", 60.992, 48.976],
+  ["M6", 4.992, 54.352], ["M6", 12.992, 54.352], ["M6", 20.992, 54.352], ["M6", 28.992, 54.352], ["M6", 36.992, 54.352], ["M6", 44.992, 54.352], ["M6", 52.992, 54.352], ["M6", 60.992, 54.352],
+  ["M6", 4.992, 59.728], ["M6", 12.992, 59.728], ["M6", 20.992, 59.728], ["M6", 28.992, 59.728], ["M6", 36.992, 59.728], ["M6", 44.992, 59.728], ["M6", 52.992, 59.728], ["M6", 60.992, 59.728],
+  ["M6", 4.992, 65.104], ["M6", 12.992, 65.104], ["M6", 20.992, 65.104], ["M6", 28.992, 65.104], ["M6", 36.992, 65.104], ["M6", 44.992, 65.104], ["M6", 52.992, 65.104], ["M6", 60.992, 65.104],
+  ["M6", 4.992, 70.480], ["M6", 12.992, 70.480], ["M6", 20.992, 70.480], ["M6", 28.992, 70.480], ["M6", 36.992, 70.480], ["M6", 44.992, 70.480], ["M6", 52.992, 70.480], ["M6", 60.992, 70.480],
+  ["M6", 4.992, 75.856], ["M6", 12.992, 75.856], ["M6", 20.992, 75.856], ["M6", 28.992, 75.856], ["M6", 36.992, 75.856], ["M6", 44.992, 75.856], ["M6", 52.992, 75.856], ["M6", 60.992, 75.856],
+  ["M6", 4.992, 81.232], ["M6", 12.992, 81.232], ["M6", 20.992, 81.232], ["M6", 28.992, 81.232], ["M6", 36.992, 81.232], ["M6", 44.992, 81.232], ["M6", 52.992, 81.232], ["M6", 60.992, 81.232],
+  ["M6", 4.992, 86.608], ["M6", 12.992, 86.608], ["M6", 20.992, 86.608], ["M6", 28.992, 86.608], ["M6", 36.992, 86.608], ["M6", 44.992, 86.608], ["M6", 52.992, 86.608], ["M6", 60.992, 86.608],
+  ["M6", 4.992, 91.984], ["M6", 12.992, 91.984], ["M6", 20.992, 91.984], ["M6", 28.992, 91.984], ["M6", 36.992, 91.984], ["M6", 44.992, 91.984], ["M6", 52.992, 91.984], ["M6", 60.992, 91.984],
+  ["M6", 4.992, 97.360], ["M6", 12.992, 97.360], ["M6", 20.992, 97.360], ["M6", 28.992, 97.360], ["M6", 36.992, 97.360], ["M6", 44.992, 97.360], ["M6", 52.992, 97.360], ["M6", 60.992, 97.360],
+  ["M6", 4.992, 102.736], ["M6", 12.992, 102.736], ["M6", 20.992, 102.736], ["M6", 28.992, 102.736], ["M6", 36.992, 102.736], ["M6", 44.992, 102.736], ["M6", 52.992, 102.736], ["M6", 60.992, 102.736],
+  ["M6", 4.992, 108.112], ["M6", 12.992, 108.112], ["M6", 20.992, 108.112], ["M6", 28.992, 108.112], ["M6", 36.992, 108.112], ["M6", 44.992, 108.112], ["M6", 52.992, 108.112], ["M6", 60.992, 108.112],
+  ["M6", 4.992, 113.488], ["M6", 12.992, 113.488], ["M6", 20.992, 113.488], ["M6", 28.992, 113.488], ["M6", 36.992, 113.488], ["M6", 44.992, 113.488], ["M6", 52.992, 113.488], ["M6", 60.992, 113.488],
+  ["M6", 4.992, 118.864], ["M6", 12.992, 118.864], ["M6", 20.992, 118.864], ["M6", 28.992, 118.864], ["M6", 36.992, 118.864], ["M6", 44.992, 118.864], ["M6", 52.992, 118.864], ["M6", 60.992, 118.864],
+  ["M6", 4.992, 124.240], ["M6", 12.992, 124.240], ["M6", 20.992, 124.240], ["M6", 28.992, 124.240], ["M6", 36.992, 124.240], ["M6", 44.992, 124.240], ["M6", 52.992, 124.240], ["M6", 60.992, 124.240],
+]
+sources.VSS = [
+  ["M6", 0.992, 0.656], ["M6", 8.992, 0.656], ["M6", 16.992, 0.656], ["M6", 24.992, 0.656], ["M6", 32.992, 0.656], ["M6", 40.992, 0.656], ["M6", 48.992, 0.656], ["M6", 56.992, 0.656], ["M6", 64.992, 0.656],
+  ["M6", 0.992, 6.032], ["M6", 8.992, 6.032], ["M6", 16.992, 6.032], ["M6", 24.992, 6.032], ["M6", 32.992, 6.032], ["M6", 40.992, 6.032], ["M6", 48.992, 6.032], ["M6", 56.992, 6.032], ["M6", 64.992, 6.032],
+  ["M6", 0.992, 11.408], ["M6", 8.992, 11.408], ["M6", 16.992, 11.408], ["M6", 24.992, 11.408], ["M6", 32.992, 11.408], ["M6", 40.992, 11.408], ["M6", 48.992, 11.408], ["M6", 56.992, 11.408], ["M6", 64.992, 11.408],
+  ["M6", 0.992, 16.784], ["M6", 8.992, 16.784], ["M6", 16.992, 16.784], ["M6", 24.992, 16.784], ["M6", 32.992, 16.784], ["M6", 40.992, 16.784], ["M6", 48.992, 16.784], ["M6", 56.992, 16.784], ["M6", 64.992, 16.784],
+  ["M6", 0.992, 22.160], ["M6", 8.992, 22.160], ["M6", 16.992, 22.160], ["M6", 24.992, 22.160], ["M6", 32.992, 22.160], ["M6", 40.992, 22.160], ["M6", 48.992, 22.160], ["M6", 56.992, 22.160], ["M6", 64.992, 22.160],
+  ["M6", 0.992, 27.536], ["M6", 8.992, 27.536], ["M6", 16.992, 27.536], ["M6", 24.992, 27.536], ["M6", 32.992, 27.536], ["M6", 40.992, 27.536], ["M6", 48.992, 27.536], ["M6", 56.992, 27.536], ["M6", 64.992, 27.536],
+  ["M6", 0.992, 32.912], ["M6", 8.992, 32.912], ["M6", 16.992, 32.912], ["M6", 24.992, 32.912], ["M6", 32.992, 32.912], ["M6", 40.992, 32.912], ["M6", 48.992, 32.912], ["M6", 56.992, 32.912], ["M6", 64.992, 32.912],
+  ["M6", 0.992, 38.288], ["M6", 8.992, 38.288], ["M6", 16.992, 38.288], ["M6", 24.992, 38.288], ["M6", 32.992, 38.288], ["M6", 40.992, 38.288], ["M6", 48.992, 38.288], ["M6", 56.992, 38.288], ["M6", 64.992, 38.288],
+  ["M6", 0.992, 43.664], ["M6", 8.992, 43.664], ["M6", 16.992, 43.664], ["M6", 24.992, 43.664], ["M6", 32.992, 43.664], ["M6", 40.992, 43.664], ["M6", 48.992, 43.664], ["M6", 56.992, 43.664], ["M6", 64.992, 43.664],
+  ["M6", 0.992, 49.040], ["M6", 8.992, 49.040], ["M6", 16.992, 49.040], ["M6", 24.992, 49.040], ["M6", 32.992, 49.040], ["M6", 40.992, 49.040], ["M6", 48.992, 49.040], ["M6", 56.992, 49.040], ["M6", 64.992, 49.040],
+  ["M6", 0.992, 54.416], ["M6", 8.992, 54.416], ["M6", 16.992, 54.416], ["M6", 24.992, 54.416], ["M6", 32.992, 54.416], ["M6", 40.992, 54.416], ["M6", 48.992, 54.416], ["M6", 56.992, 54.416], ["M6", 64.992, 54.416],
+  ["M6", 0.992, 59.792], ["M6", 8.992, 59.792], ["M6", 16.992, 59.792], ["M6", 24.992, 59.792], ["M6", 32.992, 59.792], ["M6", 40.992, 59.792], ["M6", 48.992, 59.792], ["M6", 56.992, 59.792], ["M6", 64.992, 59.792],
+  ["M6", 0.992, 65.168], ["M6", 8.992, 65.168], ["M6", 16.992, 65.168], ["M6", 24.992, 65.168], ["M6", 32.992, 65.168], ["M6", 40.992, 65.168], ["M6", 48.992, 65.168], ["M6", 56.992, 65.168], ["M6", 64.992, 65.168],
+  ["M6", 0.992, 70.544], ["M6", 8.992, 70.544], ["M6", 16.992, 70.544], ["M6", 24.992, 70.544], ["M6", 32.992, 70.544], ["M6", 40.992, 70.544], ["M6", 48.992, 70.544], ["M6", 56.992, 70.544], ["M6", 64.992, 70.544],
+  ["M6", 0.992, 75.920], ["M6", 8.992, 75.920], ["M6", 16.992, 75.920], ["M6", 24.992, 75.920], ["M6", 32.992, 75.920], ["M6", 40.992, 75.920], ["M6", 48.992, 75.920], ["M6", 56.992, 75.920], ["M6", 64.992, 75.920],
+  ["M6", 0.992, 81.296], ["M6", 8.992, 81.296], ["M6", 16.992, 81.296], ["M6", 24.992, 81.296], ["M6", 32.992, 81.296], ["M6", 40.992, 81.296], ["M6", 48.992, 81.296], ["M6", 56.992, 81.296], ["M6", 64.992, 81.296],
+  ["M6", 0.992, 86.672], ["M6", 8.992, 86.672], ["M6", 16.992, 86.672], ["M6", 24.992, 86.672], ["M6", 32.992, 86.672], ["M6", 40.992, 86.672], ["M6", 48.992, 86.672], ["M6", 56.992, 86.672], ["M6", 64.992, 86.672],
+  ["M6", 0.992, 92.048], ["M6", 8.992, 92.048], ["M6", 16.992, 92.048], ["M6", 24.992, 92.048], ["M6", 32.992, 92.048], ["M6", 40.992, 92.048], ["M6", 48.992, 92.048], ["M6", 56.992, 92.048], ["M6", 64.992, 92.048],
+  ["M6", 0.992, 97.424], ["M6", 8.992, 97.424], ["M6", 16.992, 97.424], ["M6", 24.992, 97.424], ["M6", 32.992, 97.424], ["M6", 40.992, 97.424], ["M6", 48.992, 97.424], ["M6", 56.992, 97.424], ["M6", 64.992, 97.424],
+  ["M6", 0.992, 102.800], ["M6", 8.992, 102.800], ["M6", 16.992, 102.800], ["M6", 24.992, 102.800], ["M6", 32.992, 102.800], ["M6", 40.992, 102.800], ["M6", 48.992, 102.800], ["M6", 56.992, 102.800], ["M6", 64.992, 102.800],
+  ["M6", 0.992, 108.176], ["M6", 8.992, 108.176], ["M6", 16.992, 108.176], ["M6", 24.992, 108.176], ["M6", 32.992, 108.176], ["M6", 40.992, 108.176], ["M6", 48.992, 108.176], ["M6", 56.992, 108.176], ["M6", 64.992, 108.176],
+  ["M6", 0.992, 113.552], ["M6", 8.992, 113.552], ["M6", 16.992, 113.552], ["M6", 24.992, 113.552], ["M6", 32.992, 113.552], ["M6", 40.992, 113.552], ["M6", 48.992, 113.552], ["M6", 56.992, 113.552], ["M6", 64.992, 113.552],
+  ["M6", 0.992, 118.928], ["M6", 8.992, 118.928], ["M6", 16.992, 118.928], ["M6", 24.992, 118.928], ["M6", 32.992, 118.928], ["M6", 40.992, 118.928], ["M6", 48.992, 118.928], ["M6", 56.992, 118.928], ["M6", 64.992, 118.928],
+  ["M6", 0.992, 124.304], ["M6", 8.992, 124.304], ["M6", 16.992, 124.304], ["M6", 24.992, 124.304], ["M6", 32.992, 124.304], ["M6", 40.992, 124.304], ["M6", 48.992, 124.304], ["M6", 56.992, 124.304], ["M6", 64.992, 124.304],
+]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rtr_slice.func.sdc"]
@@ -26,6 +81,44 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis"
+
+# Reserved bits of the configuration words
+[[allow]]
+what = "constant_output"
+names = ["cfg_rd_data[6]", "cfg_rd_data[7]", "cfg_rd_data[10]", "cfg_rd_data[11]", "cfg_rd_data[14]",
+  "cfg_rd_data[15]", "cfg_rd_data[19]", "cfg_rd_data[20]", "cfg_rd_data[21]", "cfg_rd_data[22]",
+  "cfg_rd_data[23]", "cfg_rd_data[24]", "cfg_rd_data[25]", "cfg_rd_data[26]", "cfg_rd_data[27]",
+  "cfg_rd_data[28]", "cfg_rd_data[29]", "cfg_rd_data[30]", "cfg_rd_data[31]"]
+reason = "no field of the COORD, REGION or ROUTE word sits at these bits, so they read as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[14]", "cfg_wdata[15]",
+  "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]",
+  "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]",
+  "cfg_wdata[31]"]
+reason = "no field of the COORD, REGION or ROUTE word sits at these bits, so writes to them are dropped"
+
+# Header bits that the link output always sends low
+[[allow]]
+what = "constant_output"
+names = ["link_out_flit[1]", "link_out_flit[31]"]
+reason = "an inner link sends only NULL and DATA flits, so the high type bit is 0, and header bit 31 is reserved and sent as 0"
+
+# Crossbar flit bits that the link output regenerates
+[[allow]]
+what = "unread_input"
+names = ["xbar_out_flit[0]", "xbar_out_flit[1]", "xbar_out_flit[5]", "xbar_out_flit[6]", "xbar_out_flit[7]",
+  "xbar_out_flit[8]", "xbar_out_flit[9]", "xbar_out_flit[10]", "xbar_out_flit[11]", "xbar_out_flit[12]",
+  "xbar_out_flit[13]", "xbar_out_flit[14]", "xbar_out_flit[15]", "xbar_out_flit[31]", "xbar_out_flit[224]",
+  "xbar_out_flit[225]", "xbar_out_flit[226]", "xbar_out_flit[227]", "xbar_out_flit[228]", "xbar_out_flit[229]",
+  "xbar_out_flit[230]", "xbar_out_flit[231]", "xbar_out_flit[232]", "xbar_out_flit[233]", "xbar_out_flit[234]",
+  "xbar_out_flit[235]", "xbar_out_flit[236]", "xbar_out_flit[237]", "xbar_out_flit[238]", "xbar_out_flit[239]",
+  "xbar_out_flit[240]", "xbar_out_flit[241]", "xbar_out_flit[242]", "xbar_out_flit[243]", "xbar_out_flit[244]",
+  "xbar_out_flit[245]", "xbar_out_flit[246]", "xbar_out_flit[247]", "xbar_out_flit[248]", "xbar_out_flit[249]",
+  "xbar_out_flit[250]", "xbar_out_flit[251]", "xbar_out_flit[252]", "xbar_out_flit[253]", "xbar_out_flit[254]",
+  "xbar_out_flit[255]"]
+reason = "the link output rebuilds the type, credit, ready and ack fields, the SECDED bits and the CRC, and header bit 31 is reserved and ignored"
 
 # Port drive and load, as the top's port buffers and slice wiring give them
 [[timing.port]]
@@ -157,3 +250,14 @@ input_ns = [0.0, 0.610]
 name = "port_id*"
 modes = ["shift"]
 input_ns = [0.0, 0.610]
+
+# Coverage exclusions: code that no input can reach
+[[coverage.exclude]]
+module = "input_buffer"
+text = ["end else if (queued_slots == 2'd0) begin"]
+reason = "the slot queue empties only when all 128 slots are taken, but the admission rule stops at 120 flits, because VCs 4 and 5 are discarded at an inner input and never stored"
+
+[[coverage.exclude]]
+module = "route_config"
+text = ["end else if (table_hit) begin"]
+reason = "the top drives cfg_addr only with COORD, REGION or a table entry below TABLE_ENTRIES, since APB rejects every other address, so a read always hits one of the three"

@@ -4,10 +4,23 @@ include = "signoff/rtr_top.limits.toml"
 design = "designs/rtr_top.json"
 patience = 4
 
+# Build folders
+# A partial run can point at another build or stage, for example
+# -D top_build=build/top-be -D top_stage=4_cts for the logic checks alone.
+[vars]
+top_build = "build/rtr_top"
+top_stage = "6_final"
+slice_views = "build/rtr_slice"
+slice_gds = "build/rtr_slice/6_final.gds"
+
 [files]
-synth = "build/rtr_top/1_synth.v"
-odb = "build/rtr_top/6_final.odb"
-gds = "build/rtr_top/6_final.gds"
+synth = "$top_build/1_synth.v"
+odb = "$top_build/$top_stage.odb"
+gds = "$top_build/$top_stage.gds"
+
+# Supply feed
+# The bumps are M9 block pins of VDD and VSS in the database, so the grid
+# is fed there and no other source points are named.
 
 [[mode]]
 name = "func"
@@ -19,9 +32,9 @@ sdc = ["constraints/rtr_top.shift.sdc"]
 
 [[macro]]
 name = "rtr_slice"
-lef = "build/rtr_slice/rtr_slice.lef"
-gds = "build/rtr_slice/6_final.gds"
-lib = { slow = "build/rtr_slice/rtr_slice_ss.lib", typical = "build/rtr_slice/rtr_slice_tt.lib", fast = "build/rtr_slice/rtr_slice_ff.lib" }
+lef = "$slice_views/rtr_slice.lef"
+gds = "$slice_gds"
+lib = { slow = "$slice_views/rtr_slice_ss.lib", typical = "$slice_views/rtr_slice_tt.lib", fast = "$slice_views/rtr_slice_ff.lib" }
 
 [[macro]]
 name = "rtr_phy"
@@ -37,12 +50,107 @@ model = ["macros/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
 
+# Clock-domain crossings
+# Every synchronizer stage comes from rtr_sync. Gray pointers and counts
+# cross the Z queues both ways; a count's top bit stands for its Gray top
+# bit, which synthesis merged with it.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.acknowledge", "u_apb_regs.irq_pending", "u_apb_regs.request", "u_z_rx_m.core_flushed",
+  "u_z_rx_m.core_freed_gray", "u_z_rx_m.core_queue_acknowledge", "u_z_rx_m.core_queue_request",
+  "u_z_rx_m.core_send_quiet", "u_z_rx_m.credit_count[6]", "u_z_rx_m.credit_count[13]", "u_z_rx_m.credit_gray",
+  "u_z_rx_m.g_core_sync[*].u_write_sync.gray", "u_z_rx_m.peer_ready", "u_z_rx_m.rx_open",
+  "u_z_rx_m.rx_queue_acknowledge", "u_z_rx_m.rx_queue_request", "u_z_rx_m.tx_busy", "u_z_rx_m.tx_quiet",
+  "u_z_rx_m.u_event_sync.toggle", "u_z_rx_m.u_init_sync.toggle", "u_z_rx_p.core_flushed",
+  "u_z_rx_p.core_freed_gray", "u_z_rx_p.core_queue_acknowledge", "u_z_rx_p.core_queue_request",
+  "u_z_rx_p.core_send_quiet", "u_z_rx_p.credit_count[6]", "u_z_rx_p.credit_count[13]", "u_z_rx_p.credit_gray",
+  "u_z_rx_p.g_core_sync[*].u_write_sync.gray", "u_z_rx_p.peer_ready", "u_z_rx_p.rx_open",
+  "u_z_rx_p.rx_queue_acknowledge", "u_z_rx_p.rx_queue_request", "u_z_rx_p.tx_busy", "u_z_rx_p.tx_quiet",
+  "u_z_rx_p.u_event_sync.toggle", "u_z_rx_p.u_init_sync.toggle", "u_z_tx_m.core_queue_acknowledge",
+  "u_z_tx_m.core_queue_request", "u_z_tx_m.read_count[5]", "u_z_tx_m.read_gray",
+  "u_z_tx_m.tx_queue_acknowledge", "u_z_tx_m.tx_queue_request", "u_z_tx_m.u_write_sync.gray",
+  "u_z_tx_p.core_queue_acknowledge", "u_z_tx_p.core_queue_request", "u_z_tx_p.read_count[5]",
+  "u_z_tx_p.read_gray", "u_z_tx_p.tx_queue_acknowledge", "u_z_tx_p.tx_queue_request",
+  "u_z_tx_p.u_write_sync.gray"]
+reason = "Gray queue pointers and credit counts, queue reset request and acknowledge levels, link state levels, event toggles and the APB request, acknowledge and interrupt levels, each into its own rtr_sync"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["core_rst_sync_n", "u_apb_regs.core_alive", "u_apb_regs.u_core_alive.stage", "u_core_reset.stage"]
+reason = "the core reset is asserted asynchronously and released through its three-stage synchronizer, and the APB side sees it through its own"
+
+[[crossing]]
+scheme = "reset"
+from = ["zp_rx_rst_n"]
+to = ["u_z_rx_p.rx_rst_n", "u_zp_rx_reset.stage"]
+reason = "the Z+ receive reset is released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["zm_rx_rst_n"]
+to = ["u_z_rx_m.rx_rst_n", "u_zm_rx_reset.stage"]
+reason = "the Z- receive reset is released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["z_tx_rst_n"]
+to = ["u_z_tx_m.tx_rst_n", "u_z_tx_reset.stage"]
+reason = "the Z transmit reset is released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["apb_rst_sync_n", "u_apb_reset.stage"]
+reason = "the APB reset is released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_sync_n", "u_z_rx_m.rx_rst_n", "u_z_rx_p.rx_rst_n"]
+reason = "a synchronized reset that closes a two-clock queue reaches the far side only through that side's queue reset synchronizer"
+
+# Held APB words
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.request_write", "u_apb_regs.request_wdata", "u_apb_regs.request_word"]
+to = ["u_apb_regs.write", "u_apb_regs.wdata", "u_apb_regs.count_kind", "u_apb_regs.count_port", "u_apb_regs.word"]
+reason = "the APB side holds the access fields while its request is up, and the core takes them when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.read_data"]
+to = ["apb_prdata"]
+reason = "the core holds the read data while its acknowledge is up, and the APB side takes it when the synchronized acknowledge rises"
+
+# Slice read data
+# The search takes the slice's outputs as asynchronous, because it does not
+# trace the clock through the slice's timing view.
+[[crossing]]
+scheme = "other"
+from = ["u_slice_xp.cfg_rd_data"]
+to = ["u_apb_regs.read_data"]
+reason = "the X+ slice registers its configuration read data on core_clk, which also clocks read_data, so this is no crossing"
+
 # Scan chains are stitched by the flow after global placement
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis"
+
+# Header bits that the link outputs always send low
+[[allow]]
+what = "constant_output"
+names = ["xp_out_flit[1]", "xp_out_flit[31]", "xm_out_flit[1]", "xm_out_flit[31]", "yp_out_flit[1]",
+  "yp_out_flit[31]", "ym_out_flit[1]", "ym_out_flit[31]", "net_out_flit[1]", "net_out_flit[31]"]
+reason = "the inner links and the network port send only NULL and DATA flits, so the high type bit is 0, and header bit 31 is reserved and sent as 0"
+
+# APB enable
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the slave starts an access on psel and answers with a registered pready, which can first rise in the access phase, so the enable carries nothing that the slave needs"
 
 # Port drive and load
 [[timing.port]]
@@ -110,11 +218,6 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 # Coverage exclusions: code that no input can reach
-[[coverage.exclude]]
-module = "link_tx"
-text = ["if (load_offer) begin"]
-reason = "load_offer is ~offer_valid | sending, and sending contains offer_valid, so load_offer is always 1 and the hold arm never runs"
-
 [[coverage.exclude]]
 module = "input_buffer"
 text = ["end else if (queued_slots == 2'd0) begin"]

@@ -96,3 +96,105 @@ proc report_picture {file} {
   save_image -width 320 -display_option {Nets/Power false} -display_option {Nets/Ground false} $file
   puts "report: picture in $file"
 }
+
+# Hold at every corner
+proc report_hold_summary {file} {
+  set channel [open $file w]
+  puts $channel [format "worst hold slack (all corners): %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  foreach corner {ss tt ff} {
+    set corner_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]
+    puts $channel [format "worst hold slack at %s: %.1f ps" $corner $corner_slack]
+  }
+  puts $channel [format "total negative hold slack: %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  close $channel
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $file
+  puts "report: [exec head -5 $file | tr \\n {;}]"
+}
+
+# Rising clock arrival at a register clock pin, by corner
+# The early and late arrivals are averaged, as the port budgets count them.
+proc clock_arrival_at {pin} {
+  set times [dict create]
+  set vertex [lindex [$pin vertices] 0]
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> corner]} {
+        dict lappend times $corner [sta::time_sta_ui [$path arrival]]
+      }
+    }
+    $paths finish
+  }
+  dict for {corner values} $times {
+    dict set times $corner [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+  }
+  return $times
+}
+
+# Clock insertion and spread at every register and at the port registers
+# Port registers are those that an input reaches or that start a path to
+# an output. Macro clock pins are listed on their own, and the clock pins
+# of other hardened blocks in a group for each block and pin name.
+proc report_clock_arrival {file} {
+  global macro_masters
+  sta::worst_slack_cmd max
+  set flops [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    dict set flops [get_full_name $pin] $pin
+  }
+  set macro_pins {}
+  set block_pins [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set cell [get_cells [string map {\\ ""} [$inst getName]]]
+    foreach pin [get_pins -of_objects $cell -filter "is_clock==1"] {
+      if {$master in $macro_masters} {
+        lappend macro_pins $pin
+      } else {
+        dict lappend block_pins $master/[get_property $pin lib_pin_name] $pin
+      }
+    }
+  }
+  set port_flops [dict create]
+  foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+    if {[dict exists $flops [get_full_name $pin]]} {
+      dict set port_flops [get_full_name $pin] $pin
+    }
+  }
+  foreach pin [get_fanout -from [all_inputs -no_clocks] -flat -endpoints_only] {
+    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock==1"] {
+      if {[dict exists $flops [get_full_name $clock_pin]]} {
+        dict set port_flops [get_full_name $clock_pin] $clock_pin
+      }
+    }
+  }
+
+  set channel [open $file w]
+  puts $channel [format "%-14s %-6s %6s %8s %8s %8s %8s" group corner pins min mean max spread]
+  set groups [list registers [dict values $flops] port_registers [dict values $port_flops] macro_pins $macro_pins]
+  dict for {name pins} $block_pins {
+    lappend groups $name $pins
+  }
+  foreach {group pins} $groups {
+    set times [dict create]
+    foreach pin $pins {
+      dict for {corner time} [clock_arrival_at $pin] {
+        dict lappend times $corner $time
+      }
+    }
+    foreach corner [lsort [dict keys $times]] {
+      set values [dict get $times $corner]
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      puts $channel [format "%-14s %-6s %6d %8.1f %8.1f %8.1f %8.1f" $group $corner [llength $values] \
+        $low $mean $high [expr {$high - $low}]]
+    }
+  }
+  close $channel
+  puts "report: clock arrival (ps)\n[exec cat $file]"
+}

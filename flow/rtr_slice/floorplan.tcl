@@ -110,11 +110,14 @@ foreach name $macros x [list $group_x $east_x $group_x $east_x] \
 
 # Place pins
 # Link pins run along the west edge: inputs on its north half, outputs on
-# its south half. Crossbar pins sit at the inner corner: requests, grant,
-# credits and hints along the south half of the east edge, the crossbar
-# output along the east half of the south edge. Configuration, clock,
-# reset and scan pins take the west half of the south edge. Each group is
-# spread evenly over its stretch in bit order, one pin per track position.
+# its south half. Crossbar pins sit at the inner corner, all on the south
+# half of the east edge, which faces the top's crossbar: the request and
+# grant handshake and the credits nearest the corner, then the request
+# flit and the crossbar output. On the south edge the buses would have to
+# leave sideways through the narrow channel between the north and south
+# slices. Configuration, clock, reset and scan pins take the west half of
+# the south edge. Each group is spread evenly over its stretch in bit
+# order, one pin per track position.
 proc ports {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -158,9 +161,9 @@ set half_width [expr {$die_width / 2}]
 place_pin_group [ports {link_out_valid link_out_flit[*] link_ready}] west 1.0 [expr {$half_height - 1.0}]
 place_pin_group [ports {link_in_valid link_in_flit[*] link_peer_ready}] west [expr {$half_height + 1.0}] \
   [expr {$die_height - 1.0}]
-place_pin_group [ports {xbar_req_valid xbar_req_port[*] xbar_req_vc[*] xbar_req_flit[*] xbar_grant
-  xbar_credit_ok[*] xbar_down[*] xbar_cr_valid xbar_cr_vc[*] xbar_link_up}] east 1.0 [expr {$half_height - 1.0}]
-place_pin_group [ports {xbar_out_valid xbar_out_flit[*]}] south [expr {$half_width + 1.0}] [expr {$die_width - 1.0}]
+place_pin_group [ports {xbar_req_valid xbar_req_port[*] xbar_req_vc[*] xbar_grant xbar_credit_ok[*] xbar_down[*]
+  xbar_cr_valid xbar_cr_vc[*] xbar_link_up xbar_req_flit[*] xbar_out_valid xbar_out_flit[*]}] east 1.0 \
+  [expr {$half_height - 1.0}]
 place_pin_group [ports {core_clk rst_n port_id[*] cfg_* scan_*}] south 1.0 [expr {$half_width - 1.0}]
 
 # Insert taps

@@ -9,12 +9,18 @@ set cts_wire_layer M5
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 
+# Clock gate and slice clusters
+# The tree builder clusters clock gates with the slices' clock pins, by
+# default four at a time over 360 um, which left the gates' clock pins on
+# wires of about 290 um. Close clusters keep those wires short.
+set cts_macro_cluster_size 10
+set cts_macro_cluster_diameter 50
+
 # Slice clock pins
-# Each slice's core_clk pin stays a sink of the core_clk tree. The slice's
-# view gives its own insertion delay as the pin's clock tree path, and the
-# tree builder reaches the pin that much earlier, so that the slices'
-# registers line up with the top's. Build the tree on views of the routed
-# slice: the placed slice's view has 51 ps of insertion and a 1.45 pF pin.
+# Each slice's core_clk pin stays a sink of the core_clk tree. The tree
+# builder reads the insertion that the slice's view gives the pin as its
+# clock tree path and reaches the pin that much earlier, so that the
+# slices' registers line up with the top's.
 
 # SRAM clock pins
 # The Z macros' wclk and rclk are taken off the clock before the tree is
@@ -25,16 +31,21 @@ set cts_macro_clock_pins {wclk rclk}
 
 # PHY clock pins
 # The PHY adds a fixed 120 ps inside, which does not scale with corner while
-# our tree does, so its view asks for 140 ps of transmit hold at tx_clk. A
-# pin balanced with the z_tx_clk registers would need more than 100 ps of
-# delay on each of the 256 transmit bits at FF. These pins are taken off
-# their clocks before the tree is built and joined to the clock port's net
-# after it, ahead of every tree buffer, and hold repair at FF covers the
-# rest. Setup into the PHY at SS keeps several hundred ps, and receive data,
-# 500 ps after rx_clk, still lands well inside the period.
-set cts_phy_clock_pins {tx_clk rx_clk_p rx_clk_m}
+# our tree does, so its view asks for 140 ps of transmit hold at tx_clk.
+# The pins are taken off their clocks before the tree is built and joined
+# to the clock ports' nets after it, ahead of every tree buffer, which is
+# the earliest they can be clocked. Hold repair at FF covers the rest on
+# the transmit bits, and setup into the PHY at SS keeps several hundred ps.
+# Receive data, 500 ps after rx_clk, still lands well inside the period.
+set cts_port_clock_pins {tx_clk rx_clk_p rx_clk_m}
 
 # Hold margin
 # Hold across the slice boundary can read a few ps worse in flat timing
 # across both levels than against the slice's views.
 set cts_hold_margin_ps 6
+
+# Held inputs
+# The functional constraints hold the scan enable low, so placement left its
+# port unbuffered. It reaches every flop and the four slices, and the shift
+# mode times it there.
+set cts_held_inputs {scan_en}

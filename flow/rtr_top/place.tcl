@@ -27,13 +27,14 @@ repair_design
 # clock-to-output at the load on the pin, so a buffer right at each request
 # pin keeps that load to one input, and timing repair sizes the buffer for
 # the long wire behind it. insert_buffer is given names because it crashes
-# while making its own.
+# while making its own. It numbers the buffer and its net alike, so the two
+# names differ: a netlist cannot hold a wire and an instance of one name.
 foreach slice [get_cells -filter "ref_name == rtr_slice" *] {
   foreach pin [get_pins -of_objects $slice -filter "direction == output"] {
     if {[regexp {/xbar_req_(valid|port|vc)} [get_full_name $pin]]} {
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
       insert_buffer -net [get_nets -of_objects $pin] -buffer_cell $loop_buffer \
-        -buffer_name loop_request -net_name loop_request \
+        -buffer_name loop_request -net_name loop_request_net \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     }
   }

@@ -62,3 +62,14 @@ set scan_band 5.0
 set place_density 0.60
 set loop_buffer BUFx6f_ASAP7_75t_L
 set trial_route_iterations 10
+
+# Routing
+# Global routing stops after this many extra passes, so that a placement
+# that cannot route fails within minutes and keeps its congestion report.
+set route_congestion_iterations 20
+
+# Stream
+# The routed slice's layout is merged into the GDS. The PHY has none of its
+# own and stays an empty cell, as do the register files.
+set slice_gds [expr {[info exists ::env(SLICE_GDS)] ? $::env(SLICE_GDS) : "build/rtr_slice/6_final.gds"}]
+set block_gds [dict create rtr_slice $slice_gds]

@@ -1,0 +1,180 @@
+# Clock tree
+
+source flow/common/setup.tcl
+source flow/common/report.tcl
+source flow/$::env(BLOCK)/clock.tcl
+read_design $build/3_place.odb $sdc_func
+set block [ord::get_db_block]
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set_wire_rc -clock -layer $cts_wire_layer
+
+# Buffer the held inputs
+# Their case analysis is lifted while the port buffer goes in and the net
+# is repaired; reading the constraints again after the tree restores it.
+set dbu [$block getDbUnitsPerMicron]
+foreach name $cts_held_inputs {
+  lassign [[$block findBTerm $name] getFirstPinLocation] found x y
+  unset_case_analysis [get_ports $name]
+  insert_buffer -buffer_cell [lindex $cts_buffers 0] -net $name -buffer_name input_$name \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+estimate_parasitics -placement
+repair_design
+detailed_placement -max_displacement {1000 400}
+
+# Take the macro clock pins off the clock
+# Each pin remembers the flops on its net, so that it can join the leaf of
+# the nearest one once the tree is built.
+set flop_pins [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set flop_pins [get_full_name $pin] 1
+}
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach name $cts_macro_clock_pins {
+    set iterm [$inst findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set flops {}
+    foreach other [[$iterm getNet] getITerms] {
+      if {[[[$other getInst] getMaster] isBlock]} {
+        continue
+      }
+      set other_name [string map {\\ ""} [[$other getInst] getName]]/[[$other getMTerm] getName]
+      if {[dict exists $flop_pins $other_name]} {
+        lappend flops [$other getInst] [[$other getMTerm] getName]
+      }
+    }
+    if {[llength $flops] == 0} {
+      error "cts: [$inst getName]/$name shares its net with no flop"
+    }
+    lappend macro_pins $iterm [[$iterm getNet] getName] $flops
+    $iterm disconnect
+  }
+}
+puts "cts: [expr {[llength $macro_pins] / 3}] macro clock pins taken off the clock"
+
+# Take the port-clocked block pins off the clock
+# A block pin named in cts_port_clock_pins is joined straight to its clock
+# port's net once the tree is built, ahead of every tree buffer.
+set port_pins {}
+if {[info exists cts_port_clock_pins]} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach name $cts_port_clock_pins {
+      set iterm [$inst findITerm $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set bterms [[$iterm getNet] getBTerms]
+      if {[llength $bterms] != 1} {
+        error "cts: [$inst getName]/$name is not on a clock port's net"
+      }
+      lappend port_pins $iterm [lindex $bterms 0]
+      $iterm disconnect
+    }
+  }
+  puts "cts: [expr {[llength $port_pins] / 2}] block clock pins taken off for their ports"
+}
+
+# Build the tree
+# The tree builder puts clock gates and hardened blocks in its macro
+# clusters; a block that sets cts_macro_cluster_size bounds those as well.
+set cts_options {}
+if {[info exists cts_macro_cluster_size]} {
+  lappend cts_options -macro_clustering_size $cts_macro_cluster_size \
+    -macro_clustering_max_diameter $cts_macro_cluster_diameter
+}
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets {*}$cts_options
+set_propagated_clock [all_clocks]
+
+# Join the port-clocked pins to their ports
+foreach {iterm bterm} $port_pins {
+  $iterm connect [$bterm getNet]
+  puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] clocked from port [$bterm getName]"
+}
+
+# Hang each macro's clock pins on a leaf of the register tree
+# The pins take 25 fF each, several times a leaf's flops, so each macro gets
+# its own copy of the leaf buffer of its nearest flop for each of its
+# clocks, fed from the same branch. Hung on that leaf directly, they made
+# the leaf and its flops late.
+set macro_leaf [dict create]
+set macro_buffers 0
+foreach {iterm clock_net flops} $macro_pins {
+  dict lappend macro_leaf [list [$iterm getInst] $clock_net] $iterm $flops
+}
+dict for {key entries} $macro_leaf {
+  set macro [lindex $key 0]
+  set iterm [lindex $entries 0]
+  lassign [$iterm getAvgXY] found x y
+  set nearest ""
+  set best 0
+  foreach {inst pin} [lindex $entries 1] {
+    lassign [$inst getLocation] flop_x flop_y
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest [$inst findITerm $pin]
+      set best $distance
+    }
+  }
+  set leaf_buffer [[[$nearest getNet] getFirstOutput] getInst]
+  set branch [[lindex [$leaf_buffer getITerms] 0] getNet]
+  foreach input [$leaf_buffer getITerms] {
+    if {[$input isInputSignal]} {
+      set branch [$input getNet]
+    }
+  }
+  set name clkbuf_macro_[incr macro_buffers]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  foreach pin [$buffer getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin connect $branch
+    } elseif {[$pin isOutputSignal]} {
+      $pin connect $net
+    }
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach {pin flops} $entries {
+    $pin connect $net
+  }
+  puts [format "cts: %s clocked by %s, a copy of %s on %s" [$macro getName] $name [$leaf_buffer getName] \
+    [$branch getName]]
+}
+
+# Read the constraints again on the built tree
+# Port budgets then count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $sdc_func
+estimate_parasitics -placement
+report_clock_arrival $build/4_cts_before_repair.clock
+
+# Repair setup, then hold with a margin, at every corner
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin $cts_hold_margin_ps
+
+# Legalize
+detailed_placement -max_displacement {1000 400}
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+write_db $build/4_cts.odb
+
+# Report timing, clock arrival and area
+estimate_parasitics -placement
+report_timing_summary $build/4_cts.timing
+report_hold_summary $build/4_cts.hold
+report_clock_arrival $build/4_cts.clock
+report_utilization $build/4_cts.utilization
