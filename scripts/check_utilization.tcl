@@ -43,14 +43,17 @@ puts [format "check_utilization: %.1f%% of the die, for comparison" \
   [expr {100.0 * ($cell_area + $macro_area) / $die_area}]]
 
 # Judge the share of the core
-set limit_pct 54.0
+# The specification gives the slice's utilization as 54%, a sizing target
+# rather than a ceiling, so the placed slice must round to it: at least
+# 53.5% and below 54.5%.
+set target_pct 54.0
 if {$core_area <= 0 || $cells == 0} {
   puts "FAIL utilization: [$block getName] has no core or no cells"
   exit 1
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set detail [format "%s: %.1f%% of the core, at most %.0f%%" [$block getName] $utilization $limit_pct]
-if {$utilization > $limit_pct} {
+set detail [format "%s: %.1f%% of the core, target %.0f%% (53.5%% to 54.5%%)" [$block getName] $utilization $target_pct]
+if {$utilization < $target_pct - 0.5 || $utilization >= $target_pct + 0.5} {
   puts "FAIL utilization: $detail"
   exit 1
 }
