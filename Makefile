@@ -4,7 +4,7 @@ THREADS ?= 6
 SIGNOFF ?= signoff
 export THREADS
 
-.PHONY: all model slice-place slice-placed-views slice-final top-synth top-place top-final signoff \
+.PHONY: all model slice-place slice-placed-views slice-final top-synth top-place top-final handoff signoff \
   signoff-slice signoff-top bench bench-top bench-slice \
   mutants early early-slice early-top check-floorplan check-floorplan-case reset-xcheck \
   scan-shift own-checks own-checks-ci ci clean
@@ -38,6 +38,10 @@ top-place: slice-final
 
 top-final: slice-final
 	$(MAKE) -f flow/rtr_top.mk final
+
+# Hand-off views: GDS, LEF, Liberty, netlists, SPEF and SDC of both levels and the PHY's views
+handoff: top-final
+	$(MAKE) -f flow/rtr_top.mk handoff
 
 # Every level to GDS, its whole sign-off and the own checks
 # The slice's run goes first, into the folder where the top's levels check

@@ -34,7 +34,13 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */rtr_phy]
 set_case_analysis 1 [get_ports scan_en]
 
 # Drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+
+# Drive the clock ports too, except when the timing views are written
+# The timing model would otherwise count the driving cell into every arc.
+if {![info exists ::views_sdc]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk zp_rx_clk zm_rx_clk z_tx_clk apb_clk}]
+}
 set_load 4.0 [all_outputs]
 
 # Mean register arrival of each clock

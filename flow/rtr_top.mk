@@ -61,7 +61,7 @@ define rtr_top_run
 	@echo "rtr_top: $(1), log in $(RTR_TOP_BUILD)/$(1).log"
 	@rm -f $(2)
 	@env $(RTR_TOP_ENV) $(3) > $(RTR_TOP_BUILD)/$(1).log 2>&1; status=$$?; \
-	  grep -E '^(floorplan|scan|cts|route|final|report): ' $(RTR_TOP_BUILD)/$(1).log; \
+	  grep -E '^(floorplan|scan|cts|route|final|report|handoff): ' $(RTR_TOP_BUILD)/$(1).log; \
 	  if [ $$status -ne 0 ]; then tail -20 $(RTR_TOP_BUILD)/$(1).log; rm -f $(2); exit $$status; fi
 endef
 
@@ -88,6 +88,27 @@ $(RTR_TOP_BUILD)/5_route.odb: $(RTR_TOP_BUILD)/5_route.sha
 $(RTR_TOP_BUILD)/6_final.odb: $(RTR_TOP_BUILD)/6_final.sha
 	$(call rtr_top_run,6_final,$@ $(RTR_TOP_BUILD)/6_final.gds,openroad -no_init -threads $(THREADS) -exit flow/common/final.tcl)
 
+# Hand-off views of both levels, one session a corner for the top's own
+# The top's abstract, timing models, netlist and SPEF are written from the
+# routed database; the GDS, SDC, the slice's and the PHY's views are copied.
+RTR_TOP_HANDOFF := $(RTR_TOP_BUILD)/handoff
+$(RTR_TOP_HANDOFF)/done: $(RTR_TOP_BUILD)/6_final.odb flow/rtr_top/handoff.tcl
+	@mkdir -p $(RTR_TOP_HANDOFF)
+	@rm -f $@
+	$(call rtr_top_run,7_handoff_ss,$(RTR_TOP_HANDOFF)/rtr_top_ss.lib,CORNER=ss HANDOFF_DB=$< HANDOFF_DIR=$(RTR_TOP_HANDOFF) openroad -no_init -exit flow/rtr_top/handoff.tcl)
+	$(call rtr_top_run,7_handoff_tt,$(RTR_TOP_HANDOFF)/rtr_top_tt.lib,CORNER=tt HANDOFF_DB=$< HANDOFF_DIR=$(RTR_TOP_HANDOFF) openroad -no_init -exit flow/rtr_top/handoff.tcl)
+	$(call rtr_top_run,7_handoff_ff,$(RTR_TOP_HANDOFF)/rtr_top_ff.lib,CORNER=ff HANDOFF_DB=$< HANDOFF_DIR=$(RTR_TOP_HANDOFF) openroad -no_init -exit flow/rtr_top/handoff.tcl)
+	cp $(RTR_TOP_BUILD)/6_final.gds $(RTR_TOP_HANDOFF)/rtr_top.gds
+	cp constraints/rtr_top.func.sdc constraints/rtr_top.shift.sdc $(RTR_TOP_HANDOFF)/
+	cp views/rtr_phy.lef views/rtr_phy_ss.lib views/rtr_phy_tt.lib views/rtr_phy_ff.lib $(RTR_TOP_HANDOFF)/
+	cp $(RTR_TOP_SLICE_VIEWS)/rtr_slice.lef $(RTR_TOP_SLICE_VIEWS)/rtr_slice_*.lib $(RTR_TOP_SLICE_VIEWS)/rtr_slice_*.spef \
+	  $(RTR_TOP_HANDOFF)/
+	cp $(RTR_TOP_SLICE_GDS) $(RTR_TOP_HANDOFF)/rtr_slice.gds
+	cp $(dir $(RTR_TOP_SLICE_GDS))6_final.v $(RTR_TOP_HANDOFF)/rtr_slice.v
+	@touch $@
+
+rtr_top_handoff: $(RTR_TOP_HANDOFF)/done
+
 # Floorplan and scan rules on the placed top
 rtr_top_check_floorplan: $(RTR_TOP_BUILD)/3_place.odb
 	env $(RTR_TOP_ENV) FLOORPLAN_DB=$(RTR_TOP_BUILD)/3_place.odb \
@@ -111,7 +132,7 @@ rtr_top_clean:
 
 rtr_top_force:
 
-.PHONY: rtr_top_synth rtr_top_floorplan rtr_top_place rtr_top_cts rtr_top_route rtr_top_final \
+.PHONY: rtr_top_handoff rtr_top_synth rtr_top_floorplan rtr_top_place rtr_top_cts rtr_top_route rtr_top_final \
   rtr_top_check_floorplan \
   rtr_top_picture rtr_top_clean rtr_top_force
 
@@ -123,7 +144,8 @@ place: rtr_top_place
 cts: rtr_top_cts
 route: rtr_top_route
 final: rtr_top_final
+handoff: rtr_top_handoff
 check_floorplan: rtr_top_check_floorplan
 clean: rtr_top_clean
-.PHONY: synth floorplan place cts route final check_floorplan clean
+.PHONY: synth floorplan place cts route final handoff check_floorplan clean
 endif
