@@ -142,3 +142,14 @@ stage that measures them.
      - 81,989 cells, 59.4%
      - 9668811
      - ``rtr_top_route1.rst``
+   * - slice route 2
+     - slice
+     - GDS, views, full sign-off (FAIL: slack, electrical, ir)
+     - -90.8 (sign-off)
+     - -1,367
+     - -24.2 ps at FF, -24.9 ps in shift
+     - 0
+     - 0
+     - 25,623 cells, 60.1%
+     - 643845f
+     - ``rtr_slice_route2.rst``
