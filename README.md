@@ -10,11 +10,16 @@ slice `rtr_slice`, hardened once and placed four times at the corners, and the
 top `rtr_top` with the crossbars, the Z links, the PHY black box and the APB
 registers.
 
-![Placed top](runs/rtr_top_place3.png)
+![Routed slice](runs/rtr_slice_route2.png)
 
-The design is **not signed off**. This is the trial netlist: full-size RTL,
-testbench, constraints and the flow through placement. Routing, clock trees,
-GDS and the full sign-off runs are the next work.
+The design is **not signed off**. Both levels have full-size RTL, testbench,
+constraints and a make-driven flow through clock tree, routing and GDS. The
+slice has been built to GDS and through its whole sign-off, which fails on
+slack, slew and static drop (`signoff/pending`). The top has been placed on
+the routed slice's views with no global-route overflow; its tree, routing,
+GDS and whole sign-off are not yet complete, and the flat timing across both
+levels has not run. RTL freeze is not declared: the remaining setup misses
+may still call for RTL changes.
 
 ## Targets
 
@@ -23,22 +28,27 @@ Figures name the run and the commit that made them. Runs are recorded in
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Inner port throughput, sustained | ≥ 1.0 flit per cycle | 1.00 | bench `+test=workload`, b9fb0f9 |
-| Z link throughput, 64 ns outside round trip | ≥ 0.5 flit per `z_tx_clk` cycle | 0.50 | bench `+test=workload`, b9fb0f9 |
-| Inner port to port, uncontended | ≤ 10 cycles | 8 | bench `+test=workload`, b9fb0f9 |
-| Mutants caught, all modules / control | ≥ 85% / ≥ 70% | 100% / 90% | signoff `--only mutants`, b9fb0f9 |
-| Slice cells (first synthesis) | planned 20,000 | 19,965 at 72 table entries | `runs/table_size.rst`, 91485b3 |
-| Slice placed setup slack at SS | trial goal ≥ −44 ps | −3.0 ps | `runs/rtr_top_place2.rst`, b9fb0f9 |
-| Slice utilization | 54% | 53.9% | `runs/rtr_top_place2.rst`, b9fb0f9 |
-| Slice SLVT share | ≤ 28% | 1.8% | `runs/rtr_top_place2.rst`, b9fb0f9 |
-| Top cells (first synthesis) | planned 18,000; at most 54,000 at synthesis | 51,808 (corrected plan about 52,000) | `runs/rtr_top_place.rst`, 25bccac |
-| Top placed setup slack at SS | trial goal ≥ −44 ps | −26.0 ps (grant loop; slice views from before the ack guard) | `runs/rtr_top_place3.rst`, f245663 |
-| Top SLVT share | ≤ 28% | 2.3% | `runs/rtr_top_place3.rst`, f245663 |
-| Hold, routing, IR drop, DRC, LVS | specification's limits | not run yet | |
+| Inner port throughput, sustained | ≥ 1.0 flit per cycle | 1.00 | slice sign-off bench, `runs/rtr_slice_route2.rst`, 643845f |
+| Z link throughput, 64 ns outside round trip | ≥ 0.5 flit per `z_tx_clk` cycle | 0.50 | same |
+| Inner port to port, uncontended | ≤ 10 cycles | 8 | same |
+| Mutants caught at the top, all modules / control | ≥ 85% / ≥ 70% | 100% / 90% | CI `--only mutants`, 5c65c22 |
+| Slice coverage, lines / branches | ≥ 90% | 100% / 100% | `runs/rtr_slice_route2.rst`, 643845f |
+| Slice cells (synthesis) | planned 20,000; at most 60,000 | 19,715 | same |
+| Slice utilization after placement | 54% | 54.3% | same |
+| Slice channels, top | ≤ 12 um | 11.88 um between slices, 11.60 um to the halo | `runs/rtr_top_place4.rst`, 358d67f |
+| Slice SLVT share | ≤ 28% | 2.0% | CI own check, 5c65c22 |
+| Slice setup / hold slack, sign-off | ≥ 0 | −90.8 ps (SS) / −24.9 ps (shift) | `runs/rtr_slice_route2.rst`, 643845f |
+| Slice slew | ≤ 320 ps | 83 pins over, worst 445 ps | same |
+| Slice static drop | ≤ 0.5% | 7.6% (VSS), 5.2% (VDD) | same |
+| Slice DRC, LVS, routing | clean | clean, 0 router violations | same |
+| Slice power (TT, workload) | none | 48.8 mW | same |
+| Slice clock skew / port skew | 5% of the period or 30 ps at port registers | 52.6 ps / 32.0 ps | same |
+| Top cells (synthesis) | at most 54,000 | 53,746 | top synthesis of 643845f |
+| Top placed setup at SS, global-route overflow | trial goal ≥ −44 ps, 0 | see `runs/rtr_top_route2.rst` | |
+| Top hold, routing, IR drop, DRC, LVS, flat timing | specification's limits | not run yet | |
 
-Open items stand in `signoff/pending`. Placed figures use ideal clocks and
-placement parasitics, and every figure through the register files rests on
-their typical-only view, so they are estimates.
+Open items stand in `signoff/pending`. Every figure through the register
+files rests on their typical-only view, so it is an estimate.
 
 ## Tools
 
@@ -53,13 +63,27 @@ CI runs `.ci/run`, which calls:
 
     make ci
 
-That runs `signoff run --only lock,design,bench` at both levels and the
-mutants at the top, the slice's flow through placement with its views and its
-floorplan check (and the check's bad-input case), the top's synthesis,
-`signoff run --early` at both levels, and the four-state reset check.
-`make reset-xcheck` and `make scan-shift` run the project's own checks,
-`make top-place` the top through placement, and `make model` the protocol
-models.
+That runs `signoff run --only lock,design,bench` at both levels (with the
+goals on the bench figures at the top) and the mutants at the top, the
+slice's flow through placement with its placed views and its floorplan check
+(and the check's bad-input case), the top's synthesis, `signoff run --early`
+at both levels, the four-state reset check, and the slice's SLVT share and
+utilization checks with their bad inputs.
+
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make slice-final` | slice to GDS and its hand-off views from the routed database |
+| `make top-final` | top to GDS on the routed slice's views and GDS |
+| `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF and SDC of both levels, and the PHY's views |
+| `make signoff` | every level to GDS, `signoff run` at the slice and the top, and the own checks |
+| `make own-checks` | reset X check, scan shift simulation, SLVT share, utilization, channels, PHY halo, flat timing, each with its bad input |
+| `make model` | the Murphi models of the link protocol and the input buffer |
+
+`make signoff` has not yet run end to end: the top's run of the flow stops
+at global route while overflow remains, and its hand-off and flat timing
+have not run on a routed top.
 
 ## Layout of the repository
 
