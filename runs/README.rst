@@ -153,3 +153,14 @@ stage that measures them.
      - 25,623 cells, 60.1%
      - 643845f
      - ``rtr_slice_route2.rst``
+   * - slice grid
+     - slice
+     - global route; scratch detailed route for the drop
+     - -75.8 (global route)
+     - n/a
+     - -22.8 ps at FF
+     - 0
+     - not run
+     - drop 0.56% VSS, 0.79% VDD
+     - c0ba21e
+     - ``rtr_slice_grid.rst``
