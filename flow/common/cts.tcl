@@ -19,7 +19,7 @@ foreach name $cts_held_inputs {
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 estimate_parasitics -placement
-repair_design {*}$repair_design_options
+repair_design
 detailed_placement -max_displacement {1000 400}
 
 # Take the macro clock pins off the clock

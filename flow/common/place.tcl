@@ -17,7 +17,7 @@ report_check_constraints $build/3_place.constraints
 # Buffer ports and repair drive strength
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design {*}$repair_design_options
+repair_design
 
 # Legalize
 # Long-wire buffers on the PHY's nets can land deep in its halo, beyond the

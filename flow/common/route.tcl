@@ -34,59 +34,14 @@ if {[llength $route_options] > 0} {
 estimate_parasitics -global_routing
 report_timing_summary $build/5_1_grt_before_repair.timing
 
-# Legalize the cells of a repair only
-# Cells that the repair neither added nor resized are locked meanwhile, so
-# that registers and the tree stay where the tree was balanced. With every
-# cell free, hold repaired to +6 ps read -22.8 ps after the legalization
-# and incremental route that followed, as the registers' clock arrivals
-# moved against the mean.
-proc cell_masters {} {
-  set masters [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  return $masters
-}
-
-proc legalize_repair {before} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] \
-        && [dict get $before $name] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement -max_displacement {1000 400}
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  puts "route: legalized around [llength $locked] locked cells"
-}
-
 # Repair on global route parasitics
 # Wires that the route made long get buffers first, then setup and hold are
 # repaired with the tree's margin, and the moved cells are routed again.
-set before_repair [cell_masters]
-repair_design {*}$repair_design_options
+repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $cts_hold_margin_ps
 global_route -start_incremental
-legalize_repair $before_repair
-global_route -end_incremental {*}$route_options -congestion_report_file $build/5_route_congestion_repair.rpt
-estimate_parasitics -global_routing
-report_timing_summary $build/5_1_grt_first_pass.timing
-
-# Repair setup again on the legalized and rerouted cells
-# Hold buffers and legalization after the first pass lengthened wires on
-# paths that it had just repaired, and one build lost 50 ps so. Buffers are
-# not removed in this pass, so that the hold buffers stay.
-set before_repair [cell_masters]
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin $cts_hold_margin_ps
-global_route -start_incremental
-legalize_repair $before_repair
+detailed_placement -max_displacement {1000 400}
 global_route -end_incremental {*}$route_options -congestion_report_file $build/5_route_congestion_repair.rpt
 check_placement -verbose
 global_connect

@@ -4,12 +4,6 @@ source flow/common/kit.tcl
 source flow/$::env(BLOCK)/setup.tcl
 set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
-
-# Set the block's repair margins
-set repair_design_options {}
-if {[info exists repair_slew_margin]} {
-  lappend repair_design_options -slew_margin $repair_slew_margin
-}
 suppress_message STA 1212
 
 # Read technology, cells and macros
@@ -34,16 +28,10 @@ foreach corner {ss tt ff} {
   }
 }
 
-# Leave scan enables free in the flow's constraints
-# A block's functional SDC holds its scan enable low unless this is set, so
-# that sign-off's functional mode keeps it held while the flow buffers and
-# repairs the enable's net for shift.
-set flow_scan_free 1
-
 # Load a stage's netlist or database with its constraints
 # Wire parasitics and barred cells need a linked design.
 proc read_design {input sdc} {
-  global design kit_dir kit_dont_use repair_max_fanout
+  global design kit_dir kit_dont_use
   if {[file extension $input] eq ".odb"} {
     read_db $input
   } else {
@@ -55,13 +43,6 @@ proc read_design {input sdc} {
   tee -variable messages [list read_sdc $sdc]
   if {[regexp {not found} $messages]} {
     error "read_design: $sdc names objects that do not exist"
-  }
-
-  # Limit fanout for repair
-  # Neither Liberty nor the SDC limits fanout, so without this a late net
-  # such as the reset stays on one buffer however many loads it has.
-  if {[info exists repair_max_fanout]} {
-    set_max_fanout $repair_max_fanout [current_design]
   }
 
   # Set wire parasitics

@@ -24,6 +24,7 @@ set cts_macro_clock_pins {wclk rclk}
 set cts_hold_margin_ps 6
 
 # Held inputs
-# None: the flow leaves the scan enable free (flow_scan_free), so placement
-# buffers its port and net like any other input.
-set cts_held_inputs {}
+# The functional constraints hold the scan enable low, and placement runs
+# under them, so its port and net are left unbuffered there. The tree stage
+# buffers them, because the shift mode times the enable at every flop.
+set cts_held_inputs {scan_en}

@@ -95,16 +95,12 @@ set macro_height [expr {double([$master getHeight]) / $dbu}]
 
 # Snap macro origins to 2.16 um vertically (rows and M4 tracks, so the pins
 # sit on tracks) and to the site horizontally.
-# Each column is centred on one of the top's M7 straps, so that the strap
-# feeds the macros' middle and the two straps of the other rail 4 um either
-# side of it lie over the same macros. With the straps off centre, a
-# macro's far edge lay 6 to 8 um from the nearest feed of a rail.
+set group_width [expr {2 * $macro_width + $macro_channel}]
 set row_step [expr {ceil($macro_height / 2.16) * 2.16}]
 set group_height [expr {$row_step + $macro_height}]
+set group_x [expr {round(($die_width * $group_center_x - $group_width / 2) / 0.054) * 0.054}]
 set group_y [expr {round(($die_height * $group_center_y - $group_height / 2) / 2.16) * 2.16}]
-lassign $macro_column_x west_center east_center
-set group_x [expr {round(($west_center - $macro_width / 2) / 0.054) * 0.054}]
-set east_x [expr {round(($east_center - $macro_width / 2) / 0.054) * 0.054}]
+set east_x [expr {round(($group_x + $macro_width + $macro_channel) / 0.054) * 0.054}]
 foreach name $macros x [list $group_x $east_x $group_x $east_x] \
     y [list $group_y $group_y [expr {$group_y + $row_step}] [expr {$group_y + $row_step}]] \
     orient {MY R0 MY R0} {
@@ -197,28 +193,18 @@ pdngen
 # 0.192 um group (VDD at 0.016, VSS at 0.080), so it covers none of the
 # top's tracks, and the top lands its M7 on it. No via rule of the kit
 # joins a 0.032 um M6 wire to a 0.12 um M5 strap, so pdngen can't; two cuts
-# of the kit's VIA56 are placed at each crossing instead. The straps repeat
-# every 2.688 um, half the first grid's pitch, which halves the run along M6
-# from a cell row to the top's nearest M7 strap.
+# of the kit's VIA56 are placed at each crossing instead.
 set tech [ord::get_db_tech]
-set m5 [$tech findLayer M5]
 set m6 [$tech findLayer M6]
 set via [$tech findVia VIA56]
 set half_width [expr {round(0.016 * $dbu)}]
-set strap_pitch [expr {round(2.688 * $dbu)}]
+set strap_pitch [expr {round(5.376 * $dbu)}]
 set cut_offset [expr {round(0.029 * $dbu)}]
 set core [$block getCoreArea]
 set pins 0
-proc add_supply_pin {bterm layer x_low y_low x_high y_high} {
-  set bpin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $bpin $layer $x_low $y_low $x_high $y_high
-  $bpin setPlacementStatus FIRM
-}
-set supply_wires [dict create]
 foreach net_name {VDD VSS} track {0.016 0.080} type {POWER GROUND} {
   set net [$block findNet $net_name]
   set swire [lindex [$net getSWires] 0]
-  dict set supply_wires $net_name $swire
   set bterm [odb::dbBTerm_create $net $net_name]
   $bterm setSigType $type
   $bterm setIoType INOUT
@@ -245,132 +231,13 @@ foreach net_name {VDD VSS} track {0.016 0.080} type {POWER GROUND} {
       odb::dbSBox_create $swire $via [expr {$x - $cut_offset}] $y STRIPE
       odb::dbSBox_create $swire $via [expr {$x + $cut_offset}] $y STRIPE
     }
-    add_supply_pin $bterm $m6 [$core xMin] [expr {$y - $half_width}] [$core xMax] [expr {$y + $half_width}]
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $m6 [$core xMin] [expr {$y - $half_width}] [$core xMax] [expr {$y + $half_width}]
+    $bpin setPlacementStatus FIRM
     incr pins
   }
 }
 puts "floorplan: $pins M6 supply straps"
-
-# Mesh the grid over the buffer macros
-# The macros draw three quarters of the slice's power, and their only
-# supply pins are M4 rails, which the core grid's M5 straps met once or
-# twice a macro. Over each macro, single-track M5 straps on two of every
-# eight tracks (VDD, VSS, then six free) take each rail every 0.384 um, and
-# single-track M6 straps on one kept track of every other 0.192 um group
-# (VDD at 0.016 in groups 0 mod 4, VSS at 0.080 in groups 2 mod 4) join
-# them. The M6 straps are supply pins, so each M7 strap of the top that
-# crosses a macro feeds it every 0.768 um. Three quarters of the M5 and the
-# kept M6 tracks over the macros stay free for signals, which cross the
-# macros on no other layer; with half of them free, global routing
-# overflowed there. M5 keeps 0.5 um clear of the macros' signal pin edges.
-set via45 [$tech findVia VIA45]
-set m5_half [expr {round(0.012 * $dbu)}]
-set edge_keep [expr {round(0.5 * $dbu)}]
-set wide_keep [expr {round(0.072 * $dbu)}]
-set m5_grid [$block findTrackGrid $m5]
-set m5_tracks [$m5_grid getGridX]
-set mesh_straps 0
-set mesh_vias 0
-foreach name $macros {
-  set inst [$block findInst $name]
-  set box [$inst getBBox]
-  set origin_y [$box yMin]
-
-  # Find the rails of each net
-  set rails [dict create VDD {} VSS {}]
-  foreach net_name {VDD VSS} {
-    foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
-      foreach shape [$mpin getGeometry] {
-        if {[[$shape getTechLayer] getName] eq "M4"} {
-          dict lappend rails $net_name [expr {$origin_y + ([$shape yMin] + [$shape yMax]) / 2}]
-        }
-      }
-    }
-  }
-
-  # Keep clear of the core grid's wide M5 straps over the macro
-  set wide {}
-  foreach net_name {VDD VSS} {
-    foreach shape [[dict get $supply_wires $net_name] getWires] {
-      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M5" && [$shape getDX] > 2 * $m5_half \
-          && [$shape xMax] > [$box xMin] && [$shape xMin] < [$box xMax]} {
-        lappend wide [list [$shape xMin] [$shape xMax]]
-      }
-    }
-  }
-
-  # Add the M5 straps and their vias to the rails
-  set straps [dict create VDD {} VSS {}]
-  set meshed [dict create VDD {} VSS {}]
-  foreach x $m5_tracks {
-    if {$x < [$box xMin] + $edge_keep || $x > [$box xMax] - $edge_keep} {
-      continue
-    }
-    set slot [expr {(($x - [lindex $m5_tracks 0]) / round(0.048 * $dbu)) % 8}]
-    if {$slot > 1} {
-      continue
-    }
-    set clear 1
-    foreach span $wide {
-      lassign $span low high
-      if {$x + $m5_half + $wide_keep > $low && $x - $m5_half - $wide_keep < $high} {
-        set clear 0
-      }
-    }
-    if {!$clear} {
-      continue
-    }
-    set net_name [lindex {VDD VSS} $slot]
-    set swire [dict get $supply_wires $net_name]
-    odb::dbSBox_create $swire $m5 [expr {$x - $m5_half}] [$box yMin] [expr {$x + $m5_half}] [$box yMax] STRIPE
-    dict lappend straps $net_name $x
-    incr mesh_straps
-    foreach y [dict get $rails $net_name] {
-      odb::dbSBox_create $swire $via45 $x $y STRIPE
-      incr mesh_vias
-    }
-  }
-
-  # Add the M6 straps as pins, joined to every M5 strap of their net
-  set group_first [expr {int(ceil(double([$box yMin]) / round(0.192 * $dbu)))}]
-  for {set group $group_first} {($group + 1) * round(0.192 * $dbu) <= [$box yMax]} {incr group} {
-    if {$group % 2} {
-      continue
-    }
-    set net_name [lindex {VDD VSS} [expr {$group % 4 / 2}]]
-    set y [expr {$group * round(0.192 * $dbu) + round([lindex {0.016 0.080} [expr {$group % 4 / 2}]] * $dbu)}]
-    set swire [dict get $supply_wires $net_name]
-    odb::dbSBox_create $swire $m6 [$box xMin] [expr {$y - $half_width}] [$box xMax] [expr {$y + $half_width}] STRIPE
-    add_supply_pin [$block findBTerm $net_name] $m6 [$box xMin] [expr {$y - $half_width}] [$box xMax] \
-      [expr {$y + $half_width}]
-    incr pins
-    incr mesh_straps
-    dict set meshed $net_name $y 1
-    foreach x [dict get $straps $net_name] {
-      odb::dbSBox_create $swire $via $x $y STRIPE
-      incr mesh_vias
-    }
-  }
-
-  # Join the core grid's M6 straps over the macro to the new M5 straps
-  foreach net_name {VDD VSS} {
-    set swire [dict get $supply_wires $net_name]
-    foreach shape [$swire getWires] {
-      if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M6" || [$shape getDX] < [[$block getCoreArea] dx]} {
-        continue
-      }
-      set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
-      if {$y < [$box yMin] || $y > [$box yMax] || [dict exists $meshed $net_name $y]} {
-        continue
-      }
-      foreach x [dict get $straps $net_name] {
-        odb::dbSBox_create $swire $via $x $y STRIPE
-        incr mesh_vias
-      }
-    }
-  }
-}
-puts "floorplan: $mesh_straps mesh straps and $mesh_vias vias over the macros, $pins M6 supply pins in all"
 
 # Swap in scan flops
 scan_swap_flops $scan_skip_patterns

@@ -21,12 +21,9 @@ set aspect_height_per_width 1.875
 set place_growth 1.08
 set core_margin_x 0.432
 set core_margin_y 0.54
+set macro_channel 10.0
+set group_center_x 0.5
 set group_center_y 0.5
-
-# Macro column centres in um, on the top's M7 straps (VSS every 8 um from
-# 0.992 um and VDD from 4.992 um in the slice as the top places it), with
-# 11.6 um of channel between the columns
-set macro_column_x {24.992 44.992}
 set top_routing_layer M6
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
@@ -38,11 +35,3 @@ set scan_band 5.0
 
 # Placement
 set place_density 0.62
-
-# Repair
-# Fanout is limited for repair only, so that the late reset is split into
-# a tree. The slew margin keeps repaired drivers a fifth below Liberty's
-# limit; on the worst path of one build at global route, a scan flop drove
-# the CRC tree at 298 ps of slew, inside that limit.
-set repair_max_fanout 24
-set repair_slew_margin 20
