@@ -5,7 +5,10 @@ These runs judged the changes of commit c0ba21e on the slice of 643845f,
 built with ``make -f flow/rtr_slice.mk THREADS=4`` through the clock tree and
 the global route part of the route stage. The slice was not taken through
 the flow's detailed route and final stage with these changes, so no sign-off
-figure below is from a complete run.
+figure below is from a complete run. The changes were reverted in the next commit,
+because their repair settings placed the slice at 54.6% of the core, outside
+the specification's 54% target, and the outline has not yet been resized for
+them.
 
 Static drop
 -----------
