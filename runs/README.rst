@@ -164,3 +164,14 @@ stage that measures them.
      - drop 0.56% VSS, 0.79% VDD
      - c0ba21e
      - ``rtr_slice_grid.rst``
+   * - top route 2
+     - top
+     - global route; detailed route stopped
+     - -16.0 (global route)
+     - -25.0 (global route)
+     - -4.5 ps at FF (global route)
+     - 0 (3 extra passes)
+     - not finished
+     - 85,788 cells, 59.7%
+     - 643845f
+     - ``rtr_top_route2.rst``

@@ -109,6 +109,7 @@ foreach {iterm bterm} $port_pins {
 # the leaf and its flops late.
 set macro_leaf [dict create]
 set macro_buffers 0
+set macro_copies {}
 foreach {iterm clock_net flops} $macro_pins {
   dict lappend macro_leaf [list [$iterm getInst] $clock_net] $iterm $flops
 }
@@ -149,6 +150,7 @@ dict for {key entries} $macro_leaf {
   foreach {pin flops} $entries {
     $pin connect $net
   }
+  lappend macro_copies $buffer $iterm
   puts [format "cts: %s clocked by %s, a copy of %s on %s" [$macro getName] $name [$leaf_buffer getName] \
     [$branch getName]]
 }
@@ -158,6 +160,80 @@ dict for {key entries} $macro_leaf {
 set ::clock_tree_built 1
 read_sdc $sdc_func
 estimate_parasitics -placement
+
+# Move early macro clock pins up the tree
+# A pin named in cts_macro_early_pins captures data from registers that can
+# sit behind a clock gate, whose leaves come well before the ungated leaf
+# copy at the macro. The macro asks for 50 ps of hold, and repair could not
+# reach it where the short and long paths to a data pin share their last
+# gate. The copy is fed from one branch higher at a time, and placed halfway
+# to the branch driver, while hold on the pin's data is missed; a step that
+# leaves setup negative and worse than before is taken back.
+proc macro_data_slacks {pins} {
+  set hold Inf
+  set setup Inf
+  foreach pin $pins {
+    set hold [expr {min($hold, [get_property $pin slack_min])}]
+    set setup [expr {min($setup, [get_property $pin slack_max])}]
+  }
+  return [list $hold $setup]
+}
+
+if {[info exists cts_macro_early_pins]} {
+  sta::worst_slack_cmd max
+  set early_copies {}
+  foreach {buffer iterm} $macro_copies {
+    set pin_name [[$iterm getMTerm] getName]
+    if {![dict exists $cts_macro_early_pins $pin_name]} {
+      continue
+    }
+    set macro_name [string map {\\ ""} [[$iterm getInst] getName]]
+    set data_pins {}
+    foreach name [dict get $cts_macro_early_pins $pin_name] {
+      lappend data_pins {*}[get_pins -quiet $macro_name/$name*]
+    }
+    lappend early_copies [dict create buffer $buffer pin $macro_name/$pin_name data $data_pins previous {}]
+  }
+  for {set round 1} {[llength $early_copies] > 0} {incr round} {
+    set moving {}
+    foreach copy $early_copies {
+      set buffer [dict get $copy buffer]
+      set input [$buffer findITerm A]
+      lassign [macro_data_slacks [dict get $copy data]] hold setup
+      set previous [dict get $copy previous]
+      if {$previous ne "" && $setup < 0 && $setup < [lindex $previous 3]} {
+        lassign $previous branch x y
+        $input disconnect
+        $input connect $branch
+        $buffer setLocation $x $y
+        puts [format "cts: %s back on %s, setup %.1f ps after the step" [dict get $copy pin] [$branch getName] $setup]
+        continue
+      }
+      set branch [$input getNet]
+      set driver [$branch getFirstOutput]
+      if {$hold >= 0 || $driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        puts [format "cts: %s on %s, hold %.1f ps, setup %.1f ps" [dict get $copy pin] [$branch getName] $hold $setup]
+        continue
+      }
+      lassign [$buffer getLocation] x y
+      dict set copy previous [list $branch $x $y $setup]
+      $input disconnect
+      $input connect [[[$driver getInst] findITerm A] getNet]
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      set block_pin [sta::sta_to_db_pin [get_pins [dict get $copy pin]]]
+      lassign [$block_pin getAvgXY] found pin_x pin_y
+      $buffer setLocation [expr {($pin_x + $driver_x) / 2}] [expr {($pin_y + $driver_y) / 2}]
+      lappend moving $copy
+    }
+    set early_copies $moving
+    if {[llength $early_copies] > 0} {
+      puts "cts: round $round moved [llength $early_copies] macro clock copies up a branch"
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+  }
+}
+
 report_clock_arrival $build/4_cts_before_repair.clock
 
 # Repair setup, then hold with a margin, at every corner

@@ -43,6 +43,19 @@ repair_timing -hold -hold_margin $cts_hold_margin_ps
 global_route -start_incremental
 detailed_placement -max_displacement {1000 400}
 global_route -end_incremental {*}$route_options -congestion_report_file $build/5_route_congestion_repair.rpt
+
+# Repair setup again on the repaired route
+# Hold buffers and legalization after the first repair can cost setup again.
+# A block that sets route_setup_repair_again repairs setup once more, keeping
+# the hold buffers in place, and routes the moved cells again.
+if {[info exists route_setup_repair_again] && $route_setup_repair_again} {
+  estimate_parasitics -global_routing
+  report_timing_summary $build/5_1_grt_before_second_repair.timing
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
+  detailed_placement -max_displacement {1000 400}
+  global_route -end_incremental {*}$route_options -congestion_report_file $build/5_route_congestion_repair2.rpt
+}
 check_placement -verbose
 global_connect
 

@@ -29,6 +29,13 @@ set cts_macro_cluster_diameter 50
 # well ahead of the registers that write and read them.
 set cts_macro_clock_pins {wclk rclk}
 
+# Early write clocks
+# The Z macros' writers sit behind clock gates, whose leaves came 40 to
+# 100 ps before the ungated leaf copy at the macro, and the macro asks for
+# 50 ps of hold. Each write clock is therefore fed from higher up the tree
+# while hold on these pins is missed and setup allows the step.
+set cts_macro_early_pins {wclk {wen_in waddr_in wdata_in wmask_in}}
+
 # PHY clock pins
 # The PHY adds a fixed 120 ps inside, which does not scale with corner while
 # our tree does, so its view asks for 140 ps of transmit hold at tx_clk.

@@ -68,6 +68,10 @@ set trial_route_iterations 10
 # that cannot route fails within minutes and keeps its congestion report.
 set route_congestion_iterations 20
 
+# Hold buffers at global route cost the grant loop setup again, so setup
+# is repaired a second time after them.
+set route_setup_repair_again 1
+
 # Stream
 # The routed slice's layout is merged into the GDS. The PHY has none of its
 # own and stays an empty cell, as do the register files.

@@ -16,9 +16,9 @@ The design is **not signed off**. Both levels have full-size RTL, testbench,
 constraints and a make-driven flow through clock tree, routing and GDS. The
 slice has been built to GDS and through its whole sign-off, which fails on
 slack, slew and static drop (`signoff/pending`). The top has been placed on
-the routed slice's views with no global-route overflow; its tree, routing,
-GDS and whole sign-off are not yet complete, and the flat timing across both
-levels has not run. RTL freeze is not declared: the remaining setup misses
+the routed slice's views and taken through its clock tree and global route
+with no overflow; its detailed route did not finish, so it has no GDS or
+whole sign-off run yet, and the flat timing across both levels has not run. RTL freeze is not declared: the remaining setup misses
 may still call for RTL changes.
 
 ## Targets
@@ -44,8 +44,10 @@ Figures name the run and the commit that made them. Runs are recorded in
 | Slice power (TT, workload) | none | 48.8 mW | same |
 | Slice clock skew / port skew | 5% of the period or 30 ps at port registers | 52.6 ps / 32.0 ps | same |
 | Top cells (synthesis) | at most 54,000 | 53,746 | top synthesis of 643845f |
-| Top placed setup at SS, global-route overflow | trial goal ≥ −44 ps, 0 | see `runs/rtr_top_route2.rst` | |
-| Top hold, routing, IR drop, DRC, LVS, flat timing | specification's limits | not run yet | |
+| Top placed setup at SS, trial global-route overflow | trial goal ≥ −44 ps, 0 | −0.2 ps, 0 | `runs/rtr_top_route2.rst`, 643845f |
+| Top setup / hold at global route, overflow | ≥ 0, 0 | −16.0 ps (SS) / −4.5 ps (FF), 0 | same |
+| Top logic checks on the tree (bench, coverage, size, structure, crossings, equivalence) | pass | pass; coverage 99.7% lines, 99.5% branches | `signoff --only` on the top's tree stage, 643845f |
+| Top routing, IR drop, DRC, LVS, sign-off timing, flat timing | specification's limits | not run: detailed route stopped | `signoff/pending` |
 
 Open items stand in `signoff/pending`. Every figure through the register
 files rests on their typical-only view, so it is an estimate.
