@@ -4,7 +4,10 @@ Top route 2
 This run took the top from synthesis through placement, the clock tree and
 global routing into detailed routing, on the views of the final slice
 of commit 643845f, whose crossbar pins sit on the south half of its east
-edge. The commands were::
+edge. The RTL and the placement flow were those of 643845f; the tree's
+early write clocks for the Z macros and the route stage's second setup
+repair were added during the run and committed in a23a873. The commands
+were::
 
   make -f flow/rtr_top.mk RTR_TOP_SLICE_VIEWS=build/slice \
     RTR_TOP_SLICE_GDS=build/slice/6_final.gds THREADS=8 place
