@@ -50,7 +50,12 @@ set request_outputs [get_ports {xbar_req_valid xbar_req_port[*] xbar_req_vc[*]}]
 set_output_delay {*}$outside -max 682.0 $request_outputs
 set_output_delay {*}$outside -min 0.0 $request_outputs
 set_input_delay {*}$outside -max 610.0 [get_ports xbar_grant]
-set_input_delay {*}$outside -min 0.0 [get_ports xbar_grant]
+
+# The grant's earliest change comes from a register of the top's allocator
+# through at least the select gate and the six-input OR of the grant. On
+# the top's clock tree it reached the slices 132 to 136 ps after their mean
+# register clock at FF, so 50 ps leaves room for the top's routing.
+set_input_delay {*}$outside -min 50.0 [get_ports xbar_grant]
 
 # Head flit to the crossbar
 # The flit leaves the macro about 240 ps after the clock and is muxed by
@@ -88,10 +93,22 @@ set_input_delay {*}$outside -max 400.0 [get_ports {rst_n port_id[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {rst_n port_id[*]}]
 
 # Scan ports
-# The scan enable is low in functional operation, so it is held there. The
-# scan-in pins keep their setup and hold checks, which times the shift
-# paths for hold in this mode too.
-set_case_analysis 0 [get_ports scan_en]
+# The scan enable is low in functional operation, so it is held there. From
+# the clock tree on, the flow sets flow_scan_free to time it as an input
+# instead, so that its net is buffered and hold repair covers the shift
+# paths into the scan-enable and scan-in pins. The enable switches only at
+# the shift rate, whose setup the shift constraints check, so the flow
+# drops its setup here. The scan-in pins keep their setup and hold checks
+# in either case.
+if {[info exists ::flow_scan_free]} {
+  set_input_delay {*}$outside -max 400.0 [get_ports scan_en]
+  set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
+  # Shift-rate enable: setup belongs to the shift constraints
+  set_false_path -setup -from [get_ports scan_en]
+} else {
+  # Functional operation: scan enable held low
+  set_case_analysis 0 [get_ports scan_en]
+}
 set_input_delay {*}$outside -max 400.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 400.0 [get_ports {scan_out[*]}]

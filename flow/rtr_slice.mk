@@ -21,8 +21,11 @@ RTR_SLICE_3_place_IN := $(RTR_SLICE_BUILD)/2_floorplan.odb $(RTR_SLICE_SETUP) \
 RTR_SLICE_4_cts_IN := $(RTR_SLICE_BUILD)/3_place.odb $(RTR_SLICE_SETUP) \
   flow/common/setup.tcl flow/common/report.tcl flow/common/cts.tcl \
   flow/rtr_slice/clock.tcl constraints/rtr_slice.func.sdc
-RTR_SLICE_5_route_IN := $(RTR_SLICE_BUILD)/4_cts.odb $(RTR_SLICE_SETUP) \
+RTR_SLICE_5_1_grt_IN := $(RTR_SLICE_BUILD)/4_cts.odb $(RTR_SLICE_SETUP) \
   flow/common/setup.tcl flow/common/report.tcl flow/common/route.tcl \
+  constraints/rtr_slice.func.sdc
+RTR_SLICE_5_2_route_IN := $(RTR_SLICE_BUILD)/5_1_grt.odb $(RTR_SLICE_SETUP) \
+  flow/common/setup.tcl flow/common/report.tcl flow/common/detail_route.tcl \
   constraints/rtr_slice.func.sdc
 RTR_SLICE_6_final_IN := $(RTR_SLICE_BUILD)/5_route.odb $(RTR_SLICE_SETUP) \
   flow/common/setup.tcl flow/common/report.tcl flow/common/final.tcl \
@@ -39,14 +42,15 @@ RTR_SLICE_placed_views_IN := $(RTR_SLICE_BUILD)/3_place.odb $(RTR_SLICE_SETUP) \
 # newer date alone.
 $(RTR_SLICE_BUILD)/1_synth.sha: RTR_SLICE_TOOL = yosys -V
 $(RTR_SLICE_BUILD)/2_floorplan.sha $(RTR_SLICE_BUILD)/3_place.sha $(RTR_SLICE_BUILD)/4_cts.sha \
-  $(RTR_SLICE_BUILD)/5_route.sha $(RTR_SLICE_BUILD)/7_views.sha \
+  $(RTR_SLICE_BUILD)/5_1_grt.sha $(RTR_SLICE_BUILD)/5_2_route.sha $(RTR_SLICE_BUILD)/7_views.sha \
   $(RTR_SLICE_BUILD)/placed_views.sha: RTR_SLICE_TOOL = openroad -version
 $(RTR_SLICE_BUILD)/6_final.sha: RTR_SLICE_TOOL = openroad -version && klayout -v
 $(RTR_SLICE_BUILD)/1_synth.sha: rtr_slice_force
 $(RTR_SLICE_BUILD)/2_floorplan.sha: $(RTR_SLICE_BUILD)/1_synth.v rtr_slice_force
 $(RTR_SLICE_BUILD)/3_place.sha: $(RTR_SLICE_BUILD)/2_floorplan.odb rtr_slice_force
 $(RTR_SLICE_BUILD)/4_cts.sha: $(RTR_SLICE_BUILD)/3_place.odb rtr_slice_force
-$(RTR_SLICE_BUILD)/5_route.sha: $(RTR_SLICE_BUILD)/4_cts.odb rtr_slice_force
+$(RTR_SLICE_BUILD)/5_1_grt.sha: $(RTR_SLICE_BUILD)/4_cts.odb rtr_slice_force
+$(RTR_SLICE_BUILD)/5_2_route.sha: $(RTR_SLICE_BUILD)/5_1_grt.odb rtr_slice_force
 $(RTR_SLICE_BUILD)/6_final.sha: $(RTR_SLICE_BUILD)/5_route.odb rtr_slice_force
 $(RTR_SLICE_BUILD)/7_views.sha: $(RTR_SLICE_BUILD)/6_final.odb rtr_slice_force
 $(RTR_SLICE_BUILD)/placed_views.sha: $(RTR_SLICE_BUILD)/3_place.odb rtr_slice_force
@@ -79,8 +83,11 @@ $(RTR_SLICE_BUILD)/3_place.odb: $(RTR_SLICE_BUILD)/3_place.sha
 $(RTR_SLICE_BUILD)/4_cts.odb: $(RTR_SLICE_BUILD)/4_cts.sha
 	$(call rtr_slice_run,4_cts,$@,openroad -no_init -exit flow/common/cts.tcl)
 
-$(RTR_SLICE_BUILD)/5_route.odb: $(RTR_SLICE_BUILD)/5_route.sha
-	$(call rtr_slice_run,5_route,$@,openroad -no_init -exit flow/common/route.tcl)
+$(RTR_SLICE_BUILD)/5_1_grt.odb: $(RTR_SLICE_BUILD)/5_1_grt.sha
+	$(call rtr_slice_run,5_1_grt,$@,openroad -no_init -exit flow/common/route.tcl)
+
+$(RTR_SLICE_BUILD)/5_route.odb: $(RTR_SLICE_BUILD)/5_2_route.sha
+	$(call rtr_slice_run,5_2_route,$@,openroad -no_init -exit flow/common/detail_route.tcl)
 
 # The GDS is written with the database, so both go when the stage fails.
 $(RTR_SLICE_BUILD)/6_final.odb: $(RTR_SLICE_BUILD)/6_final.sha
@@ -120,6 +127,7 @@ rtr_slice_synth: $(RTR_SLICE_BUILD)/1_synth.v
 rtr_slice_floorplan: $(RTR_SLICE_BUILD)/2_floorplan.odb
 rtr_slice_place: $(RTR_SLICE_BUILD)/3_place.odb
 rtr_slice_cts: $(RTR_SLICE_BUILD)/4_cts.odb
+rtr_slice_grt: $(RTR_SLICE_BUILD)/5_1_grt.odb
 rtr_slice_route: $(RTR_SLICE_BUILD)/5_route.odb
 rtr_slice_final: $(RTR_SLICE_BUILD)/6_final.odb
 rtr_slice_views: $(RTR_SLICE_BUILD)/7_views.done
@@ -130,7 +138,7 @@ rtr_slice_clean:
 
 rtr_slice_force:
 
-.PHONY: rtr_slice_synth rtr_slice_floorplan rtr_slice_place rtr_slice_cts rtr_slice_route rtr_slice_final \
+.PHONY: rtr_slice_synth rtr_slice_floorplan rtr_slice_place rtr_slice_cts rtr_slice_grt rtr_slice_route rtr_slice_final \
   rtr_slice_views rtr_slice_placed_views rtr_slice_check_floorplan rtr_slice_picture rtr_slice_route_picture \
   rtr_slice_clean rtr_slice_force
 

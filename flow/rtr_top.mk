@@ -29,8 +29,11 @@ RTR_TOP_3_place_IN := $(RTR_TOP_BUILD)/2_floorplan.odb $(RTR_TOP_SETUP) $(RTR_TO
 RTR_TOP_4_cts_IN := $(RTR_TOP_BUILD)/3_place.odb $(RTR_TOP_SETUP) $(RTR_TOP_VIEWS) \
   flow/common/setup.tcl flow/common/report.tcl flow/common/cts.tcl \
   flow/rtr_top/clock.tcl constraints/rtr_top.func.sdc
-RTR_TOP_5_route_IN := $(RTR_TOP_BUILD)/4_cts.odb $(RTR_TOP_SETUP) $(RTR_TOP_VIEWS) \
+RTR_TOP_5_1_grt_IN := $(RTR_TOP_BUILD)/4_cts.odb $(RTR_TOP_SETUP) $(RTR_TOP_VIEWS) \
   flow/common/setup.tcl flow/common/report.tcl flow/common/route.tcl \
+  flow/rtr_top/clock.tcl constraints/rtr_top.func.sdc
+RTR_TOP_5_2_route_IN := $(RTR_TOP_BUILD)/5_1_grt.odb $(RTR_TOP_SETUP) $(RTR_TOP_VIEWS) \
+  flow/common/setup.tcl flow/common/report.tcl flow/common/detail_route.tcl \
   flow/rtr_top/clock.tcl constraints/rtr_top.func.sdc
 RTR_TOP_6_final_IN := $(RTR_TOP_BUILD)/5_route.odb $(RTR_TOP_SETUP) $(RTR_TOP_VIEWS) \
   flow/common/setup.tcl flow/common/report.tcl flow/common/final.tcl \
@@ -42,13 +45,14 @@ RTR_TOP_6_final_IN := $(RTR_TOP_BUILD)/5_route.odb $(RTR_TOP_SETUP) $(RTR_TOP_VI
 # when an input's content changes and not for a newer date alone.
 $(RTR_TOP_BUILD)/1_synth.sha: RTR_TOP_TOOL = yosys -V
 $(RTR_TOP_BUILD)/2_floorplan.sha $(RTR_TOP_BUILD)/3_place.sha $(RTR_TOP_BUILD)/4_cts.sha \
-  $(RTR_TOP_BUILD)/5_route.sha: RTR_TOP_TOOL = openroad -version
+  $(RTR_TOP_BUILD)/5_1_grt.sha $(RTR_TOP_BUILD)/5_2_route.sha: RTR_TOP_TOOL = openroad -version
 $(RTR_TOP_BUILD)/6_final.sha: RTR_TOP_TOOL = openroad -version && klayout -v
 $(RTR_TOP_BUILD)/1_synth.sha: rtr_top_force
 $(RTR_TOP_BUILD)/2_floorplan.sha: $(RTR_TOP_BUILD)/1_synth.v rtr_top_force
 $(RTR_TOP_BUILD)/3_place.sha: $(RTR_TOP_BUILD)/2_floorplan.odb rtr_top_force
 $(RTR_TOP_BUILD)/4_cts.sha: $(RTR_TOP_BUILD)/3_place.odb rtr_top_force
-$(RTR_TOP_BUILD)/5_route.sha: $(RTR_TOP_BUILD)/4_cts.odb rtr_top_force
+$(RTR_TOP_BUILD)/5_1_grt.sha: $(RTR_TOP_BUILD)/4_cts.odb rtr_top_force
+$(RTR_TOP_BUILD)/5_2_route.sha: $(RTR_TOP_BUILD)/5_1_grt.odb rtr_top_force
 $(RTR_TOP_BUILD)/6_final.sha: $(RTR_TOP_BUILD)/5_route.odb rtr_top_force
 $(RTR_TOP_BUILD)/%.sha:
 	@mkdir -p $(@D)
@@ -79,10 +83,13 @@ $(RTR_TOP_BUILD)/3_place.odb: $(RTR_TOP_BUILD)/3_place.sha
 $(RTR_TOP_BUILD)/4_cts.odb: $(RTR_TOP_BUILD)/4_cts.sha
 	$(call rtr_top_run,4_cts,$@,openroad -no_init -threads $(THREADS) -exit flow/common/cts.tcl)
 
-# Global routing that leaves overflow stops the stage ahead of detailed
-# routing, and keeps 5_1_grt.odb with its reports.
-$(RTR_TOP_BUILD)/5_route.odb: $(RTR_TOP_BUILD)/5_route.sha
-	$(call rtr_top_run,5_route,$@,openroad -no_init -threads $(THREADS) -exit flow/common/route.tcl)
+# Global routing that leaves overflow stops ahead of detailed routing, and
+# keeps its database as 5_1_grt_overflow.odb with the reports.
+$(RTR_TOP_BUILD)/5_1_grt.odb: $(RTR_TOP_BUILD)/5_1_grt.sha
+	$(call rtr_top_run,5_1_grt,$@,openroad -no_init -threads $(THREADS) -exit flow/common/route.tcl)
+
+$(RTR_TOP_BUILD)/5_route.odb: $(RTR_TOP_BUILD)/5_2_route.sha
+	$(call rtr_top_run,5_2_route,$@,openroad -no_init -threads $(THREADS) -exit flow/common/detail_route.tcl)
 
 # The GDS is written with the database, so both go when the stage fails.
 $(RTR_TOP_BUILD)/6_final.odb: $(RTR_TOP_BUILD)/6_final.sha
@@ -124,6 +131,7 @@ rtr_top_synth: $(RTR_TOP_BUILD)/1_synth.v
 rtr_top_floorplan: $(RTR_TOP_BUILD)/2_floorplan.odb
 rtr_top_place: $(RTR_TOP_BUILD)/3_place.odb
 rtr_top_cts: $(RTR_TOP_BUILD)/4_cts.odb
+rtr_top_grt: $(RTR_TOP_BUILD)/5_1_grt.odb
 rtr_top_route: $(RTR_TOP_BUILD)/5_route.odb
 rtr_top_final: $(RTR_TOP_BUILD)/6_final.odb
 
@@ -132,7 +140,7 @@ rtr_top_clean:
 
 rtr_top_force:
 
-.PHONY: rtr_top_handoff rtr_top_synth rtr_top_floorplan rtr_top_place rtr_top_cts rtr_top_route rtr_top_final \
+.PHONY: rtr_top_handoff rtr_top_synth rtr_top_floorplan rtr_top_place rtr_top_cts rtr_top_grt rtr_top_route rtr_top_final \
   rtr_top_check_floorplan \
   rtr_top_picture rtr_top_clean rtr_top_force
 

@@ -139,9 +139,14 @@ module link_tx
 
   // Build the header, check bits and CRC
   localparam int RESERVED_BIT = POISON_BIT + 1;
+  localparam logic [31:0] CRC_OF_ZERO = crc32_224('0);
 
   ctrl_t             control;
   logic [CRC_LO-1:0] body;
+  logic [CRC_LO-1:0] data_bits;
+  logic [CRC_LO-1:0] header_bits;
+  logic [31:0]       data_crc;
+  logic [31:0]       header_crc;
   logic [31:0]       crc;
 
   always_comb begin
@@ -158,10 +163,25 @@ module link_tx
   assign body[RESERVED_BIT-1:CTRL_BITS] = send_data ? flit_s6[RESERVED_BIT-1:CTRL_BITS] : '0;
   assign body[CTRL_BITS-1:0] = secded_encode(ctrl_pack(control));
 
-  crc32_flit u_crc (
-    .data (body),
-    .crc  (crc)
+  // Take the CRC of the data bits ungated
+  // The CRC is linear in the body, so the data bits' share is computed from
+  // the registered flit and dropped after its XOR tree when no data is
+  // sent. Gating each bit ahead of the tree put the send gate and its
+  // fanout on the stage's longest path.
+  assign data_bits = {flit_s6[CRC_LO-1:RESERVED_BIT+1], 1'b0, flit_s6[RESERVED_BIT-1:CTRL_BITS], CTRL_BITS'(0)};
+  assign header_bits = {(CRC_LO - CTRL_BITS)'(0), body[CTRL_BITS-1:0]};
+
+  crc32_flit u_data_crc (
+    .data (data_bits),
+    .crc  (data_crc)
   );
+
+  crc32_flit u_header_crc (
+    .data (header_bits),
+    .crc  (header_crc)
+  );
+
+  assign crc = send_data ? data_crc ^ header_crc ^ CRC_OF_ZERO : header_crc;
 
   // Register the link output
   always_ff @(posedge clk) begin

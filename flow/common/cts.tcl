@@ -3,7 +3,16 @@
 source flow/common/setup.tcl
 source flow/common/report.tcl
 source flow/$::env(BLOCK)/clock.tcl
+
+# Leave scan enables free in the flow's constraints
+# A block's functional SDC holds its scan enable low unless this is set.
+# Placement runs with it held, so that its utilization counts the
+# netlist's own cells; from the tree on, the enable's net is buffered and
+# its hold repaired for shift, while sign-off's functional mode keeps it
+# held.
+set flow_scan_free 1
 read_design $build/3_place.odb $sdc_func
+apply_repair_limits
 set block [ord::get_db_block]
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 set_wire_rc -clock -layer $cts_wire_layer
@@ -19,7 +28,7 @@ foreach name $cts_held_inputs {
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 estimate_parasitics -placement
-repair_design
+repair_design {*}$repair_design_options
 detailed_placement -max_displacement {1000 400}
 
 # Take the macro clock pins off the clock

@@ -2,6 +2,7 @@
 
 source flow/common/setup.tcl
 source flow/common/report.tcl
+set flow_scan_free 1
 set ::clock_tree_built 1
 read_design $build/5_route.odb $sdc_func
 set_propagated_clock [all_clocks]

@@ -1,10 +1,21 @@
-# Routing
+# Global routing
+# The stage ends with 5_1_grt.odb; detailed routing is a stage of its own
+# (detail_route.tcl), so that it restarts from the global route.
 
 source flow/common/setup.tcl
 source flow/common/report.tcl
 source flow/$::env(BLOCK)/clock.tcl
+
+# Leave scan enables free in the flow's constraints
+# A block's functional SDC holds its scan enable low unless this is set.
+# Placement runs with it held, so that its utilization counts the
+# netlist's own cells; from the tree on, the enable's net is buffered and
+# its hold repaired for shift, while sign-off's functional mode keeps it
+# held.
+set flow_scan_free 1
 set ::clock_tree_built 1
 read_design $build/4_cts.odb $sdc_func
+apply_repair_limits
 set_propagated_clock [all_clocks]
 
 # Set routing layers
@@ -34,15 +45,68 @@ if {[llength $route_options] > 0} {
 estimate_parasitics -global_routing
 report_timing_summary $build/5_1_grt_before_repair.timing
 
+# Legalize the cells of a repair
+# A block that sets route_locked_legalization locks the cells that the
+# repair neither added nor resized meanwhile, so that registers and the
+# tree stay where the tree was balanced. With every cell free, one slice
+# build repaired hold to +6 ps and read -22.8 ps after the legalization and
+# incremental route that followed, as its registers' clock arrivals moved.
+proc cell_masters {} {
+  set masters [dict create]
+  if {[info exists ::route_locked_legalization] && $::route_locked_legalization} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  return $masters
+}
+
+proc legalize_repair {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement {1000 400}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {[llength $locked] > 0} {
+    puts "route: legalized around [llength $locked] locked cells"
+  }
+}
+
 # Repair on global route parasitics
 # Wires that the route made long get buffers first, then setup and hold are
 # repaired with the tree's margin, and the moved cells are routed again.
-repair_design
+set before_repair [cell_masters]
+repair_design {*}$repair_design_options
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $cts_hold_margin_ps
 global_route -start_incremental
-detailed_placement -max_displacement {1000 400}
+legalize_repair $before_repair
 global_route -end_incremental {*}$route_options -congestion_report_file $build/5_route_congestion_repair.rpt
+
+# Repair setup and hold again on the legalized cells
+# A block that sets route_second_pass repairs both once more on the new
+# route, without removing buffers, so that the hold buffers stay. On one
+# slice build the first pass's legalization had lengthened wires on paths
+# it had just repaired, and this pass took setup from -87.6 to -75.8 ps.
+if {[info exists route_second_pass] && $route_second_pass} {
+  estimate_parasitics -global_routing
+  report_timing_summary $build/5_1_grt_first_pass.timing
+  set before_repair [cell_masters]
+  global_route -start_incremental
+  repair_design {*}$repair_design_options
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
+  repair_timing -hold -hold_margin $cts_hold_margin_ps
+  legalize_repair $before_repair
+  global_route -end_incremental {*}$route_options -congestion_report_file $build/5_route_congestion_repair2.rpt
+}
 
 # Repair setup again on the repaired route
 # Hold buffers and legalization after the first repair can cost setup again.
@@ -66,15 +130,8 @@ report_hold_summary $build/5_1_grt.hold
 report_clock_arrival $build/5_1_grt.clock
 
 # Stop on overflow
+# The stage's database goes when it fails, so a copy is kept for inspection.
 if {$route_overflow > 0} {
+  write_db $build/5_1_grt_overflow.odb
   error "route: global routing left $route_overflow overflow, see $build/5_route_congestion.rpt"
 }
-
-# Route in detail
-detailed_route -output_drc $build/5_route_drc.rpt -verbose 1
-
-# Check antennas
-# The kit's technology LEF states no antenna rules, so repair_antennas has
-# nothing to act on and is not run. The check still reads the routed nets.
-check_antennas -report_file $build/5_route_antennas.rpt
-write_db $build/5_route.odb

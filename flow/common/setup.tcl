@@ -6,6 +6,22 @@ set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 suppress_message STA 1212
 
+# Set the block's repair limits
+# Placement repairs against Liberty alone, so that the placed utilization
+# is judged on the cells the netlist needs. From the tree on, a block may
+# limit fanout and keep a slew margin (apply_repair_limits after reading).
+set repair_design_options {}
+if {[info exists repair_slew_margin]} {
+  lappend repair_design_options -slew_margin $repair_slew_margin
+}
+
+proc apply_repair_limits {} {
+  global repair_max_fanout
+  if {[info exists repair_max_fanout]} {
+    set_max_fanout $repair_max_fanout [current_design]
+  }
+}
+
 # Read technology, cells and macros
 read_lef $kit_tech_lef
 foreach lef [kit_cell_lefs $synth_vts] {

@@ -24,7 +24,7 @@ set cts_macro_clock_pins {wclk rclk}
 set cts_hold_margin_ps 6
 
 # Held inputs
-# The functional constraints hold the scan enable low, and placement runs
-# under them, so its port and net are left unbuffered there. The tree stage
-# buffers them, because the shift mode times the enable at every flop.
+# Placement holds the scan enable low, so its port and net are left
+# unbuffered there. The tree stage buffers them, because the shift mode
+# times the enable at every flop.
 set cts_held_inputs {scan_en}

@@ -58,6 +58,14 @@ set die_height [expr {(round(($height / $pair - 8) / 16.0) * 16 + 8) * $pair}]
 set core_height [expr {$die_height - 2 * $core_margin_y}]
 set core_width [expr {ceil($core_area / $core_height / 0.432) * 0.432}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
+
+# Keep the fixed outline
+# Once the top is floorplanned around the slice, a block that sets
+# die_outline keeps it, and the sized outline is only reported.
+if {[info exists die_outline]} {
+  puts [format "floorplan: sized die %.3f x %.3f um, kept at %.3f x %.3f um" $die_width $die_height {*}$die_outline]
+  lassign $die_outline die_width die_height
+}
 initialize_floorplan -site $kit_site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
@@ -95,12 +103,16 @@ set macro_height [expr {double([$master getHeight]) / $dbu}]
 
 # Snap macro origins to 2.16 um vertically (rows and M4 tracks, so the pins
 # sit on tracks) and to the site horizontally.
-set group_width [expr {2 * $macro_width + $macro_channel}]
+# Each column is centred on one of the top's M7 straps, so that the strap
+# feeds the macros' middle and the two straps of the other rail 4 um either
+# side of it lie over the same macros. With the straps off centre, a
+# macro's far edge lay 6 to 8 um from the nearest feed of a rail.
 set row_step [expr {ceil($macro_height / 2.16) * 2.16}]
 set group_height [expr {$row_step + $macro_height}]
-set group_x [expr {round(($die_width * $group_center_x - $group_width / 2) / 0.054) * 0.054}]
 set group_y [expr {round(($die_height * $group_center_y - $group_height / 2) / 2.16) * 2.16}]
-set east_x [expr {round(($group_x + $macro_width + $macro_channel) / 0.054) * 0.054}]
+lassign $macro_column_x west_center east_center
+set group_x [expr {round(($west_center - $macro_width / 2) / 0.054) * 0.054}]
+set east_x [expr {round(($east_center - $macro_width / 2) / 0.054) * 0.054}]
 foreach name $macros x [list $group_x $east_x $group_x $east_x] \
     y [list $group_y $group_y [expr {$group_y + $row_step}] [expr {$group_y + $row_step}]] \
     orient {MY R0 MY R0} {
@@ -195,6 +207,7 @@ pdngen
 # joins a 0.032 um M6 wire to a 0.12 um M5 strap, so pdngen can't; two cuts
 # of the kit's VIA56 are placed at each crossing instead.
 set tech [ord::get_db_tech]
+set m5 [$tech findLayer M5]
 set m6 [$tech findLayer M6]
 set via [$tech findVia VIA56]
 set half_width [expr {round(0.016 * $dbu)}]
@@ -202,9 +215,11 @@ set strap_pitch [expr {round(5.376 * $dbu)}]
 set cut_offset [expr {round(0.029 * $dbu)}]
 set core [$block getCoreArea]
 set pins 0
+set supply_wires [dict create]
 foreach net_name {VDD VSS} track {0.016 0.080} type {POWER GROUND} {
   set net [$block findNet $net_name]
   set swire [lindex [$net getSWires] 0]
+  dict set supply_wires $net_name $swire
   set bterm [odb::dbBTerm_create $net $net_name]
   $bterm setSigType $type
   $bterm setIoType INOUT
@@ -238,6 +253,103 @@ foreach net_name {VDD VSS} track {0.016 0.080} type {POWER GROUND} {
   }
 }
 puts "floorplan: $pins M6 supply straps"
+
+# Mesh the macros' supply
+# The macros draw three quarters of the slice's power, and their only
+# supply pins are M4 rails, which the core grid's M5 straps met once or
+# twice a macro. Over each macro, single-track M5 straps on two of every
+# eight tracks (VDD, VSS, then six free) take each rail every 0.384 um, and
+# every M6 supply strap that crosses the macro joins the M5 straps of its
+# rail. The rest of the M5 tracks over the macros stay free for signals,
+# which cross the macros on no other layer. M5 keeps 0.5 um clear of the
+# macros' signal pin edges. The supply pins stay as they are.
+set via45 [$tech findVia VIA45]
+set m5_half [expr {round(0.012 * $dbu)}]
+set edge_keep [expr {round(0.5 * $dbu)}]
+set wide_keep [expr {round(0.072 * $dbu)}]
+set m5_grid [$block findTrackGrid $m5]
+set m5_tracks [$m5_grid getGridX]
+set mesh_straps 0
+set mesh_vias 0
+foreach name $macros {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  set origin_y [$box yMin]
+
+  # Find the rails of each net
+  set rails [dict create VDD {} VSS {}]
+  foreach net_name {VDD VSS} {
+    foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] eq "M4"} {
+          dict lappend rails $net_name [expr {$origin_y + ([$shape yMin] + [$shape yMax]) / 2}]
+        }
+      }
+    }
+  }
+
+  # Keep clear of the core grid's wide M5 straps over the macro
+  set wide {}
+  foreach net_name {VDD VSS} {
+    foreach shape [[dict get $supply_wires $net_name] getWires] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M5" && [$shape getDX] > 2 * $m5_half \
+          && [$shape xMax] > [$box xMin] && [$shape xMin] < [$box xMax]} {
+        lappend wide [list [$shape xMin] [$shape xMax]]
+      }
+    }
+  }
+
+  # Add the M5 straps and their vias to the rails
+  set straps [dict create VDD {} VSS {}]
+  foreach x $m5_tracks {
+    if {$x < [$box xMin] + $edge_keep || $x > [$box xMax] - $edge_keep} {
+      continue
+    }
+    set slot [expr {(($x - [lindex $m5_tracks 0]) / round(0.048 * $dbu)) % 8}]
+    if {$slot > 1} {
+      continue
+    }
+    set clear 1
+    foreach span $wide {
+      lassign $span low high
+      if {$x + $m5_half + $wide_keep > $low && $x - $m5_half - $wide_keep < $high} {
+        set clear 0
+      }
+    }
+    if {!$clear} {
+      continue
+    }
+    set net_name [lindex {VDD VSS} $slot]
+    set swire [dict get $supply_wires $net_name]
+    odb::dbSBox_create $swire $m5 [expr {$x - $m5_half}] [$box yMin] [expr {$x + $m5_half}] [$box yMax] STRIPE
+    dict lappend straps $net_name $x
+    incr mesh_straps
+    foreach y [dict get $rails $net_name] {
+      odb::dbSBox_create $swire $via45 $x $y STRIPE
+      incr mesh_vias
+    }
+  }
+
+  # Join the core grid's M6 straps over the macro to the new M5 straps
+  foreach net_name {VDD VSS} {
+    set swire [dict get $supply_wires $net_name]
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M6" || [$shape getDX] < [[$block getCoreArea] dx]} {
+        continue
+      }
+      set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+      if {$y < [$box yMin] || $y > [$box yMax]} {
+        continue
+      }
+      foreach x [dict get $straps $net_name] {
+        odb::dbSBox_create $swire $via $x $y STRIPE
+        incr mesh_vias
+      }
+    }
+  }
+}
+puts "floorplan: $mesh_straps mesh straps and $mesh_vias vias over the macros"
+
 
 # Swap in scan flops
 scan_swap_flops $scan_skip_patterns

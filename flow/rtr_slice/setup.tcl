@@ -21,9 +21,17 @@ set aspect_height_per_width 1.875
 set place_growth 1.08
 set core_margin_x 0.432
 set core_margin_y 0.54
-set macro_channel 10.0
-set group_center_x 0.5
 set group_center_y 0.5
+
+# Fixed outline in um
+# The slice of 643845f, around which the top is floorplanned. Its placed
+# utilization is still judged against the specification's 54%.
+set die_outline {67.392 125.280}
+
+# Macro column centres in um, on the top's M7 straps (VSS every 8 um from
+# 0.992 um and VDD from 4.992 um in the slice as the top places it), with
+# 11.6 um of channel between the columns
+set macro_column_x {24.992 44.992}
 set top_routing_layer M6
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
@@ -35,3 +43,17 @@ set scan_band 5.0
 
 # Placement
 set place_density 0.62
+
+# Repair after placement
+# Fanout is limited so that the late reset is split into a tree, and the
+# slew margin keeps repaired drivers a fifth below Liberty's limit. On the
+# worst path of one build at global route, a scan flop drove the CRC tree
+# at 298 ps of slew, inside that limit.
+set repair_max_fanout 24
+set repair_slew_margin 20
+
+# Routing
+# Setup and hold are repaired twice at global route, and the repairs are
+# legalized around locked cells.
+set route_second_pass 1
+set route_locked_legalization 1
