@@ -27,7 +27,10 @@ RTR_SLICE_5_1_grt_IN := $(RTR_SLICE_BUILD)/4_cts.odb $(RTR_SLICE_SETUP) \
 RTR_SLICE_5_2_route_IN := $(RTR_SLICE_BUILD)/5_1_grt.odb $(RTR_SLICE_SETUP) \
   flow/common/setup.tcl flow/common/report.tcl flow/common/detail_route.tcl \
   constraints/rtr_slice.func.sdc
-RTR_SLICE_6_final_IN := $(RTR_SLICE_BUILD)/5_route.odb $(RTR_SLICE_SETUP) \
+RTR_SLICE_5_3_eco_IN := $(RTR_SLICE_BUILD)/5_route.odb $(RTR_SLICE_SETUP) \
+  flow/common/setup.tcl flow/common/report.tcl flow/common/eco.tcl \
+  flow/rtr_slice/clock.tcl constraints/rtr_slice.func.sdc
+RTR_SLICE_6_final_IN := $(RTR_SLICE_BUILD)/5_3_eco.odb $(RTR_SLICE_SETUP) \
   flow/common/setup.tcl flow/common/report.tcl flow/common/final.tcl \
   flow/common/stream.py constraints/rtr_slice.func.sdc
 RTR_SLICE_7_views_IN := $(RTR_SLICE_BUILD)/6_final.odb $(RTR_SLICE_SETUP) \
@@ -42,7 +45,8 @@ RTR_SLICE_placed_views_IN := $(RTR_SLICE_BUILD)/3_place.odb $(RTR_SLICE_SETUP) \
 # newer date alone.
 $(RTR_SLICE_BUILD)/1_synth.sha: RTR_SLICE_TOOL = yosys -V
 $(RTR_SLICE_BUILD)/2_floorplan.sha $(RTR_SLICE_BUILD)/3_place.sha $(RTR_SLICE_BUILD)/4_cts.sha \
-  $(RTR_SLICE_BUILD)/5_1_grt.sha $(RTR_SLICE_BUILD)/5_2_route.sha $(RTR_SLICE_BUILD)/7_views.sha \
+  $(RTR_SLICE_BUILD)/5_1_grt.sha $(RTR_SLICE_BUILD)/5_2_route.sha \
+  $(RTR_SLICE_BUILD)/5_3_eco.sha $(RTR_SLICE_BUILD)/7_views.sha \
   $(RTR_SLICE_BUILD)/placed_views.sha: RTR_SLICE_TOOL = openroad -version
 $(RTR_SLICE_BUILD)/6_final.sha: RTR_SLICE_TOOL = openroad -version && klayout -v
 $(RTR_SLICE_BUILD)/1_synth.sha: rtr_slice_force
@@ -51,7 +55,8 @@ $(RTR_SLICE_BUILD)/3_place.sha: $(RTR_SLICE_BUILD)/2_floorplan.odb rtr_slice_for
 $(RTR_SLICE_BUILD)/4_cts.sha: $(RTR_SLICE_BUILD)/3_place.odb rtr_slice_force
 $(RTR_SLICE_BUILD)/5_1_grt.sha: $(RTR_SLICE_BUILD)/4_cts.odb rtr_slice_force
 $(RTR_SLICE_BUILD)/5_2_route.sha: $(RTR_SLICE_BUILD)/5_1_grt.odb rtr_slice_force
-$(RTR_SLICE_BUILD)/6_final.sha: $(RTR_SLICE_BUILD)/5_route.odb rtr_slice_force
+$(RTR_SLICE_BUILD)/5_3_eco.sha: $(RTR_SLICE_BUILD)/5_route.odb rtr_slice_force
+$(RTR_SLICE_BUILD)/6_final.sha: $(RTR_SLICE_BUILD)/5_3_eco.odb rtr_slice_force
 $(RTR_SLICE_BUILD)/7_views.sha: $(RTR_SLICE_BUILD)/6_final.odb rtr_slice_force
 $(RTR_SLICE_BUILD)/placed_views.sha: $(RTR_SLICE_BUILD)/3_place.odb rtr_slice_force
 $(RTR_SLICE_BUILD)/%.sha:
@@ -65,7 +70,7 @@ define rtr_slice_run
 	@echo "rtr_slice: $(1), log in $(RTR_SLICE_BUILD)/$(1).log"
 	@rm -f $(2)
 	@env $(RTR_SLICE_ENV) $(3) > $(RTR_SLICE_BUILD)/$(1).log 2>&1; status=$$?; \
-	  grep -E '^(floorplan|scan|cts|route|final|report|views): ' $(RTR_SLICE_BUILD)/$(1).log; \
+	  grep -E '^(floorplan|scan|cts|route|eco|final|report|views): ' $(RTR_SLICE_BUILD)/$(1).log; \
 	  if [ $$status -ne 0 ]; then tail -20 $(RTR_SLICE_BUILD)/$(1).log; rm -f $(2); exit $$status; fi
 endef
 
@@ -88,6 +93,10 @@ $(RTR_SLICE_BUILD)/5_1_grt.odb: $(RTR_SLICE_BUILD)/5_1_grt.sha
 
 $(RTR_SLICE_BUILD)/5_route.odb: $(RTR_SLICE_BUILD)/5_2_route.sha
 	$(call rtr_slice_run,5_2_route,$@,openroad -no_init -exit flow/common/detail_route.tcl)
+
+# Setup and hold repair on the extracted route, and the changed nets routed again
+$(RTR_SLICE_BUILD)/5_3_eco.odb: $(RTR_SLICE_BUILD)/5_3_eco.sha
+	$(call rtr_slice_run,5_3_eco,$@,openroad -no_init -exit flow/common/eco.tcl)
 
 # The GDS is written with the database, so both go when the stage fails.
 $(RTR_SLICE_BUILD)/6_final.odb: $(RTR_SLICE_BUILD)/6_final.sha
@@ -129,6 +138,7 @@ rtr_slice_place: $(RTR_SLICE_BUILD)/3_place.odb
 rtr_slice_cts: $(RTR_SLICE_BUILD)/4_cts.odb
 rtr_slice_grt: $(RTR_SLICE_BUILD)/5_1_grt.odb
 rtr_slice_route: $(RTR_SLICE_BUILD)/5_route.odb
+rtr_slice_eco: $(RTR_SLICE_BUILD)/5_3_eco.odb
 rtr_slice_final: $(RTR_SLICE_BUILD)/6_final.odb
 rtr_slice_views: $(RTR_SLICE_BUILD)/7_views.done
 rtr_slice_placed_views: $(RTR_SLICE_BUILD)/placed/views.done
@@ -138,7 +148,7 @@ rtr_slice_clean:
 
 rtr_slice_force:
 
-.PHONY: rtr_slice_synth rtr_slice_floorplan rtr_slice_place rtr_slice_cts rtr_slice_grt rtr_slice_route rtr_slice_final \
+.PHONY: rtr_slice_synth rtr_slice_floorplan rtr_slice_place rtr_slice_cts rtr_slice_grt rtr_slice_route rtr_slice_eco rtr_slice_final \
   rtr_slice_views rtr_slice_placed_views rtr_slice_check_floorplan rtr_slice_picture rtr_slice_route_picture \
   rtr_slice_clean rtr_slice_force
 

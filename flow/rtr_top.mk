@@ -35,7 +35,10 @@ RTR_TOP_5_1_grt_IN := $(RTR_TOP_BUILD)/4_cts.odb $(RTR_TOP_SETUP) $(RTR_TOP_VIEW
 RTR_TOP_5_2_route_IN := $(RTR_TOP_BUILD)/5_1_grt.odb $(RTR_TOP_SETUP) $(RTR_TOP_VIEWS) \
   flow/common/setup.tcl flow/common/report.tcl flow/common/detail_route.tcl \
   flow/rtr_top/clock.tcl constraints/rtr_top.func.sdc
-RTR_TOP_6_final_IN := $(RTR_TOP_BUILD)/5_route.odb $(RTR_TOP_SETUP) $(RTR_TOP_VIEWS) \
+RTR_TOP_5_3_eco_IN := $(RTR_TOP_BUILD)/5_route.odb $(RTR_TOP_SETUP) $(RTR_TOP_VIEWS) \
+  flow/common/setup.tcl flow/common/report.tcl flow/common/eco.tcl \
+  flow/rtr_top/clock.tcl constraints/rtr_top.func.sdc
+RTR_TOP_6_final_IN := $(RTR_TOP_BUILD)/5_3_eco.odb $(RTR_TOP_SETUP) $(RTR_TOP_VIEWS) \
   flow/common/setup.tcl flow/common/report.tcl flow/common/final.tcl \
   flow/common/stream.py constraints/rtr_top.func.sdc $(RTR_TOP_SLICE_GDS)
 
@@ -45,7 +48,8 @@ RTR_TOP_6_final_IN := $(RTR_TOP_BUILD)/5_route.odb $(RTR_TOP_SETUP) $(RTR_TOP_VI
 # when an input's content changes and not for a newer date alone.
 $(RTR_TOP_BUILD)/1_synth.sha: RTR_TOP_TOOL = yosys -V
 $(RTR_TOP_BUILD)/2_floorplan.sha $(RTR_TOP_BUILD)/3_place.sha $(RTR_TOP_BUILD)/4_cts.sha \
-  $(RTR_TOP_BUILD)/5_1_grt.sha $(RTR_TOP_BUILD)/5_2_route.sha: RTR_TOP_TOOL = openroad -version
+  $(RTR_TOP_BUILD)/5_1_grt.sha $(RTR_TOP_BUILD)/5_2_route.sha \
+  $(RTR_TOP_BUILD)/5_3_eco.sha: RTR_TOP_TOOL = openroad -version
 $(RTR_TOP_BUILD)/6_final.sha: RTR_TOP_TOOL = openroad -version && klayout -v
 $(RTR_TOP_BUILD)/1_synth.sha: rtr_top_force
 $(RTR_TOP_BUILD)/2_floorplan.sha: $(RTR_TOP_BUILD)/1_synth.v rtr_top_force
@@ -53,7 +57,8 @@ $(RTR_TOP_BUILD)/3_place.sha: $(RTR_TOP_BUILD)/2_floorplan.odb rtr_top_force
 $(RTR_TOP_BUILD)/4_cts.sha: $(RTR_TOP_BUILD)/3_place.odb rtr_top_force
 $(RTR_TOP_BUILD)/5_1_grt.sha: $(RTR_TOP_BUILD)/4_cts.odb rtr_top_force
 $(RTR_TOP_BUILD)/5_2_route.sha: $(RTR_TOP_BUILD)/5_1_grt.odb rtr_top_force
-$(RTR_TOP_BUILD)/6_final.sha: $(RTR_TOP_BUILD)/5_route.odb rtr_top_force
+$(RTR_TOP_BUILD)/5_3_eco.sha: $(RTR_TOP_BUILD)/5_route.odb rtr_top_force
+$(RTR_TOP_BUILD)/6_final.sha: $(RTR_TOP_BUILD)/5_3_eco.odb rtr_top_force
 $(RTR_TOP_BUILD)/%.sha:
 	@mkdir -p $(@D)
 	@{ sha256sum $(RTR_TOP_$*_IN) && $(RTR_TOP_TOOL) 2>&1 | tail -1 && echo "threads $(THREADS)"; } > $@.new
@@ -65,7 +70,7 @@ define rtr_top_run
 	@echo "rtr_top: $(1), log in $(RTR_TOP_BUILD)/$(1).log"
 	@rm -f $(2)
 	@env $(RTR_TOP_ENV) $(3) > $(RTR_TOP_BUILD)/$(1).log 2>&1; status=$$?; \
-	  grep -E '^(floorplan|scan|cts|route|final|report|handoff): ' $(RTR_TOP_BUILD)/$(1).log; \
+	  grep -E '^(floorplan|scan|cts|route|eco|final|report|handoff): ' $(RTR_TOP_BUILD)/$(1).log; \
 	  if [ $$status -ne 0 ]; then tail -20 $(RTR_TOP_BUILD)/$(1).log; rm -f $(2); exit $$status; fi
 endef
 
@@ -90,6 +95,10 @@ $(RTR_TOP_BUILD)/5_1_grt.odb: $(RTR_TOP_BUILD)/5_1_grt.sha
 
 $(RTR_TOP_BUILD)/5_route.odb: $(RTR_TOP_BUILD)/5_2_route.sha
 	$(call rtr_top_run,5_2_route,$@,openroad -no_init -threads $(THREADS) -exit flow/common/detail_route.tcl)
+
+# Setup and hold repair on the extracted route, and the changed nets routed again
+$(RTR_TOP_BUILD)/5_3_eco.odb: $(RTR_TOP_BUILD)/5_3_eco.sha
+	$(call rtr_top_run,5_3_eco,$@,openroad -no_init -threads $(THREADS) -exit flow/common/eco.tcl)
 
 # The GDS is written with the database, so both go when the stage fails.
 $(RTR_TOP_BUILD)/6_final.odb: $(RTR_TOP_BUILD)/6_final.sha
@@ -133,6 +142,7 @@ rtr_top_place: $(RTR_TOP_BUILD)/3_place.odb
 rtr_top_cts: $(RTR_TOP_BUILD)/4_cts.odb
 rtr_top_grt: $(RTR_TOP_BUILD)/5_1_grt.odb
 rtr_top_route: $(RTR_TOP_BUILD)/5_route.odb
+rtr_top_eco: $(RTR_TOP_BUILD)/5_3_eco.odb
 rtr_top_final: $(RTR_TOP_BUILD)/6_final.odb
 
 rtr_top_clean:
@@ -140,7 +150,7 @@ rtr_top_clean:
 
 rtr_top_force:
 
-.PHONY: rtr_top_handoff rtr_top_synth rtr_top_floorplan rtr_top_place rtr_top_cts rtr_top_grt rtr_top_route rtr_top_final \
+.PHONY: rtr_top_handoff rtr_top_synth rtr_top_floorplan rtr_top_place rtr_top_cts rtr_top_grt rtr_top_route rtr_top_eco rtr_top_final \
   rtr_top_check_floorplan \
   rtr_top_picture rtr_top_clean rtr_top_force
 

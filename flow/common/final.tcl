@@ -4,7 +4,7 @@ source flow/common/setup.tcl
 source flow/common/report.tcl
 set flow_scan_free 1
 set ::clock_tree_built 1
-read_design $build/5_route.odb $sdc_func
+read_design $build/5_3_eco.odb $sdc_func
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 

@@ -45,41 +45,6 @@ if {[llength $route_options] > 0} {
 estimate_parasitics -global_routing
 report_timing_summary $build/5_1_grt_before_repair.timing
 
-# Legalize the cells of a repair
-# A block that sets route_locked_legalization locks the cells that the
-# repair neither added nor resized meanwhile, so that registers and the
-# tree stay where the tree was balanced. With every cell free, one slice
-# build repaired hold to +6 ps and read -22.8 ps after the legalization and
-# incremental route that followed, as its registers' clock arrivals moved.
-proc cell_masters {} {
-  set masters [dict create]
-  if {[info exists ::route_locked_legalization] && $::route_locked_legalization} {
-    foreach inst [[ord::get_db_block] getInsts] {
-      dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-  }
-  return $masters
-}
-
-proc legalize_repair {before} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-        && [dict get $before $name] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement -max_displacement {1000 400}
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  if {[llength $locked] > 0} {
-    puts "route: legalized around [llength $locked] locked cells"
-  }
-}
-
 # Repair on global route parasitics
 # Wires that the route made long get buffers first, then setup and hold are
 # repaired with the tree's margin, and the moved cells are routed again.

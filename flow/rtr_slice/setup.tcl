@@ -57,3 +57,8 @@ set repair_slew_margin 20
 # legalized around locked cells.
 set route_second_pass 1
 set route_locked_legalization 1
+
+# The repair on the routed slice is off. On the slice of 7084666 its
+# detailed route of the changed nets left 942,760 markers after the first
+# pass and then crashed (segmentation fault); the cause is not known.
+set eco_repair 0

@@ -68,6 +68,14 @@ set trial_route_iterations 10
 # that cannot route fails within minutes and keeps its congestion report.
 set route_congestion_iterations 20
 
+# Each pass of the detailed router over the whole top takes 20 to 45
+# minutes while thousands of markers remain, so the passes are capped.
+set route_detail_iterations 30
+
+# The repair on the routed top is off: the router runs over the whole top
+# again after any change, which costs as much as the first detailed route.
+set eco_repair 0
+
 # Hold buffers at global route cost the grant loop setup again, so setup
 # is repaired a second time after them.
 set route_setup_repair_again 1
