@@ -50,12 +50,7 @@ set request_outputs [get_ports {xbar_req_valid xbar_req_port[*] xbar_req_vc[*]}]
 set_output_delay {*}$outside -max 682.0 $request_outputs
 set_output_delay {*}$outside -min 0.0 $request_outputs
 set_input_delay {*}$outside -max 610.0 [get_ports xbar_grant]
-
-# The grant's earliest change comes from a register of the top's allocator
-# through at least the select gate and the six-input OR of the grant. On
-# the top's clock tree it reached the slices 132 to 136 ps after their mean
-# register clock at FF, so 50 ps leaves room for the top's routing.
-set_input_delay {*}$outside -min 50.0 [get_ports xbar_grant]
+set_input_delay {*}$outside -min 0.0 [get_ports xbar_grant]
 
 # Head flit to the crossbar
 # The flit leaves the macro about 240 ps after the clock and is muxed by

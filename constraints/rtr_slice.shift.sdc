@@ -39,9 +39,6 @@ set functional_inputs [get_ports {link_* xbar_* cfg_* rst_n port_id[*]} -filter 
 set_input_delay {*}$outside -max 610.0 $functional_inputs
 set_input_delay {*}$outside -min 0.0 $functional_inputs
 
-# The grant still leaves the top's allocator registers, which shift too,
-# so it changes no earlier than in functional operation.
-set_input_delay {*}$outside -min 50.0 [get_ports xbar_grant]
 set functional_outputs [get_ports {link_* xbar_* cfg_*} -filter "direction == output"]
 set_output_delay {*}$outside -max 682.0 $functional_outputs
 set_output_delay {*}$outside -min 0.0 $functional_outputs
