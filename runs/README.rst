@@ -175,3 +175,14 @@ stage that measures them.
      - 85,788 cells, 59.7%
      - 643845f
      - ``rtr_top_route2.rst``
+   * - slice route 3
+     - slice
+     - GDS, views, full sign-off (slack and ir open; electrical passes)
+     - -54.1 (sign-off)
+     - -712
+     - -24.6 ps at FF, in both modes
+     - 0
+     - 0
+     - 25,747 cells, 60.4%; drop 2.35% VSS, 2.23% VDD
+     - 7084666
+     - ``rtr_slice_route3.rst``

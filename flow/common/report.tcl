@@ -159,13 +159,27 @@ proc report_clock_arrival {file} {
       }
     }
   }
+  # Leave the scan ports out
+  # The flow times the scan enable as an input, and it reaches every flop.
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
   set port_flops [dict create]
-  foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+  foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
     if {[dict exists $flops [get_full_name $pin]]} {
       dict set port_flops [get_full_name $pin] $pin
     }
   }
-  foreach pin [get_fanout -from [all_inputs -no_clocks] -flat -endpoints_only] {
+  foreach pin [get_fanout -from $inputs -flat -endpoints_only] {
     foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock==1"] {
       if {[dict exists $flops [get_full_name $clock_pin]]} {
         dict set port_flops [get_full_name $clock_pin] $clock_pin
