@@ -139,6 +139,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis"
 
+# Flit bits that synthesis ties high
+[[retimed]]
+registers = ["u_net_port.g_slot[*].slot_flit[0]", "req_flit[1024]", "u_inner_xbar.g_input[4].flit_q[0]",
+  "u_inner_xbar.g_input[5].flit_q[0]", "u_outer_stage.tx_flit[0]", "u_outer_stage.tx_flit[4]",
+  "u_outer_stage.tx_flit[256]", "u_outer_stage.tx_flit[260]"]
+reason = "these flit registers have no reset and every load writes 1 into them (the DATA type bit, and the Z class bit of a transmitted flit), so synthesis replaces them with the constant and they have no partner in the netlist"
+
 # Header bits that the link outputs always send low
 [[allow]]
 what = "constant_output"

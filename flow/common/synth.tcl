@@ -40,6 +40,15 @@ if {[info exists synth_keep_wires] && [llength $synth_keep_wires] > 0} {
   }
 }
 
+# Map register arrays to flops word by word
+# Left to the memory passes of synth, the ports of a synchronizer's stage
+# array merge into one wide word, so the second stage's flops take the first
+# stage's name (stage[0][2] for stage[1][0]) and the RTL check pairs them
+# with the wrong registers.
+yosys proc
+memory_collect
+memory_map
+
 # Map to generic gates
 # No adder map, so that ABC maps carry chains for delay instead of into the
 # kit's slow full-adder cells.
