@@ -186,3 +186,14 @@ stage that measures them.
      - 25,747 cells, 60.4%; drop 2.35% VSS, 2.23% VDD
      - 7084666
      - ``rtr_slice_route3.rst``
+   * - slice route 4
+     - slice
+     - GDS, views, full sign-off (slack and ir open; clocks fails on clock slew at TT)
+     - -33.9 (sign-off)
+     - -418
+     - -20.1 ps at FF, in both modes
+     - 0
+     - 0
+     - 25,753 cells, 60.4%; drop 2.35% VSS, 2.23% VDD
+     - 90b7628 (netlist unchanged at eaea56b)
+     - ``rtr_slice_route4.rst``

@@ -10,7 +10,7 @@ slice `rtr_slice`, hardened once and placed four times at the corners, and the
 top `rtr_top` with the crossbars, the Z links, the PHY black box and the APB
 registers.
 
-![Routed slice](runs/rtr_slice_route3.png)
+![Routed slice](runs/rtr_slice_route4.png)
 
 The design is **not signed off**. Both levels have full-size RTL, testbench,
 constraints and a make-driven flow through clock tree, routing and GDS. The
@@ -28,22 +28,22 @@ Figures name the run and the commit that made them. Runs are recorded in
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Inner port throughput, sustained | ≥ 1.0 flit per cycle | 1.00 | slice sign-off bench, `runs/rtr_slice_route3.rst`, 7084666 |
+| Inner port throughput, sustained | ≥ 1.0 flit per cycle | 1.00 | slice sign-off bench, `runs/rtr_slice_route4.rst`, eaea56b |
 | Z link throughput, 64 ns outside round trip | ≥ 0.5 flit per `z_tx_clk` cycle | 0.50 | same |
 | Inner port to port, uncontended | ≤ 10 cycles | 8 | same |
 | Mutants caught at the top, all modules / control | ≥ 85% / ≥ 70% | 100% / 90% | CI `--only mutants`, 5c65c22 |
-| Slice coverage, lines / branches | ≥ 90% | 100% / 100% | `runs/rtr_slice_route3.rst`, 7084666 |
+| Slice coverage, lines / branches | ≥ 90% | 100% / 100% | `runs/rtr_slice_route4.rst`, eaea56b |
 | Slice cells (synthesis) | planned 20,000; at most 60,000 | 19,804 | same |
 | Slice utilization after placement | 54% | 54.0% (60.4% at sign-off) | same |
 | Slice outline | fixed since 643845f | 67.392 x 125.280 um, 8,443 um2 | same |
 | Slice channels, top | ≤ 12 um | 11.88 um between slices, 11.60 um to the halo | `runs/rtr_top_place4.rst`, 358d67f |
 | Slice SLVT share | ≤ 28% | 2.0% | CI own check, 5c65c22 |
-| Slice setup / hold slack, sign-off | ≥ 0 | −54.1 ps (SS) / −24.6 ps (FF) | `runs/rtr_slice_route3.rst`, 7084666 |
-| Slice slew | ≤ 320 ps | 0 pins over, worst 253 ps | same |
+| Slice setup / hold slack, sign-off | ≥ 0 | −33.9 ps (SS) / −20.1 ps (FF), all on the grant to the macros' read address | `runs/rtr_slice_route4.rst`, eaea56b |
+| Slice slew | ≤ 320 ps | pass | same |
 | Slice static drop | ≤ 0.5% | 2.35% (VSS), 2.23% (VDD) | same |
 | Slice DRC, LVS, routing | clean | clean, 0 router violations | same |
-| Slice power (TT, workload) | none | 48.9 mW | same |
-| Slice clock skew / port skew | port skew at most 5% of the period (44.4 ps) | 52.8 ps / 36.5 ps | same |
+| Slice power (TT, workload) | none | 48.8 mW | same |
+| Slice clock skew / port skew | port skew at most 5% of the period (44.4 ps) | 52.9 ps / 35.9 ps; clock slew 68.1 ps at TT against 60 ps on one leaf | same |
 | Top cells (synthesis) | at most 54,000 | 53,746 | top synthesis of 643845f |
 | Top placed setup at SS, trial global-route overflow | trial goal ≥ −44 ps, 0 | −0.2 ps, 0 | `runs/rtr_top_route2.rst`, 643845f |
 | Top setup / hold at global route, overflow | ≥ 0, 0 | −16.0 ps (SS) / −4.5 ps (FF), 0 | same |
