@@ -82,11 +82,13 @@ flat-timing-dry:
 
 # Bad inputs from tests/cases; each of these runs must fail
 reset-xcheck-case:
-	XCHECK_BUILD=$(OWN_CHECKS_BUILD)/xcheck-case \
+	scripts/expect_failure.sh reset_sync_no_assert "XCHECK FAIL rtr_top" \
+	  env XCHECK_BUILD=$(OWN_CHECKS_BUILD)/xcheck-case \
 	  XCHECK_REPLACE=tests/cases/rtr_reset_sync_no_assert.sv scripts/reset_xcheck.sh rtr_top
 
 scan-shift-case:
-	SCAN_BUILD=$(OWN_CHECKS_BUILD)/scan-case SCAN_EDIT=tests/cases/scan_enable_cut.tcl \
+	scripts/expect_failure.sh scan_enable_cut "SCAN FAIL" \
+	  env SCAN_BUILD=$(OWN_CHECKS_BUILD)/scan-case SCAN_EDIT=tests/cases/scan_enable_cut.tcl \
 	  scripts/scan_shift_sim.sh rtr_slice
 
 slvt-share-case:
