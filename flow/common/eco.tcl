@@ -5,6 +5,10 @@ source flow/common/kit.tcl
 source flow/$::env(BLOCK)/setup.tcl
 if {[info exists eco_repair] && !$eco_repair} {
   file copy -force $::env(BUILD_DIR)/5_route.odb $::env(BUILD_DIR)/5_3_eco.odb
+
+  # Date the copy now, since file copy keeps the route's time and make would
+  # then take the copy as older than its stamp and repeat this stage
+  file mtime $::env(BUILD_DIR)/5_3_eco.odb [clock seconds]
   puts "eco: repair turned off for $design, route passed on unchanged"
   exit
 }

@@ -8,6 +8,12 @@ set block [ord::get_db_block]
 set outline [[$block findInst u_phy] getBBox]
 set net [[$block findBTerm apb_irq] getNet]
 set x [expr {([$outline xMin] + [$outline xMax]) / 2}]
+
+# Replace the net's route on a routed database, since a net holds one wire
+set old_wire [$net getWire]
+if {$old_wire ne "NULL"} {
+  odb::dbWire_destroy $old_wire
+}
 set wire [odb::dbWire_create $net]
 set encoder [odb::dbWireEncoder]
 $encoder begin $wire
