@@ -197,3 +197,14 @@ stage that measures them.
      - 25,753 cells, 60.4%; drop 2.35% VSS, 2.23% VDD
      - 90b7628 (netlist unchanged at eaea56b)
      - ``rtr_slice_route4.rst``
+   * - top route 3
+     - top
+     - GDS, hand-off views, full sign-off
+     - -26.3 (sign-off)
+     - -513
+     - -6.9 ps at FF, in both modes
+     - 0
+     - 0 router violations; DRC passes
+     - 53,059 cells synthesised, 82,895 after the tree, 59.5%
+     - eaea56b
+     - ``rtr_top_route3.rst``

@@ -1,0 +1,106 @@
+Top route 3
+===========
+
+This run built the top from an empty build folder on a new machine, with
+the RTL and flow of eaea56b, on the views and GDS of the final slice of
+route 4 (``rtr_slice_route4.rst``)::
+
+  make -f flow/rtr_top.mk final THREADS=12
+
+The run went through synthesis, floorplan, scan stitching, placement, the
+clock tree and global routing into detailed routing, the repair stage (a
+pass-through, ``eco_repair 0``) and the final stage. Every figure through
+the register files rests on their typical-only view, so it is an estimate.
+
+Changes from route 2
+--------------------
+
+- Synthesis maps register arrays word by word, so that every synchronizer
+  stage keeps its RTL name. The top falls from 53,451 to 53,059 cells and
+  the sign-off rtl check passes on this layout.
+- The slice is that of route 4: the same outline, pins and clock pin, with
+  timing views written from its routed database one corner a session.
+- Detailed routing is a stage of its own and runs up to 30 iterations.
+
+Placement, tree and global route
+--------------------------------
+
+====================  ==========  ==========  ==========  ===============
+Stage                 Setup SS    Hold FF     Cells       Utilization
+====================  ==========  ==========  ==========  ===============
+Placement             +1.5 ps     n/a         69,256      58.2%
+Clock tree            -20.8 ps    -6.6 ps     82,895      59.5%
+Global route, before  -51.7 ps    n/a
+repair
+Global route, after   -14.3 ps    -4.8 ps
+two repairs
+====================  ==========  ==========  ==========  ===============
+
+Global routing left no overflow (972,360 um of guides). The worst setup
+paths at global route are the grant loop between the slices: from
+``u_slice_ym``'s request port through the fenced allocator to
+``u_slice_xp``'s grant, where the last OR gate drives 25 fF towards the far
+slice (80 ps) and the wire adds 34 ps. The worst hold paths are the write
+data of the Z receive macros (``u_z_rx_p.u_buffer_0``), 4.8 ps short at FF.
+Hold repair inserted 12,055 buffers after the tree, where the worst hold
+endpoint before repair was a scan input at -127 ps, and 925 more at global
+route.
+
+The slices' clock pins arrive at 247.7 to 263.4 ps at SS (15.7 ps apart),
+and the slice views add their own tree behind the pin.
+
+.. image:: rtr_top_route3.png
+
+Detailed route and final stage
+------------------------------
+
+The detailed-routing stage took 2 h 19 min on 12 threads, with a peak of
+35 GB. It
+left 26,737 violations after the first pass, 4,547 after the second, 208
+after the fourth and 31 after the eighth, mostly M6 spacing, and ended
+with none after 23 passes. The wire is 857,631 um long, 3,352 um of it on M7.
+The final stage extracted the route and gave -26.3 ps of setup at SS and
+-6.9 ps of hold at FF, the same as sign-off. The GDS holds the four slices
+of route 4.
+
+Sign-off
+--------
+
+The whole run was started with ``signoff run signoff/rtr_top.toml -j 11
+--record``. When this section was written, the routing, clocks, sdc,
+constrained, exceptions and levels checks had not yet reported. Of the
+rest, slack, electrical, ir and gatesim fail, and every other check passes.
+
+=========  ======  ======  ======  ======  ======  ======
+Mode       Setup                   Hold
+---------  ----------------------  ----------------------
+           SS      TT      FF      SS      TT      FF
+=========  ======  ======  ======  ======  ======  ======
+func       -26.3   +171.6  +235.0  -4.3    -2.9    -6.9
+shift      +4089   +4278   +4360   -4.3    -2.9    -6.9
+=========  ======  ======  ======  ======  ======  ======
+
+Setup misses on 58 endpoints at SS. The worst are the grant loop from a
+slice's request port through the fenced allocator to the far slice's grant
+(-26.3 ps), the slices' requests into ``u_outer_stage.inner_select`` and the
+net port (-25.1 and -22.3 ps), and the outer stage's transmit flit into the
+write data of ``u_z_tx_p.u_queue_1`` (-22.4 ps).
+
+Hold misses on 275 endpoints at FF, none by more than 6.9 ps. 38 are scan
+inputs between the outer staging registers, and most of the rest are the
+top's flit inputs fed through to the slices' link inputs (-5.3 ps), the
+PHY's transmit data (-5.0 ps) and the write data of ``u_z_rx_p.u_buffer_0``.
+
+Slew is over the 320 ps limit at 76 pins at SS, worst 460 ps on
+``cfg_wdata[26]``. The configuration bus is driven by one INVx3 a bit from
+the APB registers at the centre to all four slices, and no repair stage
+buffered it.
+
+The static drop is 12.36% on VDD, at ``u_slice_xm``, and 12.02% on VSS, at
+``u_slice_yp``, against 0.5%. The worst nodes are the slices' own supply
+nodes, which the analysis places at one M1 point near each slice's centre.
+Total power in that analysis is 426 mW.
+
+Gate simulation fails every run on the synthesised netlist and passes every
+run on the final netlist, while equivalence between the two and the rtl
+check pass. The cause is not yet known.

@@ -12,14 +12,22 @@ registers.
 
 ![Routed slice](runs/rtr_slice_route4.png)
 
+![Routed top](runs/rtr_top_route3.png)
+
 The design is **not signed off**. Both levels have full-size RTL, testbench,
-constraints and a make-driven flow through clock tree, routing and GDS. The
-slice has been built to GDS and through its whole sign-off, which fails on
-slack, slew and static drop (`signoff/pending`). The top has been placed on
-the routed slice's views and taken through its clock tree and global route
-with no overflow; its detailed route did not finish, so it has no GDS or
-whole sign-off run yet, and the flat timing across both levels has not run. RTL freeze is not declared: the remaining setup misses
-may still call for RTL changes.
+constraints and a make-driven flow through clock tree, routing and GDS, and
+both have been rebuilt from an empty build folder to GDS and through their
+whole sign-off runs. The slice's run fails on slack, static drop and the
+clock slew of one leaf; the top's on slack, slew, static drop and the gate
+simulation of its synthesised netlist (`signoff/pending`), with its routing,
+clock and constraint checks still to report. Flat timing
+across both levels has not yet run on the routed top.
+
+RTL freeze is not declared. The slice's misses all lie on the grant to the
+buffer macros' read address, whose window the constraints leave too narrow
+for any layout, so closing them needs an RTL change (the read-address
+select taken off the grant) or an earlier grant, and the layout of both
+levels must then be rebuilt.
 
 ## Targets
 
@@ -36,19 +44,24 @@ Figures name the run and the commit that made them. Runs are recorded in
 | Slice cells (synthesis) | planned 20,000; at most 60,000 | 19,804 | same |
 | Slice utilization after placement | 54% | 54.0% (60.4% at sign-off) | same |
 | Slice outline | fixed since 643845f | 67.392 x 125.280 um, 8,443 um2 | same |
-| Slice channels, top | ≤ 12 um | 11.88 um between slices, 11.60 um to the halo | `runs/rtr_top_place4.rst`, 358d67f |
-| Slice SLVT share | ≤ 28% | 2.0% | CI own check, 5c65c22 |
+| Slice channels, top | ≤ 12 um | 11.88 um between slices, 11.60 and 11.62 um to the halo | own check on the final top, `runs/rtr_top_route3.rst`, eaea56b |
+| Slice SLVT share | ≤ 28% | 2.6% (top 3.4%) | own check on the final databases, `runs/rtr_slice_route4.rst` and `runs/rtr_top_route3.rst`, eaea56b |
 | Slice setup / hold slack, sign-off | ≥ 0 | −33.9 ps (SS) / −20.1 ps (FF), all on the grant to the macros' read address | `runs/rtr_slice_route4.rst`, eaea56b |
 | Slice slew | ≤ 320 ps | pass | same |
 | Slice static drop | ≤ 0.5% | 2.35% (VSS), 2.23% (VDD) | same |
 | Slice DRC, LVS, routing | clean | clean, 0 router violations | same |
 | Slice power (TT, workload) | none | 48.8 mW | same |
 | Slice clock skew / port skew | port skew at most 5% of the period (44.4 ps) | 52.9 ps / 35.9 ps; clock slew 68.1 ps at TT against 60 ps on one leaf | same |
-| Top cells (synthesis) | at most 54,000 | 53,746 | top synthesis of 643845f |
-| Top placed setup at SS, trial global-route overflow | trial goal ≥ −44 ps, 0 | −0.2 ps, 0 | `runs/rtr_top_route2.rst`, 643845f |
-| Top setup / hold at global route, overflow | ≥ 0, 0 | −16.0 ps (SS) / −4.5 ps (FF), 0 | same |
-| Top logic checks on the tree (bench, coverage, size, structure, crossings, equivalence) | pass | pass; coverage 99.7% lines, 99.5% branches | `signoff --only` on the top's tree stage, 643845f |
-| Top routing, IR drop, DRC, LVS, sign-off timing, flat timing | specification's limits | not run: detailed route stopped | `signoff/pending` |
+| Top cells (synthesis) | at most 54,000 | 53,059 (sign-off counts 53,042) | `runs/rtr_top_route3.rst`, eaea56b |
+| Top setup / hold at global route, overflow | ≥ 0, 0 | −14.3 ps (SS) / −4.8 ps (FF), 0 | same |
+| Top detailed route | 0 violations | 0 after 23 passes | same |
+| Top setup / hold slack, sign-off | ≥ 0 | −26.3 ps (SS) / −6.9 ps (FF) | same |
+| Top slew | ≤ 320 ps | 76 pins over at SS, worst 460 ps on the configuration bus | same |
+| Top static drop | ≤ 0.5% | 12.36% (VDD), 12.02% (VSS) | same |
+| Top DRC, LVS | clean | pass | same |
+| Top bench, coverage, mutants, equivalence, rtl, crossings | pass | pass | same |
+| Top gate simulation | pass | fails on the synthesised netlist, passes on the final one | same |
+| Flat timing, both levels | ≥ 0 | not yet run on the routed top | `signoff/pending` |
 
 Open items stand in `signoff/pending`. Every figure through the register
 files rests on their typical-only view, so it is an estimate.
@@ -84,9 +97,11 @@ Other targets:
 | `make own-checks` | reset X check, scan shift simulation, SLVT share, utilization, channels, PHY halo, flat timing, each with its bad input |
 | `make model` | the Murphi models of the link protocol and the input buffer |
 
-`make signoff` has not yet run end to end: the top's run of the flow stops
-at global route while overflow remains, and its hand-off and flat timing
-have not run on a routed top.
+`make signoff` has not yet run as one command. Its parts have: the slice's
+and the top's flow from an empty build folder to GDS, hand-off and views
+(`make -f flow/rtr_slice.mk place placed_views final views`, then
+`make -f flow/rtr_top.mk final handoff`), both levels' whole sign-off runs
+and the own checks other than flat timing.
 
 ## Layout of the repository
 
