@@ -104,3 +104,27 @@ Total power in that analysis is 426 mW.
 Gate simulation fails every run on the synthesised netlist and passes every
 run on the final netlist, while equivalence between the two and the rtl
 check pass. The cause is not yet known.
+
+Flat timing
+-----------
+
+``make -f flow/own_checks.mk flat-timing`` read both sign-off folders (each
+level's final netlist, the top's SPEF and each slice instance's SPEF
+stitched in) and timed both modes at SS and FF:
+
+=====  ======  ==========  =========
+Mode   Corner  Setup (ps)  Hold (ps)
+=====  ======  ==========  =========
+func   SS      -73.0       -15.8
+func   FF      +244.7      -10.7
+shift  SS      +4088.6     -15.8
+shift  FF      not reported when this record was written
+=====  ======  ==========  =========
+
+The worst setup path runs from the top's ``cfg_addr[1]`` register over
+247 ps of wire into ``u_slice_yp`` and on to its ``cfg_rd_data`` register,
+so it is the same unbuffered configuration bus as the slew miss. Neither
+level sees it alone, because the slice's view times the bus against a
+budget and the top's sign-off against the view. The worst hold paths are a
+scan input into the net port (SS) and a flit input fed through to
+``u_slice_xm`` (FF).

@@ -20,8 +20,8 @@ both have been rebuilt from an empty build folder to GDS and through their
 whole sign-off runs. The slice's run fails on slack, static drop and the
 clock slew of one leaf; the top's on slack, slew, static drop and the gate
 simulation of its synthesised netlist (`signoff/pending`), with its routing,
-clock and constraint checks still to report. Flat timing
-across both levels has not yet run on the routed top.
+clock and constraint checks still to report. Flat timing across both
+levels misses by 73 ps on the configuration bus.
 
 RTL freeze is not declared. The slice's misses all lie on the grant to the
 buffer macros' read address, whose window the constraints leave too narrow
@@ -61,7 +61,7 @@ Figures name the run and the commit that made them. Runs are recorded in
 | Top DRC, LVS | clean | pass | same |
 | Top bench, coverage, mutants, equivalence, rtl, crossings | pass | pass | same |
 | Top gate simulation | pass | fails on the synthesised netlist, passes on the final one | same |
-| Flat timing, both levels | ≥ 0 | not yet run on the routed top | `signoff/pending` |
+| Flat timing, both levels | ≥ 0 | −73.0 ps setup (func, SS), −15.8 ps hold (SS), −10.7 ps hold (FF) | own check, `runs/rtr_top_route3.rst`, eaea56b |
 
 Open items stand in `signoff/pending`. Every figure through the register
 files rests on their typical-only view, so it is an estimate.
