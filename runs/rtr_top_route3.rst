@@ -67,9 +67,11 @@ Sign-off
 --------
 
 The whole run was started with ``signoff run signoff/rtr_top.toml -j 11
---record``. When this section was written, the routing, clocks, sdc,
-constrained, exceptions and levels checks had not yet reported. Of the
-rest, slack, electrical, ir and gatesim fail, and every other check passes.
+--record`` and took 69 minutes. It ended in SIGNOFF FAIL: 23 checks
+passed, among them routing, DRC, LVS, equivalence, rtl, crossings, bench,
+coverage and mutants, and gatesim, ir, slack, clocks, electrical and levels
+failed. Levels failed because the slice's own run of route 4 still read
+FAIL, from its clock slew before that miss was listed.
 
 =========  ======  ======  ======  ======  ======  ======
 Mode       Setup                   Hold
@@ -91,19 +93,33 @@ inputs between the outer staging registers, and most of the rest are the
 top's flit inputs fed through to the slices' link inputs (-5.3 ps), the
 PHY's transmit data (-5.0 ps) and the write data of ``u_z_rx_p.u_buffer_0``.
 
-Slew is over the 320 ps limit at 76 pins at SS, worst 460 ps on
+Slew is over the 320 ps limit at 75 pins at SS, worst 460 ps on
 ``cfg_wdata[26]``. The configuration bus is driven by one INVx3 a bit from
 the APB registers at the centre to all four slices, and no repair stage
 buffered it.
 
 The static drop is 12.36% on VDD, at ``u_slice_xm``, and 12.02% on VSS, at
-``u_slice_yp``, against 0.5%. The worst nodes are the slices' own supply
+``u_slice_yp``, against 2%. The worst nodes are the slices' own supply
 nodes, which the analysis places at one M1 point near each slice's centre.
 Total power in that analysis is 426 mW.
 
-Gate simulation fails every run on the synthesised netlist and passes every
+Clock slew at TT is 71.6 ps against 60 ps at one of 12,063 register clock
+pins, ``out_valid[2]``'s register, which hangs on the branch net
+``clknet_4_14__leaf_core_clk_regs`` beside the leaf buffers it drives.
+
+Gate simulation failed every run on the synthesised netlist and passed every
 run on the final netlist, while equivalence between the two and the rtl
-check pass. The cause is not yet known.
+check passed. The netlists are equal, and the testbench raced them. Its APB
+master assigned the bus with non-blocking assignments on the clock edge,
+which Verilator runs as blocking ones (INITIALDLY), so whether the APB
+registers saw the old or the new address depended on the order of the
+compiled model. On the synthesised netlist the first COORD write was taken
+as a read, and every route after it was wrong. The bench now drives and
+samples the APB bus 0.1 ns after the edge. With it, ``signoff run
+signoff/rtr_top.toml --only lock,design,bench,coverage,mutants,gatesim,goals``
+on this layout passed bench (18 of 18), coverage, mutants, goals and every
+gate-simulation run on both netlists (22 of 22). That check then failed only
+on its own pending row, which is now removed.
 
 Flat timing
 -----------

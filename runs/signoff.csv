@@ -14,3 +14,19 @@ rtr_slice,setup_slack_ns,-0.033926
 rtr_slice,synth_cells,19804
 rtr_slice,timed_endpoints,21539
 rtr_slice,wire_length_um,170985
+rtr_top,bench_inner_flits_per_cycle,1
+rtr_top,bench_inner_latency_cycles,8
+rtr_top,bench_z_flits_per_cycle,0.5
+rtr_top,cell_area_um2,10739.1
+rtr_top,core_area_um2,98692
+rtr_top,die_area_um2,99384.4
+rtr_top,excepted_endpoints,1116
+rtr_top,exceptions,70
+rtr_top,hold_slack_ns,-0.006929
+rtr_top,max_delays_ns,12.0316
+rtr_top,period_ns,0.8888
+rtr_top,power_mw,426.436
+rtr_top,setup_slack_ns,-0.026301
+rtr_top,synth_cells,53042
+rtr_top,timed_endpoints,57354
+rtr_top,wire_length_um,857631

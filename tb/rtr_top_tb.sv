@@ -290,17 +290,24 @@ module rtr_top_tb;
     forever begin
       int waited;
       wait (apb_requests != apb_completed);
-      if (!apb_req_at_edge) @(posedge apb_clk);
+      // Drive and sample just after the edge, because Verilator runs these
+      // assignments as blocking ones and the netlist's flops would race them.
+      if (!apb_req_at_edge) begin
+        @(posedge apb_clk);
+        #0.1;
+      end
       apb_psel <= 1;
       apb_penable <= 0;
       apb_pwrite <= apb_req_write;
       apb_paddr <= apb_req_addr;
       apb_pwdata <= apb_req_wdata;
       @(posedge apb_clk);
+      #0.1;
       apb_penable <= 1;
       waited = 0;
       do begin
         @(posedge apb_clk);
+        #0.1;
         waited++;
       end while (apb_pready !== 1'b1 && waited <= 300);
       if (waited > 300) begin
