@@ -83,3 +83,14 @@ All sit on ``clknet_leaf_38_core_clk_regs``, a leaf of 20 flops spread over
 clustering changed with the hold repair.
 
 The static drop repeats routing 3, at buffer macros 3 and 2.
+
+Rerun with the corrected bench
+------------------------------
+
+The top's testbench, which the slice's sign-off also runs, was changed
+afterwards to drive its APB bus 0.1 ns after the clock edge (see
+``rtr_top_route3.rst``). The whole slice sign-off was run again on this
+layout with ``-j 6``, after the clock slew had been listed. It ended in
+SIGNOFF OPEN: 24 checks pass, bench (14 of 14) and gate simulation (22 of
+22) among them, and slack, ir and clocks are open with the same figures.
+With it, the top's levels check (``--only levels``) reads OPEN.

@@ -119,7 +119,9 @@ samples the APB bus 0.1 ns after the edge. With it, ``signoff run
 signoff/rtr_top.toml --only lock,design,bench,coverage,mutants,gatesim,goals``
 on this layout passed bench (18 of 18), coverage, mutants, goals and every
 gate-simulation run on both netlists (22 of 22). That check then failed only
-on its own pending row, which is now removed.
+on its own pending row, which is now removed. After the slice's rerun ended
+in SIGNOFF OPEN, ``--only levels`` read OPEN, listed at the slice's level.
+A whole top run with the corrected bench has not been made.
 
 Flat timing
 -----------

@@ -9,7 +9,7 @@ rtr_slice,excepted_endpoints,0
 rtr_slice,exceptions,1
 rtr_slice,hold_slack_ns,-0.020088
 rtr_slice,period_ns,0.8888
-rtr_slice,power_mw,48.7597
+rtr_slice,power_mw,48.7596
 rtr_slice,setup_slack_ns,-0.033926
 rtr_slice,synth_cells,19804
 rtr_slice,timed_endpoints,21539

@@ -17,8 +17,8 @@ registers.
 The design is **not signed off**. Both levels have full-size RTL, testbench,
 constraints and a make-driven flow through clock tree, routing and GDS, and
 both have been rebuilt from an empty build folder to GDS and through their
-whole sign-off runs. The slice's run fails on slack, static drop and the
-clock slew of one leaf; the top's on slack, slew, static drop and the clock
+whole sign-off runs. The slice's run ends in SIGNOFF OPEN, with slack,
+static drop and the clock slew of one leaf listed; the top's on slack, slew, static drop and the clock
 slew of one register (`signoff/pending`). The top's gate simulation of its
 synthesised netlist failed from a testbench race, and passes on a rerun of
 the bench-dependent checks with the corrected bench. Flat timing across both
