@@ -40,7 +40,7 @@ Figures name the run and the commit that made them. Runs are recorded in
 | Inner port throughput, sustained | ≥ 1.0 flit per cycle | 1.00 | slice sign-off bench, `runs/rtr_slice_route4.rst`, eaea56b |
 | Z link throughput, 64 ns outside round trip | ≥ 0.5 flit per `z_tx_clk` cycle | 0.50 | same |
 | Inner port to port, uncontended | ≤ 10 cycles | 8 | same |
-| Mutants caught at the top, all modules / control | ≥ 85% / ≥ 70% | 100% / 90% | CI `--only mutants`, 5c65c22 |
+| Mutants caught at the top, all modules / control | ≥ 85% / ≥ 70% | 100% / 90% | top `--only` rerun with the corrected bench, `runs/rtr_top_route3.rst`, 80f7f24 |
 | Slice coverage, lines / branches | ≥ 90% | 100% / 100% | `runs/rtr_slice_route4.rst`, eaea56b |
 | Slice cells (synthesis) | planned 20,000; at most 60,000 | 19,804 | same |
 | Slice utilization after placement | 54% | 54.0% (60.4% at sign-off) | same |
@@ -60,8 +60,8 @@ Figures name the run and the commit that made them. Runs are recorded in
 | Top slew | ≤ 320 ps | 75 pins over at SS, worst 460 ps on the configuration bus | same |
 | Top static drop | ≤ 2% | 12.36% (VDD), 12.02% (VSS) | same |
 | Top DRC, LVS | clean | pass | same |
-| Top bench, coverage, mutants, equivalence, rtl, crossings | pass | pass | same |
-| Top gate simulation | pass | pass, 22 of 22, with the corrected bench (`--only` rerun) | same, 5a0b3f0 and the bench fix |
+| Top bench, coverage, mutants, equivalence, rtl, crossings | pass | pass; coverage 99.7% lines, 99.5% branches | same |
+| Top gate simulation | pass | pass, 22 of 22, with the corrected bench (`--only` rerun) | same, 80f7f24 |
 | Flat timing, both levels | ≥ 0 | −73.0 ps setup (func, SS), −15.8 ps hold (SS), −10.7 ps hold (FF) | own check, `runs/rtr_top_route3.rst`, eaea56b |
 
 Open items stand in `signoff/pending`. Every figure through the register
