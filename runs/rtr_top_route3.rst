@@ -146,3 +146,14 @@ level sees it alone, because the slice's view times the bus against a
 budget and the top's sign-off against the view. The worst hold paths are a
 scan input into the net port (SS) and a flit input fed through to
 ``u_slice_xm`` (FF).
+
+Open weaknesses
+---------------
+
+The bench still releases the resets and drives a few other inputs with
+non-blocking assignments on a clock edge (``release_all`` and the reset
+tasks, 16 INITIALDLY warnings in the Verilator build). They pass on both
+netlists now, but the same kind of race could move them by a cycle in
+another build. The ECO stage is still a pass-through, so the slew on the
+configuration bus, the hold misses and the one clock pin's slew have no
+scripted repair on the routed database yet.
