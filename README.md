@@ -18,10 +18,12 @@ The design is **not signed off**. Both levels have full-size RTL, testbench,
 constraints and a make-driven flow through clock tree, routing and GDS, and
 both have been rebuilt from an empty build folder to GDS and through their
 whole sign-off runs. The slice's run ends in SIGNOFF OPEN, with slack,
-static drop and the clock slew of one leaf listed; the top's on slack, slew, static drop and the clock
-slew of one register (`signoff/pending`). The top's gate simulation of its
-synthesised netlist failed from a testbench race, and passes on a rerun of
-the bench-dependent checks with the corrected bench. Flat timing across both
+static drop and the clock slew of one leaf listed. The top's whole run
+ended in SIGNOFF FAIL on slack, slew, static drop, the clock slew of one
+register, levels and gate simulation; all but gate simulation are now listed
+in `signoff/pending`. The gate simulation of the top's synthesised netlist
+failed from a testbench race, and passes on a rerun of the bench-dependent
+checks with the corrected bench, after which levels reads OPEN. Flat timing across both
 levels misses by 73 ps on the configuration bus.
 
 RTL freeze is not declared. The slice's misses all lie on the grant to the
