@@ -498,9 +498,13 @@ Allocation takes one cycle across the boundary between the levels. The slice's
 request register (valid, port, VC) reaches the top's arbiter for that output,
 which picks one of its six inputs in round-robin order and checks the credit of
 the requested VC. The grant returns into the slice in the same cycle. In the
-slice it only chooses between two precomputed next states, granted and not
-granted, so the grant path is short. Each VC keeps a register with its second
-flit, so that one VC can be granted in consecutive cycles. The top also sends
+slice it only loads the request register, so the grant path is short. The
+buffer macros read the next flit before the grant is known, on the assumption
+that the present request will be granted. Each VC keeps a register with its
+second flit, so that one VC can be granted in consecutive cycles. When the
+grant does not come and the flit read is the requested VC's second, the
+request lapses for one cycle and the head is read again. A denied request to
+any other VC's head goes out in the next cycle as usual. The top also sends
 each slice a registered hint of which output VCs have credit, and
 ``vc_select`` prefers VCs whose head flit has credit. A request to an output
 that is marked down is always presented.

@@ -91,14 +91,18 @@ begin
 end;
 
 -- Head slot that vc_select may read at the end of this cycle
--- The granted VC offers its second entry. A flit written in this cycle is
--- offered only when READ_NEW_FLIT is set.
+-- The granted VC offers its second entry, and a VC whose request is denied
+-- offers nothing, since its second entry was read. A flit written in this
+-- cycle is offered only when READ_NEW_FLIT is set.
 
 function offered(v: vc_t; grant: boolean; write: boolean; write_vc: vc_t): boolean;
 var
   left: 0..DEPTH;
 begin
   left := list[v].count;
+  if request.valid & !grant & request.vc = v then
+    return false;
+  end;
   if grant & request.vc = v then
     left := left - 1;
   end;
@@ -166,7 +170,7 @@ end;
 --   restart: 1 closes the receiver, 2 opens it again
 
 ruleset incoming: 0..2*VCS; grant: boolean; pick: vc_t; give: 0..VCS;
-        chosen: slot_t; restart: 0..2 do
+        chosen: slot_t; restart: 0..2; lapse: boolean do
   rule "cycle"
     -- Upstream sends only within its credit while the receiver is open
     (incoming = 0
@@ -180,9 +184,12 @@ ruleset incoming: 0..2*VCS; grant: boolean; pick: vc_t; give: 0..VCS;
        | !writing() & chosen = 0)
 
     -- vc_select asks for a VC that has a head to offer, if any
-    & (offered(pick, grant, writing(), arrival.vc)
+    -- A denied request may instead lapse for a cycle, when the flit read for
+    -- the next one was its own VC's second entry.
+    & (offered(pick, grant, writing(), arrival.vc) & !lapse
        | !exists v: vc_t do offered(v, grant, writing(), arrival.vc) end
-         & pick = 0)
+         & pick = 0 & !lapse
+       | lapse & request.valid & !grant & pick = 0)
 
     -- Restart only while restarts go on
     & (restart = 0
@@ -202,7 +209,7 @@ ruleset incoming: 0..2*VCS; grant: boolean; pick: vc_t; give: 0..VCS;
     wrote := chosen;
 
     -- Decide the next request before the tables move
-    select := offered(pick, grant, write, arrival.vc);
+    select := !lapse & offered(pick, grant, write, arrival.vc);
     if select then
       choice := offered_slot(pick, grant, chosen);
     end;

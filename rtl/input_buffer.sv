@@ -108,7 +108,7 @@ module input_buffer
 
   // Update the per-VC lists
   // A granted flit is popped one cycle after its grant, so the grant itself only steers
-  // the read address and the request register.
+  // the request register.
   logic [NUM_VCS*8-1:0]            next_count;
   logic [NUM_VCS*3-1:0]            next_valid;
   logic [NUM_VCS*3*ENTRY_BITS-1:0] next_entry;

@@ -172,18 +172,26 @@ module vc_select
     end
   end
 
-  // Select with the grant
+  // Read the next flit without waiting for the grant
+  // The grant arrives late in the cycle, so it steers only registers and never the macros'
+  // read address. With a request out, the flit read next assumes the grant. When the grant
+  // does not come and that flit is the requested VC's second entry, the request lapses for one
+  // cycle and the VC's head is read again.
   logic granted;
+  logic self_next;
 
   assign granted = grant & req_valid;
-  assign read_enable = granted ? move_valid : stay_valid;
-  assign read_slot = granted ? move_entry[12:6] : stay_entry[12:6];
+  assign self_next = |(move_onehot & request_onehot);
+  assign read_enable = req_valid ? move_valid : stay_valid;
+  assign read_slot = req_valid ? move_entry[12:6] : stay_entry[12:6];
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       req_valid <= 1'b0;
+    end else if (req_valid) begin
+      req_valid <= move_valid & (grant | ~self_next);
     end else begin
-      req_valid <= read_enable;
+      req_valid <= stay_valid;
     end
   end
 
@@ -200,11 +208,13 @@ module vc_select
       request_upper <= '1;
       request_vc <= '0;
       req_entry <= '0;
-    end else if (granted) begin
-      request_onehot <= move_keep;
-      request_upper <= at_or_above(move_keep);
-      request_vc <= encode(move_keep);
-      req_entry <= move_entry;
+    end else if (req_valid) begin
+      if (grant || !self_next) begin
+        request_onehot <= move_keep;
+        request_upper <= at_or_above(move_keep);
+        request_vc <= encode(move_keep);
+        req_entry <= move_entry;
+      end
     end else begin
       request_onehot <= stay_keep;
       request_upper <= at_or_above(stay_keep);
