@@ -164,6 +164,39 @@ dict for {key entries} $macro_leaf {
     [$branch getName]]
 }
 
+# Give registers left on branch nets a leaf buffer of their own
+# The tree builder can hang a lone register far from the others straight on
+# a branch net, whose slew at that register broke the clock slew limit.
+set lone_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set branch 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+      set branch 1
+    }
+  }
+  if {!$branch} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin_name [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]
+    if {![dict exists $flop_pins $pin_name]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set name clkbuf_lone_[incr lone_buffers]
+    insert_buffer -buffer_cell [lindex $cts_buffers 0] -load_pins [get_pins $pin_name] \
+      -buffer_name $name -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set leaf [$iterm getNet]
+    $leaf setSigType CLOCK
+    puts "cts: $pin_name moved off branch [$net getName] behind [[[$leaf getFirstOutput] getInst] getName]"
+  }
+}
+
 # Read the constraints again on the built tree
 # Port budgets then count from the registers' mean clock arrival.
 set ::clock_tree_built 1

@@ -7,9 +7,11 @@ set cts_wire_layer M5
 
 # Sink clusters
 # Many registers sit behind the RTL's clock gates, so clusters stay small
-# and close to keep the gated branches balanced against the free ones.
+# and close to keep the gated branches balanced against the free ones. At
+# 40 um one leaf spanned a buffer macro, with flops on both sides, and its
+# clock slew reached 68 ps at TT.
 set cts_cluster_size 20
-set cts_cluster_diameter 40
+set cts_cluster_diameter 20
 
 # Macro clock pins
 # The buffer macros' wclk and rclk are taken off the clock before the tree

@@ -48,8 +48,10 @@ set cts_port_clock_pins {tx_clk rx_clk_p rx_clk_m}
 
 # Hold margin
 # Hold across the slice boundary can read a few ps worse in flat timing
-# across both levels than against the slice's views.
-set cts_hold_margin_ps 6
+# across both levels than against the slice's views. Hold at FF also fell
+# from -4.8 ps (19 ps in all) at global route to -6.9 ps (552 ps in all) on
+# the extracted route, which gets no repair of its own.
+set cts_hold_margin_ps 12
 
 # Held inputs
 # The functional constraints hold the scan enable low, so placement left its

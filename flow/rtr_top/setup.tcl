@@ -63,6 +63,12 @@ set place_density 0.60
 set loop_buffer BUFx6f_ASAP7_75t_L
 set trial_route_iterations 10
 
+# Repair limits
+# Global-route parasitics put the configuration bus, one driver per bit to
+# all four slices, under the 320 ps slew limit, while extraction of the
+# routed top read up to 460 ps, so repair keeps a wide slew margin.
+set repair_slew_margin 45
+
 # Routing
 # Global routing stops after this many extra passes, so that a placement
 # that cannot route fails within minutes and keeps its congestion report.
