@@ -71,7 +71,8 @@
    "+test=discards",
    "+test=apb",
    "+test=zreset",
-   "+test=zroute"
+   "+test=zroute",
+   "+test=lapse"
   ]
  },
  "spec": "doc/specification.rst",

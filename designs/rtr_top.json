@@ -112,7 +112,8 @@
    "+test=discards",
    "+test=apb",
    "+test=zreset",
-   "+test=zroute"
+   "+test=zroute",
+   "+test=lapse"
   ]
  },
  "spec": "doc/specification.rst",

@@ -2113,6 +2113,82 @@ module rtr_top_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Test lapse: X+ requests picked afresh after an idle period or a lapse
+  //--------------------------------------------------------------------------
+
+  int lapse_counts [8];
+
+  // Fill the X+ input on every VC behind a stalled output, so that each buffer
+  // slot and window position of the slice has held a real flit
+  task automatic lapse_fill();
+    bit [2:0] vcs [6];
+    vcs = '{3'd0, 3'd1, 3'd2, 3'd3, 3'd6, 3'd7};
+    note("X+ input filled on six VCs behind a stalled Y+ output");
+    hold_drain[P_YP] = 1;
+    for (int n = loop_start; n < 40; n++) begin
+      foreach (vcs[i]) void'(push_to(P_XP, vcs[i], P_YP));
+    end
+    wait_core(500);
+    hold_drain[P_YP] = 0;
+    drain(4000, "filled X+ input");
+  endtask
+
+  // Send one VC 7 flit into an idle slice and, once it has left, one VC 6 flit.
+  // The VC 6 request is then picked afresh with the request pointer on VC 7, where
+  // the pick has to wrap round to a lower VC. The credit hint of a flit in its first
+  // cycle is looked up from the entry that the empty VC held before, so the fill
+  // leaves real routes there, which all have credit in a quiet router.
+  task automatic lapse_idle_case(input int first, input int second);
+    void'(push_to(P_XP, 3'd7, first));
+    wait_core(40);
+    void'(push_to(P_XP, 3'd6, second));
+    wait_core(40);
+  endtask
+
+  // Stream X+ VC 7 flits to Y+ against X- traffic, so that lost arbitrations
+  // make the X+ request lapse, while X+ VCs 0, 1 and 6 hold flits for Y-, whose
+  // partner withholds its credits until some cycles into the stream
+  task automatic lapse_contention_case(input int release_cycles);
+    bit [2:0] held [3];
+    held = '{3'd0, 3'd1, 3'd6};
+    hold_drain[P_YM] = 1;
+    push_fill(P_YM, 7'(1 << P_YP), 30, lapse_counts);
+    wait_core(300);
+    foreach (held[i]) begin
+      for (int n = 0; n < 3; n++) void'(push_to(P_XP, held[i], P_YM));
+    end
+    wait_core(60);
+    for (int n = loop_start; n < 24; n++) begin
+      void'(push_to(P_XP, 3'd7, P_YP));
+      void'(push_to(P_XM, 3'd7, P_YP));
+      void'(push_to(P_NET, 3'd0, P_YP));
+    end
+    wait_core(release_cycles);
+    hold_drain[P_YM] = 0;
+    drain(4000, $sformatf("contention, Y- credits back after %0d cycles", release_cycles));
+  endtask
+
+  task automatic test_lapse();
+    int outputs [4];
+    bring_up(8, 8);
+    program_place(1, 2, 3, 0, 3, 0, 3, 1, 1);
+    lapse_fill();
+
+    // Idle slice, VC 7 served last, then a lone VC 6 flit
+    note("lone VC 6 flits after VC 7 into an idle X+ slice");
+    outputs = '{P_YP, P_YM, P_NET, P_XM};
+    for (int n = loop_start; n < 16; n++) lapse_idle_case(outputs[n % 4], outputs[(n / 4) % 4]);
+    drain(2000, "idle slice");
+    final_check();
+
+    // Lost arbitrations with several VCs held
+    note("X+ VC 7 stream losing arbitrations, VCs 0, 1 and 6 held for Y-");
+    for (int n = loop_start; n < 6; n++) lapse_contention_case(20 + 7 * n);
+    final_check();
+    check_credits_home(7'h7F, "lapse");
+  endtask
+
+  //--------------------------------------------------------------------------
   // Run selection
   //--------------------------------------------------------------------------
 
@@ -2137,6 +2213,7 @@ module rtr_top_tb;
       "apb": test_apb();
       "zreset": test_zreset();
       "zroute": test_zroute();
+      "lapse": test_lapse();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     if (rx_underruns_p != 0 || rx_underruns_m != 0) error("bench: PHY receive words ran out");
