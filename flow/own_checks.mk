@@ -12,11 +12,13 @@ OWN_SLICE_PLACED_DB ?= build/rtr_slice/3_place.odb
 OWN_TOP_DB ?= $(firstword $(wildcard build/rtr_top/6_final.odb) build/rtr_top/3_place.odb)
 OWN_SLICE_SIGNOFF ?= build/signoff/rtr_slice
 OWN_TOP_SIGNOFF ?= build/signoff/rtr_top
+OWN_TOP_FINAL_DB ?= build/rtr_top/6_final.odb
+OWN_SLICE_LEF ?= build/rtr_slice/rtr_slice.lef
 
 # Every check and every bad input
-OWN_CHECKS := reset-xcheck scan-shift slvt-share utilization-channels phy-halo flat-timing
+OWN_CHECKS := reset-xcheck scan-shift slvt-share utilization-channels phy-halo flat-timing top-ir
 OWN_CASES := reset-xcheck-case scan-shift-case slvt-share-case utilization-channels-case \
-  phy-halo-case flat-timing-case
+  phy-halo-case flat-timing-case top-ir-case
 
 own-checks: $(OWN_CHECKS) $(OWN_CASES)
 
@@ -80,6 +82,17 @@ flat-timing-dry:
 	FLAT_BUILD=$(OWN_CHECKS_BUILD)/flat-dry-run scripts/flat_timing.sh --dry \
 	  $(OWN_CHECKS_BUILD)/flat-dry/rtr_slice $(OWN_CHECKS_BUILD)/flat-dry/rtr_top
 
+# Static IR drop of the top with the slice supply pins cut under its vias
+# The sign-off analysis draws a slice's current from one point of each whole
+# M6 pin wire. Here each wire is cut into a pin under every via from the top's
+# straps, with the sign-off run's power, supply and resistances.
+TOP_IR_INPUTS := TOP_IR_DB=$(OWN_TOP_FINAL_DB) TOP_IR_SLICE_LEF=$(OWN_SLICE_LEF) \
+  TOP_IR_SIGNOFF=$(OWN_TOP_SIGNOFF) TOP_IR_SLICE_SIGNOFF=$(OWN_SLICE_SIGNOFF)
+OPENROAD_IR := openroad -no_init -threads 2 -exit
+
+top-ir:
+	env $(TOP_IR_INPUTS) TOP_IR_WORK=$(OWN_CHECKS_BUILD)/top-ir $(OPENROAD_IR) scripts/top_ir.tcl
+
 # Bad inputs from tests/cases; each of these runs must fail
 reset-xcheck-case:
 	scripts/expect_failure.sh reset_sync_no_assert "XCHECK FAIL rtr_top" \
@@ -131,7 +144,14 @@ flat-timing-case:
 	  FLAT_CASE_SDC=tests/cases/flat_timing_tight.sdc \
 	  scripts/flat_timing.sh $(OWN_SLICE_SIGNOFF) $(OWN_TOP_SIGNOFF)
 
+# Slices back on their whole pin wires, VDD alone
+top-ir-case:
+	scripts/expect_failure.sh top_ir_unsplit "FAIL VDD: .* at u_slice_" \
+	  env $(TOP_IR_INPUTS) TOP_IR_WORK=$(OWN_CHECKS_BUILD)/top-ir-case TOP_IR_NETS=VDD \
+	  TOP_IR_CASE=tests/cases/top_ir_unsplit.tcl $(OPENROAD_IR) scripts/top_ir.tcl
+
 .PHONY: own-checks reset-xcheck scan-shift scan-shift-slice scan-shift-top reset-xcheck-case \
   scan-shift-case slvt-share slvt-share-slice slvt-share-top utilization-channels \
   utilization-slice channels-top phy-halo flat-timing flat-timing-dry slvt-share-case \
-  utilization-channels-case utilization-slice-case channels-top-case phy-halo-case flat-timing-case
+  utilization-channels-case utilization-slice-case channels-top-case phy-halo-case flat-timing-case \
+  top-ir top-ir-case
