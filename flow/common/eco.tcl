@@ -3,7 +3,7 @@
 # Pass the route on unchanged where a block turns the repair off
 source flow/common/kit.tcl
 source flow/$::env(BLOCK)/setup.tcl
-if {[info exists eco_repair] && !$eco_repair} {
+if {[info exists eco_repair] && [string is false -strict $eco_repair]} {
   file copy -force $::env(BUILD_DIR)/5_route.odb $::env(BUILD_DIR)/5_3_eco.odb
 
   # Date the copy now, since file copy keeps the route's time and make would
@@ -32,6 +32,26 @@ foreach corner {ss tt ff} {
 }
 report_timing_summary $build/5_3_eco_before.timing
 report_hold_summary $build/5_3_eco_before.hold
+
+# Swap threshold voltages only, where a block asks for it
+# A cell's faster flavour has the same footprint and pins, so the routed
+# wires stay valid and no detailed route follows. The incremental global
+# route only keeps the router's view of the swapped cells in step.
+if {[info exists eco_repair] && $eco_repair eq "swap"} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_last_gasp
+  global_route -end_incremental
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {[string match *_SL [[$inst getMaster] getName]]} {
+      incr swapped
+    }
+  }
+  puts "eco: threshold voltages swapped on the routed wires, $swapped SLVT cells now"
+  report_timing_summary $build/5_3_eco.timing
+  write_db $build/5_3_eco.odb
+  exit
+}
 
 # Record every cell's master and location
 proc cell_places {} {

@@ -58,7 +58,10 @@ set repair_slew_margin 20
 set route_second_pass 1
 set route_locked_legalization 1
 
-# The repair on the routed slice is off. On the slice of 7084666 its
-# detailed route of the changed nets left 942,760 markers after the first
-# pass and then crashed (segmentation fault); the cause is not known.
-set eco_repair 0
+# The repair on the routed slice swaps threshold voltages only, which
+# needs no new wire. Extraction of routing 5 read setup 50 ps worse than
+# global route, on the reset into the table's clock gates and the credit
+# hints. A full repair with buffers and a detailed route of the changed
+# nets left 942,760 markers on the slice of 7084666 and then crashed
+# (segmentation fault); the cause is not known.
+set eco_repair swap
