@@ -110,6 +110,13 @@ worst path is then the grant into the request register. The swapped
 layout was not signed off, and the slice uses the stage from its next
 build.
 
+Own checks
+----------
+
+On this layout, ``make -f flow/own_checks.mk slvt-share-slice
+utilization-slice`` passed: 2.7% SLVT of 26,072 logic cells, and 54.1% of
+the core after placement.
+
 Not run
 -------
 

@@ -10,7 +10,7 @@ slice `rtr_slice`, hardened once and placed four times at the corners, and the
 top `rtr_top` with the crossbars, the Z links, the PHY black box and the APB
 registers.
 
-![Routed slice](runs/rtr_slice_route4.png)
+![Routed slice](runs/rtr_slice_route5.png)
 
 ![Routed top](runs/rtr_top_route3.png)
 
@@ -39,22 +39,22 @@ Figures name the run and the commit that made them. Runs are recorded in
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Inner port throughput, sustained | ≥ 1.0 flit per cycle | 1.00 | slice sign-off bench, `runs/rtr_slice_route4.rst`, eaea56b |
+| Inner port throughput, sustained | ≥ 1.0 flit per cycle | 1.00 | slice sign-off bench, `runs/rtr_slice_route5.rst`, 9c3c564 |
 | Z link throughput, 64 ns outside round trip | ≥ 0.5 flit per `z_tx_clk` cycle | 0.50 | same |
 | Inner port to port, uncontended | ≤ 10 cycles | 8 | same |
 | Mutants caught at the top, all modules / control | ≥ 85% / ≥ 70% | 100% / 90% | top `--only` rerun with the corrected bench, `runs/rtr_top_route3.rst`, 80f7f24 |
-| Slice coverage, lines / branches | ≥ 90% | 100% / 100% | `runs/rtr_slice_route4.rst`, eaea56b |
-| Slice cells (synthesis) | planned 20,000; at most 60,000 | 19,804 | same |
-| Slice utilization after placement | 54% | 54.0% (60.4% at sign-off) | same |
+| Slice coverage, lines / branches | ≥ 90% | 100% / 100% | `runs/rtr_slice_route5.rst`, 9c3c564 |
+| Slice cells (synthesis) | planned 20,000; at most 60,000 | 19,878 | same |
+| Slice utilization after placement | 54% | 54.1% (60.7% at sign-off) | same |
 | Slice outline | fixed since 643845f | 67.392 x 125.280 um, 8,443 um2 | same |
 | Slice channels, top | ≤ 12 um | 11.88 um between slices, 11.60 and 11.62 um to the halo | own check on the final top, `runs/rtr_top_route3.rst`, eaea56b |
-| Slice SLVT share | ≤ 28% | 2.6% (top 3.4%) | own check on the final databases, `runs/rtr_slice_route4.rst` and `runs/rtr_top_route3.rst`, eaea56b |
-| Slice setup / hold slack, sign-off | ≥ 0 | −33.9 ps (SS) / −20.1 ps (FF), all on the grant to the macros' read address | `runs/rtr_slice_route4.rst`, eaea56b |
+| Slice SLVT share | ≤ 28% | 2.7% (top 3.4%, route 3) | own check on the final databases, `runs/rtr_slice_route5.rst` and `runs/rtr_top_route3.rst`, 9c3c564 and eaea56b |
+| Slice setup / hold slack, sign-off | ≥ 0 | −29.2 ps (SS) / −2.2 ps (FF), on the reset into the route table's clock gates and the credit hints | `runs/rtr_slice_route5.rst`, 9c3c564 |
 | Slice slew | ≤ 320 ps | pass | same |
-| Slice static drop | ≤ 0.5% | 2.35% (VSS), 2.23% (VDD) | same |
+| Slice static drop | ≤ 0.5% | 2.36% (VSS), 2.23% (VDD) | same |
 | Slice DRC, LVS, routing | clean | clean, 0 router violations | same |
-| Slice power (TT, workload) | none | 48.8 mW | same |
-| Slice clock skew / port skew | port skew at most 5% of the period (44.4 ps) | 52.9 ps / 35.9 ps; clock slew 68.1 ps at TT against 60 ps on one leaf | same |
+| Slice power (TT, workload) | none | 48.9 mW | same |
+| Slice clock skew / port skew, clock slew | port skew at most 5% of the period (44.4 ps), clock slew at most 60 ps | 52.2 ps / 29.3 ps, 22.9 ps at TT | same |
 | Top cells (synthesis) | at most 54,000 | 53,059 (sign-off counts 53,042) | `runs/rtr_top_route3.rst`, eaea56b |
 | Top setup / hold at global route, overflow | ≥ 0, 0 | −14.3 ps (SS) / −4.8 ps (FF), 0 | same |
 | Top detailed route | 0 violations | 0 after 23 passes | same |
