@@ -157,3 +157,37 @@ netlists now, but the same kind of race could move them by a cycle in
 another build. The ECO stage is still a pass-through, so the slew on the
 configuration bus, the hold misses and the one clock pin's slew have no
 scripted repair on the routed database yet.
+
+Static drop with the slices' current spread
+-------------------------------------------
+
+Sign-off's analysis draws each slice's current from one point of each of
+its single-track M6 supply pin wires, where the wire crosses the slice's
+centre line. On ``u_slice_xm`` that point lies 3.3 um from the nearest VDD
+strap of M7, and this stretch of 0.032 um wire alone makes 68 mV of the
+86.5 mV read as the top's worst drop. In the layout the top's straps join
+every pin wire through V6 vias at each crossing (184 to 216 vias of seven
+cuts per slice and rail, counted on this database), and the slice's own
+sign-off already counts its drop from those crossings.
+
+The own check ``make -f flow/own_checks.mk top-ir`` (5264479) cuts each
+slice pin wire into a pin under each of its vias and solves both rails
+with the sign-off run's power, supply and resistances. On this layout it
+took 7.5 minutes on two threads and read:
+
+==========================  ==============  ==============
+Point                       VDD             VSS
+==========================  ==============  ==============
+Slices                      0.88 to 1.52%   0.60 to 1.15%
+``u_z_tx_p.u_queue_1``      5.52% (38.6 mV) 5.61% (39.3 mV)
+==========================  ==============  ==============
+
+With the unsplit abstract (its bad input) it reads 12.36%, as sign-off
+does. The Z macros near the PHY's south edge are a real miss of the top's
+grid: over each, a rail has one or two M5 straps and 3 to 6 V5 vias. An
+estimate on this database with the grid rebuilt (straps over the Z macros
+on M5 every 1.35 um, M6 every 2.7 um and M7 every 4 um up to M8, core M5
+every 2.7 um, M8 at 2 um every 6 um, and the PHY's M7 and M9 feed widened)
+put every point under 2%, the PHY worst at 1.91% (VDD) and 1.99% (VSS).
+That grid was neither routed nor checked for DRC, and it doubles the
+core's M5 straps.

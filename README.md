@@ -16,21 +16,26 @@ registers.
 
 The design is **not signed off**. Both levels have full-size RTL, testbench,
 constraints and a make-driven flow through clock tree, routing and GDS, and
-both have been rebuilt from an empty build folder to GDS and through their
-whole sign-off runs. The slice's run ends in SIGNOFF OPEN, with slack,
-static drop and the clock slew of one leaf listed. The top's whole run
-ended in SIGNOFF FAIL on slack, slew, static drop, the clock slew of one
-register, levels and gate simulation; all but gate simulation are now listed
-in `signoff/pending`. The gate simulation of the top's synthesised netlist
-failed from a testbench race, and passes on a rerun of the bench-dependent
-checks with the corrected bench, after which levels reads OPEN. Flat timing across both
-levels misses by 73 ps on the configuration bus.
+both have been built from their synthesis to GDS and through whole sign-off
+runs. The slice's latest run (routing 5) ends with slack and static drop
+open and every other check passing. The top's latest whole run (routing 3)
+ended in SIGNOFF FAIL on slack, slew, static drop and the clock slew of one
+register, all listed in `signoff/pending`; the top is being rebuilt on the
+routing 5 slice with fixes for the slew and the clock slew. Flat timing
+across both levels missed by 73 ps on routing 3.
 
-RTL freeze is not declared. The slice's misses all lie on the grant to the
-buffer macros' read address, whose window the constraints leave too narrow
-for any layout, so closing them needs an RTL change (the read-address
-select taken off the grant) or an earlier grant, and the layout of both
-levels must then be rebuilt.
+## RTL freeze
+
+The RTL is frozen at commit 47dcba9. Its last change took the late grant
+off the slice's buffer read address, whose window no layout could close.
+Any later RTL change is made as an ECO on the frozen design.
+
+| Figure | Value |
+|---|---|
+| Slice outline | 67.392 x 125.280 um, 8,443 um2 (54.1% utilization after placement) |
+| Die outline | 366.624 x 271.080 um, 99,384 um2, channels of 11.88 um between slices and 11.60 and 11.62 um to the PHY halo |
+| Slice cells (synthesis) | 19,878 |
+| Top cells (synthesis, slices and PHY as blocks) | 53,059 |
 
 ## Targets
 
@@ -76,6 +81,14 @@ only SIGNOFF PASS is signed off), OpenROAD, Yosys with `read_slang`,
 Verilator 5, Icarus Verilog, KLayout, and `rumur` for the Murphi models
 (`make model`, outside CI).
 
+One item rests on a limit of the command itself. Its static drop analysis
+at the top draws each hardened slice's current from one point of each
+single-track supply pin wire, which reads 12% where the top's straps feed
+every pin wire through vias along its length. That item stays open in
+`signoff/pending` as a `tool:` row, and the own check `top-ir`, which cuts
+each pin wire under its vias, stands in for it (`runs/rtr_top_route3.rst`).
+The own check still fails, on the Z macros beside the PHY.
+
 ## Test command
 
 CI runs `.ci/run`, which calls:
@@ -97,7 +110,7 @@ Other targets:
 | `make top-final` | top to GDS on the routed slice's views and GDS |
 | `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF and SDC of both levels, and the PHY's views |
 | `make signoff` | every level to GDS, `signoff run` at the slice and the top, and the own checks |
-| `make own-checks` | reset X check, scan shift simulation, SLVT share, utilization, channels, PHY halo, flat timing, each with its bad input |
+| `make own-checks` | reset X check, scan shift simulation, SLVT share, utilization, channels, PHY halo, flat timing, the top's static drop with the slices' current spread, each with its bad input |
 | `make model` | the Murphi models of the link protocol and the input buffer |
 
 `make signoff` has not yet run as one command. Its parts have: the slice's
