@@ -114,8 +114,10 @@ Own checks
 ----------
 
 On this layout, ``make -f flow/own_checks.mk slvt-share-slice
-utilization-slice`` passed: 2.7% SLVT of 26,072 logic cells, and 54.1% of
-the core after placement.
+utilization-slice scan-shift-slice reset-xcheck`` passed: 2.7% SLVT of
+26,072 logic cells, 54.1% of the core after placement, a pattern through
+both scan chains, and no checked output unknown after reset (RTL of
+47dcba9, both levels).
 
 Not run
 -------
