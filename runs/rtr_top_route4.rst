@@ -1,0 +1,92 @@
+Top route 4
+===========
+
+This run rebuilt the top from its synthesis with the RTL of 47dcba9 (the
+frozen RTL) and the flow of 74991b9, on the views and GDS of slice routing
+5 (``rtr_slice_route5.rst``)::
+
+  make -f flow/rtr_top.mk final THREADS=12
+
+Every figure through the register files rests on their typical-only view,
+so it is an estimate.
+
+Changes from route 3
+--------------------
+
+- The slice is that of routing 5, whose grant reaches only registers. Its
+  timing view asks -6.0 ps of setup and 128.0 ps of hold at ``xbar_grant``
+  (SS), where routing 4's asked 38.5 ps and 156.3 ps.
+- Repair keeps a 45% slew margin, because global-route parasitics had put
+  the configuration bus under the 320 ps limit while extraction read up to
+  460 ps.
+- Hold is repaired with a 12 ps margin, since detailed routing had taken
+  hold at FF from -4.8 to -6.9 ps (552 ps in all).
+- A register that the tree builder leaves on a branch net gets its own
+  leaf buffer. Two were found: ``out_valid[2]`` (the clock slew miss of
+  route 3) and ``u_z_tx_p.crc_partial[25]``.
+
+Placement, tree and global route
+--------------------------------
+
+====================  ==========  ==========  ==========  ===============
+Stage                 Setup SS    Hold FF     Cells       Utilization
+====================  ==========  ==========  ==========  ===============
+Placement             -0.5 ps     n/a         69,208      58.2%
+Clock tree            -16.2 ps    -35.8 ps    84,345      59.7%
+Global route, before  -54.6 ps    n/a
+repair
+Global route, after   -10.1 ps    -0.0 ps
+two repairs
+====================  ==========  ==========  ==========  ===============
+
+The slew margin made the tree stage buffer 236 nets (534 buffers) and the
+global-route stage 422 nets (287 buffers) for slew. Hold repair after the
+tree stopped with RSZ-0064 after 307 buffers, where route 3 had inserted
+12,055; the worst hold endpoints left were scan inputs between a gated
+register of the net port and an ungated one, 91 ps apart in clock arrival
+at FF. Global route's repair found 1,942 hold endpoints, inserted 403
+buffers and left none. Global routing left no overflow (976,832 um of
+guides). The three worst setup endpoints at global route are the slices'
+grant pins (-10.1 ps at ``u_slice_ym``), the grant loop as in route 3.
+
+.. image:: rtr_top_route4.png
+
+Detailed route and final stage
+------------------------------
+
+The detailed-routing stage ran all 30 of its passes in 2 h 7 min on 12
+threads, with a peak of 34.9 GB. It left 27,908 violations after the first
+pass, 5,023 after the second and 66 after the seventh, and ended with 8:
+seven M6 spacing markers between top wires and the obstruction of
+``u_slice_xm`` along its east edge (x = 71.6 um, y = 144 to 150 um), and
+one M4 short at one of that slice's pins (y = 188.4 um)::
+
+  violation type: Metal Spacing
+        srcs: obstruction:  net:net11810
+        bbox = (71.6050, 144.0960) - (71.7120, 144.1280) on Layer M6
+  violation type: Short
+        srcs: net:net10636 inst:u_slice_xm
+
+The repair stage is still a pass-through at the top. The final stage's
+report on the extracted route:
+
+=========  ==========  ==========  ==========
+Corner     Setup       Hold        Total
+                                   (setup, hold)
+=========  ==========  ==========  ==========
+SS         -36.0 ps    +3.8 ps     -1,074 ps, -174 ps (all corners)
+TT         +150.4 ps   -3.0 ps
+FF         +220.4 ps   -7.5 ps
+=========  ==========  ==========  ==========
+
+Extraction read setup 26 ps worse than global route (route 3: 12 ps).
+The worst setup paths are no longer the grant loop but the enable register
+of the crossbar's output 3 clock gate (-36.0 ps), the write data of
+``u_z_tx_p.u_queue_1`` (-29.8 ps) and the Z receive counters.
+
+Not yet run
+-----------
+
+The whole sign-off of this layout, the hand-off views, flat timing and the
+top's own checks had not finished when this record was written. The router
+markers at ``u_slice_xm`` will fail sign-off's routing check.
