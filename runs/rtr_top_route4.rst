@@ -84,9 +84,36 @@ The worst setup paths are no longer the grant loop but the enable register
 of the crossbar's output 3 clock gate (-36.0 ps), the write data of
 ``u_z_tx_p.u_queue_1`` (-29.8 ps) and the Z receive counters.
 
-Not yet run
------------
+Sign-off
+--------
 
-The whole sign-off of this layout, the hand-off views, flat timing and the
-top's own checks had not finished when this record was written. The router
-markers at ``u_slice_xm`` will fail sign-off's routing check.
+The whole sign-off (``signoff run signoff/rtr_top.toml -j 11 --record``,
+49 minutes) ended in SIGNOFF FAIL: 23 checks pass, slack, electrical and ir
+are open, and routing, clocks and levels fail.
+
+- Routing fails on the 8 router markers at ``u_slice_xm``'s east edge,
+  now listed in ``signoff/pending``.
+- Clocks fails only because its pending row no longer matched a failure:
+  the clock slew is 57.3 ps at TT (route 3: 71.6 ps), so the row was
+  removed. Skew is 103 ps and port skew 31.1 ps at SS (limit 44.4 ps).
+- Levels fails because the slice's report then said FAIL, for the same
+  kind of stale row.
+- Electrical: 21 pins over 320 ps at SS (route 3: 75), worst 333.5 ps at a
+  crossbar select net of 71 loads (``net9415``) driven by one BUFx5. The
+  top sets no fanout limit for repair. The configuration bus now passes.
+- Slack: setup -36.0 ps at SS on 78 endpoints, from ``u_slice_xm``'s
+  request VC port into the enable register of crossbar output 3's clock
+  gate; hold -7.5 ps at FF on 137 endpoints, scan inputs such as
+  ``credit_ok[14]`` to ``out_flit[1392]``.
+- Static drop: 12.40% (VDD) and 12.06% (VSS) at the slices, the ``tool:``
+  row. The own check ``make -f flow/own_checks.mk top-ir`` on this layout
+  read the slices at 0.88% to 1.53% (VDD) and failed at
+  ``u_z_tx_p.u_queue_1`` with 5.52% (VDD), as on route 3.
+
+Bench (19 runs), coverage (99.7% of lines), gate simulation (24 of 24),
+equivalence, rtl, crossings, DRC, LVS, power (427.6 mW) and the goals pass.
+The mutants pass at 100% (30 of 30) and 85% of control (17 of 20), with
+three survivors that no test answers yet: ``link_down[route_port[d]]``
+stuck at 0 in ``outer_stage``, ``pool_up || !below_private[o][v]`` stuck at
+1 in ``inner_alloc``, and the Z receive aligner's ``phase`` stuck at 0.
+Wire length is 860,561 um with 806,795 vias.

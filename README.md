@@ -21,10 +21,11 @@ runs. The slice's latest run (routing 5) ends with slack and static drop
 open and every other check passing. The top's latest whole run (route 3)
 ended in SIGNOFF FAIL on slack, slew, static drop and the clock slew of one
 register, all listed in `signoff/pending`, and flat timing across both
-levels missed by 73 ps there. The top's route 4, on the routing 5 slice
-with repairs for the slew and the clock slew, reached GDS with 8 router
-markers left at one slice's edge and -36.0 ps of setup at SS in the flow's
-own report; its sign-off has not been recorded yet.
+levels missed by 73 ps there. The top's route 4, on the routing 5 slice,
+ended its whole sign-off in SIGNOFF FAIL: routing fails on 8 router
+markers at one slice's edge, slack, slew and static drop are open, and two
+fails came from pending rows that no longer matched a failure (clock slew
+now passes at both levels).
 
 ## RTL freeze
 
@@ -62,15 +63,15 @@ Figures name the run and the commit that made them. Runs are recorded in
 | Slice DRC, LVS, routing | clean | clean, 0 router violations | same |
 | Slice power (TT, workload) | none | 48.9 mW | same |
 | Slice clock skew / port skew, clock slew | port skew at most 5% of the period (44.4 ps), clock slew at most 60 ps | 52.2 ps / 29.3 ps, 22.9 ps at TT | same |
-| Top cells (synthesis) | at most 54,000 | 53,059 (sign-off counts 53,042) | `runs/rtr_top_route3.rst`, eaea56b |
+| Top cells (synthesis) | at most 54,000 | 53,059 (sign-off counts 53,042) | `runs/rtr_top_route4.rst`, 74991b9 |
 | Top setup / hold at global route, overflow | ≥ 0, 0 | −10.1 ps (SS) / −0.0 ps (FF), 0 | `runs/rtr_top_route4.rst`, 74991b9 |
 | Top detailed route | 0 violations | 8 after 30 passes, at `u_slice_xm`'s east edge | `runs/rtr_top_route4.rst`, 74991b9 |
-| Top setup / hold slack, sign-off | ≥ 0 | −26.3 ps (SS) / −6.9 ps (FF) on route 3; the flow's report on route 4 reads −36.0 ps / −7.5 ps | `runs/rtr_top_route3.rst`, eaea56b; `runs/rtr_top_route4.rst`, 74991b9 |
-| Top slew | ≤ 320 ps | 75 pins over at SS, worst 460 ps on the configuration bus | `runs/rtr_top_route3.rst`, eaea56b |
-| Top static drop | ≤ 2% | 12.36% (VDD), 12.02% (VSS) by sign-off (a `tool:` row); 5.52% (VDD), 5.61% (VSS) at a Z macro by the own check `top-ir` | same |
-| Top DRC, LVS | clean | pass | same |
-| Top bench, coverage, mutants, equivalence, rtl, crossings | pass | pass; coverage 99.7% lines, 99.5% branches | same |
-| Top gate simulation | pass | pass, 22 of 22, with the corrected bench (`--only` rerun) | same, 80f7f24 |
+| Top setup / hold slack, sign-off | ≥ 0 | −36.0 ps (SS) / −7.5 ps (FF) | `runs/rtr_top_route4.rst`, 74991b9 |
+| Top slew | ≤ 320 ps | 21 pins over at SS, worst 333.5 ps on a crossbar select net of 71 loads | same |
+| Top static drop | ≤ 2% | 12.40% (VDD), 12.06% (VSS) by sign-off (a `tool:` row); 5.52% (VDD) at a Z macro by the own check `top-ir` | same |
+| Top DRC, LVS, routing | clean | DRC and LVS pass; routing fails on 8 router markers | same |
+| Top bench, coverage, mutants, equivalence, rtl, crossings | pass | pass; coverage 99.7% of lines, mutants 100% / 85% with three control survivors listed | `runs/rtr_top_route4.rst`, 26e2842 |
+| Top gate simulation | pass | pass, 24 of 24 | same |
 | Flat timing, both levels | ≥ 0 | −73.0 ps setup (func, SS), −15.8 ps hold (SS), −10.7 ps hold (FF) | own check, `runs/rtr_top_route3.rst`, eaea56b |
 
 Open items stand in `signoff/pending`. Every figure through the register
