@@ -117,3 +117,26 @@ three survivors that no test answers yet: ``link_down[route_port[d]]``
 stuck at 0 in ``outer_stage``, ``pool_up || !below_private[o][v]`` stuck at
 1 in ``inner_alloc``, and the Z receive aligner's ``phase`` stuck at 0.
 Wire length is 860,561 um with 806,795 vias.
+
+Flat timing
+-----------
+
+``make -f flow/own_checks.mk flat-timing`` timed both routed levels flat
+(the top's route 4 and the slice's routing 5, each instance's SPEF
+stitched in), in both modes at SS and FF, and failed:
+
+=====  ======  ==========  =========
+Mode   Corner  Setup (ps)  Hold (ps)
+=====  ======  ==========  =========
+func   SS      -38.8       -12.1
+func   FF      +224.2      -7.5
+shift  SS      +4069.0     -12.1
+shift  FF      +4369.9     -7.5
+=====  ======  ==========  =========
+
+The configuration bus, worst on route 3 at -73.0 ps, no longer appears.
+The worst setup path is the one that the top's sign-off reads at -36.0 ps,
+from ``u_slice_xm``'s request VC register (clocked at 493 ps at SS, behind
+the slice's own tree) into the enable register of crossbar output 3's
+clock gate. The worst hold paths are ``scan_in[9]`` into the net port's
+slot flit (SS) and the transmit data of ``u_z_tx_p`` into the PHY (FF).

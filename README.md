@@ -18,14 +18,13 @@ The design is **not signed off**. Both levels have full-size RTL, testbench,
 constraints and a make-driven flow through clock tree, routing and GDS, and
 both have been built from their synthesis to GDS and through whole sign-off
 runs. The slice's latest run (routing 5) ends with slack and static drop
-open and every other check passing. The top's latest whole run (route 3)
-ended in SIGNOFF FAIL on slack, slew, static drop and the clock slew of one
-register, all listed in `signoff/pending`, and flat timing across both
-levels missed by 73 ps there. The top's route 4, on the routing 5 slice,
-ended its whole sign-off in SIGNOFF FAIL: routing fails on 8 router
-markers at one slice's edge, slack, slew and static drop are open, and two
-fails came from pending rows that no longer matched a failure (clock slew
-now passes at both levels).
+open and every other check passing. The top's latest run (route 4, on the
+routing 5 slice) ended in SIGNOFF FAIL: routing fails on 8 router markers
+at one slice's edge, slack, slew and static drop are open, and two fails
+came from pending rows that no longer matched a failure, since the clock
+slew now passes at both levels. Flat timing across both levels misses by
+38.8 ps of setup and 12.1 ps of hold. Every open item is listed in
+`signoff/pending`.
 
 ## RTL freeze
 
@@ -72,7 +71,7 @@ Figures name the run and the commit that made them. Runs are recorded in
 | Top DRC, LVS, routing | clean | DRC and LVS pass; routing fails on 8 router markers | same |
 | Top bench, coverage, mutants, equivalence, rtl, crossings | pass | pass; coverage 99.7% of lines, mutants 100% / 85% with three control survivors listed | `runs/rtr_top_route4.rst`, 26e2842 |
 | Top gate simulation | pass | pass, 24 of 24 | same |
-| Flat timing, both levels | ≥ 0 | −73.0 ps setup (func, SS), −15.8 ps hold (SS), −10.7 ps hold (FF) | own check, `runs/rtr_top_route3.rst`, eaea56b |
+| Flat timing, both levels | ≥ 0 | −38.8 ps setup (func, SS), −12.1 ps hold (SS), −7.5 ps hold (FF) | own check, `runs/rtr_top_route4.rst`, 09f59cc |
 
 Open items stand in `signoff/pending`. Every figure through the register
 files rests on their typical-only view, so it is an estimate.
