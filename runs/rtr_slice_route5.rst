@@ -27,8 +27,9 @@ Results
 -------
 
 The verdict was SIGNOFF FAIL only because the pending row for the clock
-slew no longer matched a failure. With that row removed, slack and ir stay
-open and every other check passes.
+slew no longer matched a failure. A second whole run on the same layout
+with that row removed (``-j 8``) ended in SIGNOFF OPEN: 25 checks pass,
+and slack and ir are open with the same figures.
 
 ==============================  ==============================================
 Synthesised cells               19,878 (size limit 60,000)

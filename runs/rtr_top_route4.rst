@@ -97,7 +97,8 @@ are open, and routing, clocks and levels fail.
   the clock slew is 57.3 ps at TT (route 3: 71.6 ps), so the row was
   removed. Skew is 103 ps and port skew 31.1 ps at SS (limit 44.4 ps).
 - Levels fails because the slice's report then said FAIL, for the same
-  kind of stale row.
+  kind of stale row. After the slice's rerun ended in SIGNOFF OPEN,
+  ``--only levels`` (with its own ``--out``) read OPEN.
 - Electrical: 21 pins over 320 ps at SS (route 3: 75), worst 333.5 ps at a
   crossbar select net of 71 loads (``net9415``) driven by one BUFx5. The
   top sets no fanout limit for repair. The configuration bus now passes.

@@ -17,8 +17,8 @@ registers.
 The design is **not signed off**. Both levels have full-size RTL, testbench,
 constraints and a make-driven flow through clock tree, routing and GDS, and
 both have been built from their synthesis to GDS and through whole sign-off
-runs. The slice's latest run (routing 5) ends with slack and static drop
-open and every other check passing. The top's latest run (route 4, on the
+runs. The slice's latest run (routing 5) ends in SIGNOFF OPEN, with slack
+and static drop open and every other check passing. The top's latest run (route 4, on the
 routing 5 slice) ended in SIGNOFF FAIL: routing fails on 8 router markers
 at one slice's edge, slack, slew and static drop are open, and two fails
 came from pending rows that no longer matched a failure, since the clock
