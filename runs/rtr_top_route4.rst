@@ -3,7 +3,8 @@ Top route 4
 
 This run rebuilt the top from its synthesis with the RTL of 47dcba9 (the
 frozen RTL) and the flow of 74991b9, on the views and GDS of slice routing
-5 (``rtr_slice_route5.rst``)::
+5 (``rtr_slice_route5.rst``). Its repair stage, a pass-through at the top,
+ran with the ``eco.tcl`` of 5eb5ae7::
 
   make -f flow/rtr_top.mk final THREADS=12
 
