@@ -23,7 +23,7 @@ RTR_SLICE_4_cts_IN := $(RTR_SLICE_BUILD)/3_place.odb $(RTR_SLICE_SETUP) \
   flow/rtr_slice/clock.tcl constraints/rtr_slice.func.sdc
 RTR_SLICE_5_1_grt_IN := $(RTR_SLICE_BUILD)/4_cts.odb $(RTR_SLICE_SETUP) \
   flow/common/setup.tcl flow/common/report.tcl flow/common/route.tcl \
-  constraints/rtr_slice.func.sdc
+  flow/rtr_slice/clock.tcl constraints/rtr_slice.func.sdc
 RTR_SLICE_5_2_route_IN := $(RTR_SLICE_BUILD)/5_1_grt.odb $(RTR_SLICE_SETUP) \
   flow/common/setup.tcl flow/common/report.tcl flow/common/detail_route.tcl \
   constraints/rtr_slice.func.sdc

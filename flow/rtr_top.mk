@@ -1,7 +1,7 @@
 # Top flow stages
 
 THREADS ?= 3
-RTR_TOP_BUILD := build/rtr_top
+RTR_TOP_BUILD ?= build/rtr_top
 RTR_TOP_SLICE_VIEWS ?= build/rtr_slice
 RTR_TOP_SLICE_GDS ?= build/rtr_slice/6_final.gds
 

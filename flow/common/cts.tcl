@@ -200,8 +200,8 @@ foreach net [$block getNets] {
 # Read the constraints again on the built tree
 # Port budgets then count from the registers' mean clock arrival.
 set ::clock_tree_built 1
-read_sdc $sdc_func
 estimate_parasitics -placement
+refresh_budgets
 
 # Move early macro clock pins up the tree
 # A pin named in cts_macro_early_pins captures data from registers that can
@@ -276,6 +276,7 @@ if {[info exists cts_macro_early_pins]} {
   }
 }
 
+refresh_budgets
 report_clock_arrival $build/4_cts_before_repair.clock
 
 # Repair setup, then hold with a margin, at every corner
@@ -292,6 +293,7 @@ write_db $build/4_cts.odb
 
 # Report timing, clock arrival and area
 estimate_parasitics -placement
+refresh_budgets
 report_timing_summary $build/4_cts.timing
 report_hold_summary $build/4_cts.hold
 report_clock_arrival $build/4_cts.clock

@@ -30,6 +30,7 @@ write_spef $build/5_3_eco_before.spef
 foreach corner {ss tt ff} {
   read_spef -corner $corner $build/5_3_eco_before.spef
 }
+refresh_budgets
 report_timing_summary $build/5_3_eco_before.timing
 report_hold_summary $build/5_3_eco_before.hold
 

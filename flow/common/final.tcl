@@ -64,6 +64,7 @@ write_spef $build/6_final.spef
 foreach corner {ss tt ff} {
   read_spef -corner $corner $build/6_final.spef
 }
+refresh_budgets
 
 # Report timing, clock arrival, area and the layout
 report_timing_summary $build/6_final.timing

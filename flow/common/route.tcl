@@ -43,14 +43,25 @@ if {[llength $route_options] > 0} {
   puts "route: $route_overflow overflow after global route"
 }
 estimate_parasitics -global_routing
+refresh_budgets
 report_timing_summary $build/5_1_grt_before_repair.timing
+
+# Set the setup margin of the repairs on global route
+# Extraction of the routed wires has read setup worse than the global
+# route's estimate (by 26 ps on the top's route 4, and by 11 ps on slice
+# routing 5 with the budgets read again), so a block can repair with a
+# margin here.
+set route_setup_margin 0
+if {[info exists route_setup_margin_ps]} {
+  set route_setup_margin $route_setup_margin_ps
+}
 
 # Repair on global route parasitics
 # Wires that the route made long get buffers first, then setup and hold are
 # repaired with the tree's margin, and the moved cells are routed again.
 set before_repair [cell_masters]
 repair_design {*}$repair_design_options
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $cts_hold_margin_ps
 global_route -start_incremental
 legalize_repair $before_repair
@@ -63,11 +74,12 @@ global_route -end_incremental {*}$route_options -congestion_report_file $build/5
 # it had just repaired, and this pass took setup from -87.6 to -75.8 ps.
 if {[info exists route_second_pass] && $route_second_pass} {
   estimate_parasitics -global_routing
+  refresh_budgets
   report_timing_summary $build/5_1_grt_first_pass.timing
   set before_repair [cell_masters]
   global_route -start_incremental
   repair_design {*}$repair_design_options
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
+  repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin $cts_hold_margin_ps
   legalize_repair $before_repair
   global_route -end_incremental {*}$route_options -congestion_report_file $build/5_route_congestion_repair2.rpt
@@ -79,9 +91,10 @@ if {[info exists route_second_pass] && $route_second_pass} {
 # the hold buffers in place, and routes the moved cells again.
 if {[info exists route_setup_repair_again] && $route_setup_repair_again} {
   estimate_parasitics -global_routing
+  refresh_budgets
   report_timing_summary $build/5_1_grt_before_second_repair.timing
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
+  repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_buffer_removal
   detailed_placement -max_displacement {1000 400}
   global_route -end_incremental {*}$route_options -congestion_report_file $build/5_route_congestion_repair2.rpt
 }
@@ -90,6 +103,7 @@ global_connect
 
 write_db $build/5_1_grt.odb
 estimate_parasitics -global_routing
+refresh_budgets
 report_timing_summary $build/5_1_grt.timing
 report_hold_summary $build/5_1_grt.hold
 report_clock_arrival $build/5_1_grt.clock

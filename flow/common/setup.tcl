@@ -48,6 +48,7 @@ foreach corner {ss tt ff} {
 # Wire parasitics and barred cells need a linked design.
 proc read_design {input sdc} {
   global design kit_dir kit_dont_use
+  set ::flow_sdc $sdc
   if {[file extension $input] eq ".odb"} {
     read_db $input
   } else {
@@ -71,6 +72,21 @@ proc read_design {input sdc} {
   foreach pattern $kit_dont_use {
     set_dont_use [get_lib_cells */$pattern]
   }
+}
+
+# Count the port budgets from the present clock arrivals
+# The SDC's budgets count from the registers' mean clock arrival, which is
+# taken when the SDC is read. Sign-off reads it after the parasitics, so
+# once the tree is built the flow reads it again after each new set of
+# parasitics. On slice routing 5, the route stage's own report read +0.1 ps
+# at SS from budgets taken before the global route's parasitics, and the
+# same database read -18.3 ps with the SDC read again after them.
+proc refresh_budgets {} {
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return
+  }
+  read_sdc $::flow_sdc
+  set_propagated_clock [all_clocks]
 }
 
 # Legalize the cells of a repair

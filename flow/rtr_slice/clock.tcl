@@ -23,7 +23,9 @@ set cts_macro_clock_pins {wclk rclk}
 # Hold margin
 # Hold inside the slice can read a few ps worse in flat timing across both
 # levels than in the slice alone, so the slice repairs hold with a margin.
-set cts_hold_margin_ps 6
+# Routing 5 repaired to +6.0 ps at FF on global route and read -2.2 ps on
+# two scan inputs after extraction, so the margin is 10 ps.
+set cts_hold_margin_ps 10
 
 # Held inputs
 # Placement holds the scan enable low, so its port and net are left

@@ -52,11 +52,22 @@ set place_density 0.62
 set repair_max_fanout 24
 set repair_slew_margin 20
 
+# The reset reaches 148 loads, among them the route table's clock-gate
+# enables, whose gates are clocked about 150 ps ahead of the registers
+# that its budget counts from. Fanout repair strung its buffers in series
+# (four, 230 ps at SS on routing 5), so placement gives it a tree of two
+# levels, in groups of at most 20 loads.
+set place_fanout_trees {rst_n 20 BUFx6f_ASAP7_75t_L}
+
 # Routing
 # Setup and hold are repaired twice at global route, and the repairs are
 # legalized around locked cells.
 set route_second_pass 1
 set route_locked_legalization 1
+
+# Extraction read setup 11 ps worse than global route on routing 5, with
+# the budgets read again, so the repairs there keep 10 ps in hand.
+set route_setup_margin_ps 10
 
 # The repair on the routed slice swaps threshold voltages only, which
 # needs no new wire. Extraction of routing 5 read setup 50 ps worse than

@@ -303,7 +303,10 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
 # rail repeat every 8 um in line with the PHY's supply pins (VDD 4 um from
 # its west edge, then VSS, alternating), so the straps that cross the halo
 # form the supply bus onto those pins. The slices' own M6 straps join the
-# M7 straps above them.
+# M7 straps above them. M5 repeats every 2.7 um because rows stop 2 um short
+# of each Z macro, and a cell at the end of such a row is fed along its
+# rails only. M8 takes its maximum width of 2 um, with the 1 um spacing of
+# wide metal between the rails.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
@@ -313,12 +316,11 @@ set mesh_offset [expr {fmod($phy_x + 4.0 - $core_margin, $mesh_pitch)}]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$mesh_pitch / 2 - 0.544}] \
   -pitch $mesh_pitch -offset $mesh_offset -starts_with POWER
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$mesh_pitch / 2 - 1.6}] \
-  -pitch $mesh_pitch -offset 1.0 -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0 -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$mesh_pitch / 2 - 1.6}] \
   -pitch $mesh_pitch -offset $mesh_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
@@ -329,8 +331,19 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells rtr_slice
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# Strap the Z macros up to M8
+# The core grid stops at each macro's halo, so a macro carries its own M5,
+# M6 and M7 straps. V6 takes a cut pitch of 0.34 by 0.08 um here, to keep
+# the V6 spacing rules between pdngen's arrays.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.5
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 1.456 -pitch 4.0 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid macros -layers {M7 M8} -cut_pitch {0.078 0.078}
 
 # Keep the top's M5 and M6 straps off the slices and the channels
 # The slice routes its signals on M5 and the top on every third M6 track
@@ -363,6 +376,13 @@ foreach guard $slice_guards {
 # Extend the bus straps onto the PHY's supply pins
 # pdngen stops the straps at the last M8 crossing below the PHY; each M7
 # and M9 strap in line with a pin of its net is drawn on to the pin's top.
+# The whole PHY current passes here, so below the PHY the M9 part is 2.96 um
+# wide (1 um from the other rail) and the M7 part 1.6 um. Each narrows to
+# its pin's width short of the PHY's obstruction, by the wide-metal spacing
+# (1 um on M9, 0.1 um on M7). Only core straps that reach into the halo
+# count, so that the Z macros' own M7 straps are not drawn on.
+set bus_widths {M7 1.6 M9 2.96}
+set bus_necks {M7 0.1 M9 1.0}
 foreach net {VDD VSS} {
   set top_ends {}
   foreach swire [[$block findNet $net] getSWires] {
@@ -371,6 +391,9 @@ foreach net {VDD VSS} {
         continue
       }
       set key [list [[$box getTechLayer] getName] [$box xMin] [$box xMax]]
+      if {[$box yMax] <= [dbu [expr {$phy_y - $phy_halo}]]} {
+        continue
+      }
       if {[$box yMax] <= [dbu $phy_y] && (![dict exists $top_ends $key] || [dict get $top_ends $key] < [$box yMax])} {
         dict set top_ends $key [$box yMax]
       }
@@ -386,7 +409,13 @@ foreach net {VDD VSS} {
       dict for {key end} $top_ends {
         lassign $key strap_layer x1 x2
         if {$strap_layer eq $layer && $x1 < $centre && $x2 > $centre} {
-          odb::dbSBox_create $bus [$shape getTechLayer] $x1 $end $x2 $pin_top STRIPE
+          set neck [dbu [expr {$phy_y - [dict get $bus_necks $layer]}]]
+          set half [expr {[dbu [dict get $bus_widths $layer]] / 2}]
+          set middle [expr {($x1 + $x2) / 2}]
+          odb::dbSBox_create $bus [$shape getTechLayer] [expr {$middle - $half}] $end [expr {$middle + $half}] $neck STRIPE
+          set pin_x1 [expr {max($x1, [dbu $phy_x] + [$shape xMin])}]
+          set pin_x2 [expr {min($x2, [dbu $phy_x] + [$shape xMax])}]
+          odb::dbSBox_create $bus [$shape getTechLayer] $pin_x1 $neck $pin_x2 $pin_top STRIPE
           incr count
         }
       }

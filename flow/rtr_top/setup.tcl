@@ -69,6 +69,11 @@ set trial_route_iterations 10
 # routed top read up to 460 ps, so repair keeps a wide slew margin.
 set repair_slew_margin 45
 
+# Fanout is limited as well. On route 4 a crossbar select net of 71 loads,
+# driven by one BUFx5, read 333.5 ps of slew on the extracted wires after
+# passing at global route.
+set repair_max_fanout 32
+
 # Routing
 # Global routing stops after this many extra passes, so that a placement
 # that cannot route fails within minutes and keeps its congestion report.
@@ -78,13 +83,18 @@ set route_congestion_iterations 20
 # minutes while thousands of markers remain, so the passes are capped.
 set route_detail_iterations 30
 
-# The repair on the routed top is off: the router runs over the whole top
-# again after any change, which costs as much as the first detailed route.
-set eco_repair 0
+# The repair on the routed top swaps threshold voltages only. A repair with
+# buffers would send the router over the whole top again, which costs as
+# much as the first detailed route, while a swap keeps every wire.
+set eco_repair swap
 
 # Hold buffers at global route cost the grant loop setup again, so setup
 # is repaired a second time after them.
 set route_setup_repair_again 1
+
+# Extraction read setup 26 ps worse than global route on route 4, so the
+# repairs there keep 20 ps in hand.
+set route_setup_margin_ps 20
 
 # Stream
 # The routed slice's layout is merged into the GDS. The PHY has none of its
