@@ -36,12 +36,46 @@ report_hold_summary $build/5_3_eco_before.hold
 
 # Swap threshold voltages only, where a block asks for it
 # A cell's faster flavour has the same footprint and pins, so the routed
-# wires stay valid and no detailed route follows. The incremental global
-# route only keeps the router's view of the swapped cells in step.
+# wires stay valid. The incremental global route keeps the router's view of
+# the swapped cells in step, and gives new guides to any net taken up.
 if {[info exists eco_repair] && $eco_repair eq "swap"} {
   global_route -start_incremental
   repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_last_gasp
+
+  # Take up the wires of the nets at the router's last markers
+  # A block that sets eco_reroute_markers routes them again below, with
+  # the rest of the wiring in place.
+  set marker_nets [dict create]
+  if {[info exists eco_reroute_markers] && $eco_reroute_markers} {
+    set report [open $build/5_route_drc.rpt]
+    foreach line [split [read $report] "\n"] {
+      if {![regexp {^\s*srcs:} $line]} {
+        continue
+      }
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ ""} $name]]
+        }
+        if {$net eq "NULL"} {
+          error "eco: marker net $name is not in the database"
+        }
+        dict set marker_nets [$net getName] $net
+      }
+    }
+    close $report
+    dict for {name net} $marker_nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: [dict size $marker_nets] nets at the router's markers taken up"
+  }
   global_route -end_incremental
+  if {[dict size $marker_nets] > 0} {
+    detailed_route -output_drc $build/5_3_eco_drc.rpt -verbose 1 -droute_end_iter 10
+    check_antennas -report_file $build/5_3_eco_antennas.rpt
+  }
   set swapped 0
   foreach inst [$block getInsts] {
     if {[string match *_SL [[$inst getMaster] getName]]} {

@@ -377,12 +377,13 @@ foreach guard $slice_guards {
 # pdngen stops the straps at the last M8 crossing below the PHY; each M7
 # and M9 strap in line with a pin of its net is drawn on to the pin's top.
 # The whole PHY current passes here, so below the PHY the M9 part is 2.96 um
-# wide (1 um from the other rail) and the M7 part 1.6 um. Each narrows to
-# its pin's width short of the PHY's obstruction, by the wide-metal spacing
-# (1 um on M9, 0.1 um on M7). Only core straps that reach into the halo
-# count, so that the Z macros' own M7 straps are not drawn on.
-set bus_widths {M7 1.6 M9 2.96}
-set bus_necks {M7 0.1 M9 1.0}
+# wide (1 um from the other rail), and narrows to its pin's width 1 um short
+# of the PHY's obstruction, the wide-metal spacing. M7 keeps its strap width,
+# since the deck allows M7 no wider than 0.64 um and no bend. Only core
+# straps that reach into the halo count, so that the Z macros' own M7 straps
+# are not drawn on.
+set bus_widths {M9 2.96}
+set bus_necks {M9 1.0}
 foreach net {VDD VSS} {
   set top_ends {}
   foreach swire [[$block findNet $net] getSWires] {
@@ -408,7 +409,10 @@ foreach net {VDD VSS} {
       set pin_top [expr {[dbu $phy_y] + [$shape yMax]}]
       dict for {key end} $top_ends {
         lassign $key strap_layer x1 x2
-        if {$strap_layer eq $layer && $x1 < $centre && $x2 > $centre} {
+        if {$strap_layer eq $layer && $x1 < $centre && $x2 > $centre && ![dict exists $bus_widths $layer]} {
+          odb::dbSBox_create $bus [$shape getTechLayer] $x1 $end $x2 $pin_top STRIPE
+          incr count
+        } elseif {$strap_layer eq $layer && $x1 < $centre && $x2 > $centre} {
           set neck [dbu [expr {$phy_y - [dict get $bus_necks $layer]}]]
           set half [expr {[dbu [dict get $bus_widths $layer]] / 2}]
           set middle [expr {($x1 + $x2) / 2}]

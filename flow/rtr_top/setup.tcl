@@ -88,6 +88,10 @@ set route_detail_iterations 30
 # much as the first detailed route, while a swap keeps every wire.
 set eco_repair swap
 
+# Route 4 ended its detailed route with 8 markers at one slice's edge, so
+# the repair stage takes up the nets at the markers and routes them again.
+set eco_reroute_markers 1
+
 # Hold buffers at global route cost the grant loop setup again, so setup
 # is repaired a second time after them.
 set route_setup_repair_again 1
