@@ -1592,6 +1592,8 @@ module rtr_top_tb;
     drain(6000, "credit fill");
     z_down_share_case(P_XM, P_ZP, P_YM);
     z_down_share_case(P_XM, P_ZM, P_YM);
+    z_down_turns_case(P_ZM, 6);
+    z_down_turns_case(P_ZP, 6);
     check_router_credits(P_XM, P_XP, 40, "X- credits");
     check_router_credits(P_YM, P_YP, 40, "Y- credits");
     drain(6000, "credit fill");
@@ -1649,6 +1651,81 @@ module rtr_top_tb;
       error($sformatf("%s flits for down %s left at %0d in 900 cycles, inner inputs at %0d", port_name(z),
                       port_name(out), z_stop - z_start, least));
     end
+    for (int p = 0; p < 7; p++) begin
+      for (int v = 0; v < 8; v++) send_queue[p][v].delete();
+    end
+    hold_drain[stalled] = 0;
+    drain(4000, "output down and closed");
+    check_credits_home(7'h7F & ~7'(1 << out), "output down and closed");
+    reg_write(16'h00C, 32'h0);
+    hold_closed[out] = 0;
+    wait_links_up(7'(1 << out), 4000, $sformatf("%s reopened", port_name(out)));
+  endtask
+
+  // Three slices and VC 4 of one Z input send to X-, down with its link closed, while VC 5 of
+  // that Z input holds flits for a stalled Y-. A flit for a down output never waits for credit,
+  // so the Z input must not give its round-robin turns to the waiting VC 5 head, and its flits
+  // must leave at half the slices' mean rate or more. Each episode starts at another offset to
+  // meet the slices' rotation at several phases.
+  task automatic z_down_turns_case(input int z, input int episodes);
+    int inner [3];
+    int start [7];
+    int stop [7];
+    int z_start;
+    int z_stop;
+    int inner_total;
+    int out;
+    int stalled;
+    inner = '{P_XP, P_YP, P_YM};
+    out = P_XM;
+    stalled = P_YM;
+    note($sformatf("%s down with its link closed, %s vc 4 and three slices sending to it, %s vc 5 held by %s",
+                   port_name(out), port_name(z), port_name(z), port_name(stalled)));
+
+    // Stall Y- on VC 6, close X- and mark it down
+    hold_drain[stalled] = 1;
+    for (int n = 0; n < 110; n++) void'(push_to(P_YP, 3'd6, stalled));
+    wait_core(300);
+    hold_closed[out] = 1;
+    request_close[out] = 1;
+    wait_core(60);
+    reg_write(16'h00C, 32'(1 << out));
+    for (int n = 0; n < 70; n++) void'(push_to(z, 3'd5, stalled));
+
+    for (int e = loop_start; e < episodes; e++) begin
+      // Load the slices, then the Z input after an offset
+      for (int n = 0; n < 200; n++) begin
+        foreach (inner[i]) void'(push_to(inner[i], 3'(e % 2), out));
+      end
+      wait_core(40 + 7 * e);
+      for (int n = 0; n < 100; n++) void'(push_to(z, 3'd4, out));
+      wait_core(100);
+
+      // Count the flits each input had taken over 200 cycles
+      @(negedge core_clk);
+      for (int p = 0; p < 7; p++) start[p] = credited(p);
+      z_start = sent_by_vc[z][4] - send_occupancy[z][4];
+      repeat (200) @(negedge core_clk);
+      for (int p = 0; p < 7; p++) stop[p] = credited(p);
+      z_stop = sent_by_vc[z][4] - send_occupancy[z][4];
+      inner_total = 0;
+      foreach (inner[i]) inner_total += stop[inner[i]] - start[inner[i]];
+      note($sformatf("episode %0d: in 200 cycles %s freed %0d flits of vc 4, the slices %0d in all", e,
+                     port_name(z), z_stop - z_start, inner_total));
+      if (2 * $size(inner) * (z_stop - z_start) < inner_total) begin
+        error($sformatf("%s flits for down %s left at %0d in 200 cycles, below half the slices' mean of %0d/%0d",
+                        port_name(z), port_name(out), z_stop - z_start, inner_total, $size(inner)));
+      end
+
+      // Drop what is still queued before the next offset
+      foreach (inner[i]) begin
+        for (int v = 0; v < 8; v++) send_queue[inner[i]][v].delete();
+      end
+      send_queue[z][4].delete();
+      wait_core(400);
+    end
+
+    // Release Y-, then X-
     for (int p = 0; p < 7; p++) begin
       for (int v = 0; v < 8; v++) send_queue[p][v].delete();
     end
