@@ -14,6 +14,69 @@ if {[info exists eco_repair] && [string is false -strict $eco_repair]} {
 }
 
 source flow/common/setup.tcl
+
+# Apply the chosen swaps to the route
+if {[info exists ::env(ECO_APPLY)]} {
+  read_db $build/5_route.odb
+  set block [ord::get_db_block]
+  set swaps [open $build/5_3_eco.swaps]
+  set count 0
+  foreach line [split [read $swaps] "\n"] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    lassign $line name master
+    set inst [$block findInst $name]
+    set cell [[ord::get_db] findMaster $master]
+    if {$inst eq "NULL" || $cell eq "NULL"} {
+      error "eco: cannot swap $name to $master"
+    }
+    $inst swapMaster $cell
+    incr count
+  }
+  close $swaps
+  puts "eco: $count threshold-voltage swaps applied to the routed wires"
+
+  # Take up the wires of the nets at the router's last markers
+  # A block that sets eco_reroute_markers routes them again, with the rest
+  # of the wiring in place.
+  if {[info exists eco_reroute_markers] && $eco_reroute_markers} {
+    set marker_nets [dict create]
+    set report [open $build/5_route_drc.rpt]
+    foreach line [split [read $report] "\n"] {
+      if {![regexp {^\s*srcs:} $line]} {
+        continue
+      }
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ ""} $name]]
+        }
+        if {$net eq "NULL"} {
+          error "eco: marker net $name is not in the database"
+        }
+        dict set marker_nets [$net getName] $net
+      }
+    }
+    close $report
+    if {[dict size $marker_nets] > 0} {
+      set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+      global_route -start_incremental
+      dict for {name net} $marker_nets {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      global_route -end_incremental
+      puts "eco: [dict size $marker_nets] nets at the router's markers taken up"
+      detailed_route -output_drc $build/5_3_eco_drc.rpt -verbose 1 -droute_end_iter 10
+      check_antennas -report_file $build/5_3_eco_antennas.rpt
+    }
+  }
+  write_db $build/5_3_eco.odb
+  exit
+}
+
 source flow/common/report.tcl
 source flow/$::env(BLOCK)/clock.tcl
 set flow_scan_free 1
@@ -36,55 +99,31 @@ report_hold_summary $build/5_3_eco_before.hold
 
 # Swap threshold voltages only, where a block asks for it
 # A cell's faster flavour has the same footprint and pins, so the routed
-# wires stay valid. The incremental global route keeps the router's view of
-# the swapped cells in step, and gives new guides to any net taken up.
+# wires stay valid. Extraction drops the router's patches from this
+# session's database, so the swaps are written out and applied to the
+# route in a session of its own, which extracts nothing. On slice routing 6
+# the database written from the extracting session failed sign-off with
+# 11,000 routing markers and two opens.
 if {[info exists eco_repair] && $eco_repair eq "swap"} {
+  # The incremental global route only keeps the swaps from crashing the
+  # router's callbacks (swapMaster, segmentation fault without it).
+  set before [cell_masters 1]
   global_route -start_incremental
   repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_last_gasp
-
-  # Take up the wires of the nets at the router's last markers
-  # A block that sets eco_reroute_markers routes them again below, with
-  # the rest of the wiring in place.
-  set marker_nets [dict create]
-  if {[info exists eco_reroute_markers] && $eco_reroute_markers} {
-    set report [open $build/5_route_drc.rpt]
-    foreach line [split [read $report] "\n"] {
-      if {![regexp {^\s*srcs:} $line]} {
-        continue
-      }
-      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-          set net [$block findNet [string map {\\ ""} $name]]
-        }
-        if {$net eq "NULL"} {
-          error "eco: marker net $name is not in the database"
-        }
-        dict set marker_nets [$net getName] $net
-      }
-    }
-    close $report
-    dict for {name net} $marker_nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "eco: [dict size $marker_nets] nets at the router's markers taken up"
-  }
   global_route -end_incremental
-  if {[dict size $marker_nets] > 0} {
-    detailed_route -output_drc $build/5_3_eco_drc.rpt -verbose 1 -droute_end_iter 10
-    check_antennas -report_file $build/5_3_eco_antennas.rpt
-  }
-  set swapped 0
+  set swaps [open $build/5_3_eco.swaps w]
+  set count 0
   foreach inst [$block getInsts] {
-    if {[string match *_SL [[$inst getMaster] getName]]} {
-      incr swapped
+    set master [[$inst getMaster] getName]
+    if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] ne $master} {
+      puts $swaps [list [$inst getName] $master]
+      incr count
     }
   }
-  puts "eco: threshold voltages swapped on the routed wires, $swapped SLVT cells now"
+  close $swaps
+  puts "eco: $count threshold-voltage swaps chosen on the extracted wires"
   report_timing_summary $build/5_3_eco.timing
-  write_db $build/5_3_eco.odb
+  exec env ECO_APPLY=1 openroad -no_init -threads $::env(THREADS) -exit flow/common/eco.tcl >@ stdout 2>@ stderr
   exit
 }
 
