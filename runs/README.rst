@@ -208,3 +208,36 @@ stage that measures them.
      - 53,059 cells synthesised, 82,895 after the tree, 59.5%
      - eaea56b
      - ``rtr_top_route3.rst``
+   * - slice route 5
+     - slice
+     - GDS, views, full sign-off (slack and ir open)
+     - -29.2 (sign-off)
+     - -339
+     - -2.2 ps at FF, in both modes
+     - 0
+     - 0
+     - 26,072 cells, 60.7%; drop 2.36% VSS, 2.23% VDD
+     - 74991b9 (RTL 47dcba9)
+     - ``rtr_slice_route5.rst``
+   * - top route 4
+     - top
+     - GDS, full sign-off, flat timing
+     - -36.0 (sign-off)
+     - -1,074
+     - -7.5 ps at FF
+     - 0
+     - 8 router markers; DRC passes
+     - 53,042 cells synthesised, 75,608 placed at sign-off, 59.9%
+     - 74991b9
+     - ``rtr_top_route4.rst``
+   * - slice route 6
+     - slice
+     - GDS, views, full sign-off (slack and ir open)
+     - -2.8 (sign-off)
+     - -15
+     - +3.6 ps at FF
+     - 0
+     - 0
+     - 27,363 cells; drop 2.36% VSS, 2.23% VDD
+     - 34cb335 (RTL 47dcba9)
+     - ``rtr_slice_route6.rst``

@@ -10,21 +10,21 @@ slice `rtr_slice`, hardened once and placed four times at the corners, and the
 top `rtr_top` with the crossbars, the Z links, the PHY black box and the APB
 registers.
 
-![Routed slice](runs/rtr_slice_route5.png)
+![Routed slice](runs/rtr_slice_route6.png)
 
 ![Routed top](runs/rtr_top_route4.png)
 
 The design is **not signed off**. Both levels have full-size RTL, testbench,
 constraints and a make-driven flow through clock tree, routing and GDS, and
 both have been built from their synthesis to GDS and through whole sign-off
-runs. The slice's latest run (routing 5) ends in SIGNOFF OPEN, with slack
-and static drop open and every other check passing. The top's latest run (route 4, on the
-routing 5 slice) ended in SIGNOFF FAIL: routing fails on 8 router markers
-at one slice's edge, slack, slew and static drop are open, and two fails
-came from pending rows that no longer matched a failure, since the clock
-slew now passes at both levels. Flat timing across both levels misses by
-38.8 ps of setup and 12.1 ps of hold. Every open item is listed in
-`signoff/pending`.
+runs. The slice's latest run (routing 6) ends in SIGNOFF OPEN: setup misses
+by 2.8 ps on the grant and the static drop is open, and every other check
+passes. The top's latest signed-off run (route 4, on the routing 5 slice)
+ended in SIGNOFF FAIL: routing fails on 8 router markers at one slice's
+edge, slack, slew and static drop are open, and two fails came from pending
+rows that no longer matched a failure. Flat timing across both levels
+missed by 38.8 ps of setup and 12.1 ps of hold on route 4. Every open item
+is listed in `signoff/pending`.
 
 ## RTL freeze
 
@@ -46,22 +46,22 @@ Figures name the run and the commit that made them. Runs are recorded in
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Inner port throughput, sustained | ≥ 1.0 flit per cycle | 1.00 | slice sign-off bench, `runs/rtr_slice_route5.rst`, 9c3c564 |
+| Inner port throughput, sustained | ≥ 1.0 flit per cycle | 1.00 | slice sign-off bench, `runs/rtr_slice_route6.rst`, 34cb335 |
 | Z link throughput, 64 ns outside round trip | ≥ 0.5 flit per `z_tx_clk` cycle | 0.50 | same |
 | Inner port to port, uncontended | ≤ 10 cycles | 8 | same |
-| Mutants caught at the top, all modules / control | ≥ 85% / ≥ 70% | 100% / 90% | top `--only` rerun with the corrected bench, `runs/rtr_top_route3.rst`, 80f7f24 |
-| Slice coverage, lines / branches | ≥ 90% | 100% / 100% | `runs/rtr_slice_route5.rst`, 9c3c564 |
+| Mutants caught at the top, all modules / control | ≥ 85% / ≥ 70% | 100% / 90% (30 of 30, 18 of 20); the two control survivors, in `inner_alloc` and `z_rx`, are read as equivalent and not proved | `signoff run signoff/rtr_top.toml --only mutants` with the bench of 4bb9e5a |
+| Slice coverage, lines / branches | ≥ 90% | 100% / 100% | `runs/rtr_slice_route6.rst`, 34cb335 |
 | Slice cells (synthesis) | planned 20,000; at most 60,000 | 19,878 | same |
-| Slice utilization after placement | 54% | 54.1% (60.7% at sign-off) | same |
+| Slice utilization after placement | 54% | 54.1% (61.9% at sign-off) | same |
 | Slice outline | fixed since 643845f | 67.392 x 125.280 um, 8,443 um2 | same |
 | Slice channels, top | ≤ 12 um | 11.88 um between slices, 11.60 and 11.62 um to the halo | own check on the final top, `runs/rtr_top_route3.rst`, eaea56b |
-| Slice SLVT share | ≤ 28% | 2.7% (top 3.4%, route 3) | own check on the final databases, `runs/rtr_slice_route5.rst` and `runs/rtr_top_route3.rst`, 9c3c564 and eaea56b |
-| Slice setup / hold slack, sign-off | ≥ 0 | −29.2 ps (SS) / −2.2 ps (FF), on the reset into the route table's clock gates and the credit hints | `runs/rtr_slice_route5.rst`, 9c3c564 |
+| Slice SLVT share | ≤ 28% | 3.6% (top 3.4%, route 3) | own check on the final databases, `runs/rtr_slice_route6.rst` and `runs/rtr_top_route3.rst`, 34cb335 and eaea56b |
+| Slice setup / hold slack, sign-off | ≥ 0 | −2.8 ps (SS), on the grant into the VC select's request registers / +3.6 ps (FF) | `runs/rtr_slice_route6.rst`, 34cb335 |
 | Slice slew | ≤ 320 ps | pass | same |
 | Slice static drop | ≤ 0.5% | 2.36% (VSS), 2.23% (VDD) | same |
 | Slice DRC, LVS, routing | clean | clean, 0 router violations | same |
-| Slice power (TT, workload) | none | 48.9 mW | same |
-| Slice clock skew / port skew, clock slew | port skew at most 5% of the period (44.4 ps), clock slew at most 60 ps | 52.2 ps / 29.3 ps, 22.9 ps at TT | same |
+| Slice power (TT, workload) | none | 49.1 mW | same |
+| Slice clock skew / port skew, clock slew | port skew at most 5% of the period (44.4 ps), clock slew at most 60 ps | 76.5 ps / 41.9 ps, 27.3 ps at TT | same |
 | Top cells (synthesis) | at most 54,000 | 53,059 (sign-off counts 53,042) | `runs/rtr_top_route4.rst`, 74991b9 |
 | Top setup / hold at global route, overflow | ≥ 0, 0 | −10.1 ps (SS) / −0.0 ps (FF), 0 | `runs/rtr_top_route4.rst`, 74991b9 |
 | Top detailed route | 0 violations | 8 after 30 passes, at `u_slice_xm`'s east edge | `runs/rtr_top_route4.rst`, 74991b9 |
