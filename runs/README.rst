@@ -241,3 +241,14 @@ stage that measures them.
      - 27,363 cells; drop 2.36% VSS, 2.23% VDD
      - 34cb335 (RTL 47dcba9)
      - ``rtr_slice_route6.rst``
+   * - top route 5
+     - top
+     - GDS, full sign-off, flat timing
+     - -20.8 (sign-off)
+     - -21
+     - -9.9 ps at FF
+     - 0
+     - 10 router markers; DRC passes
+     - 53,042 cells synthesised, 79,331 placed at sign-off, 60.3%
+     - 34cb335
+     - ``rtr_top_route5.rst``

@@ -12,19 +12,20 @@ registers.
 
 ![Routed slice](runs/rtr_slice_route6.png)
 
-![Routed top](runs/rtr_top_route4.png)
+![Routed top](runs/rtr_top_route5.png)
 
 The design is **not signed off**. Both levels have full-size RTL, testbench,
 constraints and a make-driven flow through clock tree, routing and GDS, and
 both have been built from their synthesis to GDS and through whole sign-off
 runs. The slice's latest run (routing 6) ends in SIGNOFF OPEN: setup misses
 by 2.8 ps on the grant and the static drop is open, and every other check
-passes. The top's latest signed-off run (route 4, on the routing 5 slice)
-ended in SIGNOFF FAIL: routing fails on 8 router markers at one slice's
-edge, slack, slew and static drop are open, and two fails came from pending
-rows that no longer matched a failure. Flat timing across both levels
-missed by 38.8 ps of setup and 12.1 ps of hold on route 4. Every open item
-is listed in `signoff/pending`.
+passes. The top's latest run (route 5, on the routing 6 slice) ended in
+SIGNOFF FAIL: 10 router markers at the slices' edges, 20.8 ps of setup and
+9.9 ps of hold, two port registers over the skew limit, a slice abstract
+that changed after the top was placed, and the static drop (a `tool:` row)
+are open or failing, and electrical failed only on its stale pending row.
+Flat timing across both levels misses by 63.7 ps of setup on the grant loop
+and 9.9 ps of hold. Every open item is listed in `signoff/pending`.
 
 ## RTL freeze
 
@@ -63,15 +64,16 @@ Figures name the run and the commit that made them. Runs are recorded in
 | Slice power (TT, workload) | none | 49.1 mW | same |
 | Slice clock skew / port skew, clock slew | port skew at most 5% of the period (44.4 ps), clock slew at most 60 ps | 76.5 ps / 41.9 ps, 27.3 ps at TT | same |
 | Top cells (synthesis) | at most 54,000 | 53,059 (sign-off counts 53,042) | `runs/rtr_top_route4.rst`, 74991b9 |
-| Top setup / hold at global route, overflow | ≥ 0, 0 | −10.1 ps (SS) / −0.0 ps (FF), 0 | `runs/rtr_top_route4.rst`, 74991b9 |
-| Top detailed route | 0 violations | 8 after 30 passes, at `u_slice_xm`'s east edge | `runs/rtr_top_route4.rst`, 74991b9 |
-| Top setup / hold slack, sign-off | ≥ 0 | −36.0 ps (SS) / −7.5 ps (FF) | `runs/rtr_top_route4.rst`, 74991b9 |
-| Top slew | ≤ 320 ps | 21 pins over at SS, worst 333.5 ps on a crossbar select net of 71 loads | same |
-| Top static drop | ≤ 2% | 12.40% (VDD), 12.06% (VSS) by sign-off (a `tool:` row); 5.52% (VDD) at a Z macro by the own check `top-ir` | same |
-| Top DRC, LVS, routing | clean | DRC and LVS pass; routing fails on 8 router markers | same |
-| Top bench, coverage, mutants, equivalence, rtl, crossings | pass | pass; coverage 99.7% of lines, mutants 100% / 85% with three control survivors listed | `runs/rtr_top_route4.rst`, 26e2842 |
+| Top setup / hold at global route, overflow | ≥ 0, 0 | −5.4 ps (SS) / −2.5 ps (FF), 0 | `runs/rtr_top_route5.rst`, 34cb335 |
+| Top detailed route | 0 violations | 14 after 30 passes, 10 after the repair stage routed their nets again, at the slices' east edges | same |
+| Top setup / hold slack, sign-off | ≥ 0 | −20.8 ps (SS, grant loop) / −9.9 ps (FF, Z transmit data into the PHY) | same |
+| Top slew | ≤ 320 ps | pass | same |
+| Top static drop | ≤ 2% | 11.73% (VDD), 11.42% (VSS) by sign-off (a `tool:` row); 2.06% (VSS) and 2.01% (VDD) at the PHY by the own check `top-ir`, slices 0.64% to 1.04% | same |
+| Top DRC, LVS, routing | clean | DRC and LVS pass; routing fails on 10 router markers | same |
+| Top bench, coverage, mutants, equivalence, rtl, crossings | pass | pass; coverage 99.7% of lines, mutants 100% / 90% | same |
 | Top gate simulation | pass | pass, 24 of 24 | same |
-| Flat timing, both levels | ≥ 0 | −38.8 ps setup (func, SS), −12.1 ps hold (SS), −7.5 ps hold (FF) | own check, `runs/rtr_top_route4.rst`, 09f59cc |
+| Top clock port skew, clock slew | at most 44.4 ps, at most 60 ps | 62.7 ps at SS at 2 of 529 port registers, 60.5 ps at TT at one pin | same |
+| Flat timing, both levels | ≥ 0 | −63.7 ps setup (func, SS, grant loop), −9.9 ps hold (FF) | own check, `runs/rtr_top_route5.rst`, 34cb335 |
 
 Open items stand in `signoff/pending`. Every figure through the register
 files rests on their typical-only view, so it is an estimate.
@@ -88,8 +90,8 @@ at the top draws each hardened slice's current from one point of each
 single-track supply pin wire, which reads 12% where the top's straps feed
 every pin wire through vias along its length. That item stays open in
 `signoff/pending` as a `tool:` row, and the own check `top-ir`, which cuts
-each pin wire under its vias, stands in for it (`runs/rtr_top_route3.rst`).
-The own check still fails, on the Z macros beside the PHY.
+each pin wire under its vias, stands in for it (`runs/rtr_top_route3.rst`); route 5 still reads 11.7% there.
+On route 5 the own check still fails at the PHY, with 2.06% against 2% (`runs/rtr_top_route5.rst`).
 
 ## Test command
 
