@@ -276,6 +276,55 @@ if {[info exists cts_macro_early_pins]} {
   }
 }
 
+# Delay early port registers
+# Sign-off holds each port register's clock arrival within a limit of the
+# mean over its clock's port registers. Leaves behind some clock gates come
+# far ahead of the rest, so a block that sets cts_port_early_ps puts a tree
+# buffer in front of each port register that arrives more than that ahead
+# of its clock's mean at SS, one buffer a round. Hardened blocks' clock pins
+# are left out, since their views carry their own insertion.
+if {[info exists cts_port_early_ps]} {
+  set flops [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      dict set flops [get_full_name $pin] $pin
+    }
+  }
+  set port_flops [port_register_clock_pins $flops]
+  set delayed 0
+  for {set round 1} {$round <= 6} {incr round} {
+    sta::worst_slack_cmd max
+    set arrivals [dict create]
+    dict for {name pin} $port_flops {
+      set clock [get_full_name [lindex [get_property $pin clocks] 0]]
+      dict lappend arrivals $clock [list $name [dict get [clock_arrival_at $pin] ss]]
+    }
+    set early {}
+    dict for {clock entries} $arrivals {
+      set times [lmap entry $entries {lindex $entry 1}]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      foreach entry $entries {
+        if {$mean - [lindex $entry 1] > $cts_port_early_ps} {
+          lappend early [lindex $entry 0]
+        }
+      }
+    }
+    if {[llength $early] == 0} {
+      break
+    }
+    foreach name $early {
+      set iterm [sta::sta_to_db_pin [get_pins $name]]
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell [lindex $cts_buffers 0] -load_pins [get_pins $name] \
+        -buffer_name clkbuf_port_[incr delayed] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      [$iterm getNet] setSigType CLOCK
+    }
+    puts "cts: round $round delayed [llength $early] early port registers: [join $early {, }]"
+    estimate_parasitics -placement
+  }
+}
+
 refresh_budgets
 report_clock_arrival $build/4_cts_before_repair.clock
 

@@ -16,8 +16,21 @@ if {[info exists eco_repair] && [string is false -strict $eco_repair]} {
 source flow/common/setup.tcl
 
 # Apply the chosen swaps to the route
+# A block that sets eco_hold_margin_ps reads the timing here as well, from
+# the first session's parasitics, so that hold can be repaired with buffers
+# after the swaps.
 if {[info exists ::env(ECO_APPLY)]} {
-  read_db $build/5_route.odb
+  source flow/$::env(BLOCK)/clock.tcl
+  set eco_hold [info exists eco_hold_margin_ps]
+  if {$eco_hold} {
+    set flow_scan_free 1
+    set ::clock_tree_built 1
+    read_design $build/5_route.odb $sdc_func
+    apply_repair_limits
+    set_propagated_clock [all_clocks]
+  } else {
+    read_db $build/5_route.odb
+  }
   set block [ord::get_db_block]
   set swaps [open $build/5_3_eco.swaps]
   set count 0
@@ -36,6 +49,44 @@ if {[info exists ::env(ECO_APPLY)]} {
   }
   close $swaps
   puts "eco: $count threshold-voltage swaps applied to the routed wires"
+
+  # Repair hold with buffers
+  # The routed wires come from the first session's extraction; a new
+  # buffer's wires are estimated until the final stage extracts them. Only
+  # new and resized cells move in the legalization, and every net at a new
+  # or moved cell is routed again below. On route 5 hold at FF fell from
+  # -2.5 ps at global route to -9.9 ps on the extracted wires, at the PHY's
+  # transmit data and at scan inputs.
+  set reroute_nets [dict create]
+  if {$eco_hold} {
+    foreach corner {ss tt ff} {
+      read_spef -corner $corner $build/5_3_eco_before.spef
+    }
+    refresh_budgets
+    set places [dict create]
+    foreach inst [$block getInsts] {
+      dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    set masters [cell_masters 1]
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $eco_hold_margin_ps
+    legalize_repair $masters
+    set changed 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $places $name] && [dict get $places $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        continue
+      }
+      incr changed
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set reroute_nets [$net getName] $net
+        }
+      }
+    }
+    puts "eco: $changed cells added or moved by hold repair, [dict size $reroute_nets] nets to route again"
+  }
 
   # Take up the wires of the nets at the router's last markers
   # A block that sets eco_reroute_markers routes them again, with the rest
@@ -59,19 +110,29 @@ if {[info exists ::env(ECO_APPLY)]} {
       }
     }
     close $report
-    if {[dict size $marker_nets] > 0} {
-      set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+    puts "eco: [dict size $marker_nets] nets at the router's markers to route again"
+    set reroute_nets [dict merge $reroute_nets $marker_nets]
+  }
+
+  # Route the taken-up nets again
+  if {[dict size $reroute_nets] > 0} {
+    set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+    if {!$eco_hold} {
       global_route -start_incremental
-      dict for {name net} $marker_nets {
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-      global_route -end_incremental
-      puts "eco: [dict size $marker_nets] nets at the router's markers taken up"
-      detailed_route -output_drc $build/5_3_eco_drc.rpt -verbose 1 -droute_end_iter 10
-      check_antennas -report_file $build/5_3_eco_antennas.rpt
     }
+    dict for {name net} $reroute_nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    check_placement -verbose
+    global_connect
+    puts "eco: [dict size $reroute_nets] nets taken up"
+    detailed_route -output_drc $build/5_3_eco_drc.rpt -verbose 1 -droute_end_iter 10
+    check_antennas -report_file $build/5_3_eco_antennas.rpt
+  } elseif {$eco_hold} {
+    global_route -end_incremental
   }
   write_db $build/5_3_eco.odb
   exit

@@ -132,10 +132,37 @@ proc clock_arrival_at {pin} {
   return $times
 }
 
-# Clock insertion and spread at every register and at the port registers
+# Clock pins of the port registers
 # Port registers are those that an input reaches or that start a path to
-# an output. Macro clock pins are listed on their own, and the clock pins
-# of other hardened blocks in a group for each block and pin name.
+# an output, scan ports included, as sign-off counts them. The scan enable
+# is left out, since the flow times it as an input and it reaches every
+# flop.
+proc port_register_clock_pins {flops} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ne "scan_en"} {
+      lappend inputs $port
+    }
+  }
+  set port_flops [dict create]
+  foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+    if {[dict exists $flops [get_full_name $pin]]} {
+      dict set port_flops [get_full_name $pin] $pin
+    }
+  }
+  foreach pin [get_fanout -from $inputs -flat -endpoints_only] {
+    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock==1"] {
+      if {[dict exists $flops [get_full_name $clock_pin]]} {
+        dict set port_flops [get_full_name $clock_pin] $clock_pin
+      }
+    }
+  }
+  return $port_flops
+}
+
+# Clock insertion and spread at every register and at the port registers
+# Macro clock pins are listed on their own, and the clock pins of other
+# hardened blocks in a group for each block and pin name.
 proc report_clock_arrival {file} {
   global macro_masters
   sta::worst_slack_cmd max
@@ -159,33 +186,7 @@ proc report_clock_arrival {file} {
       }
     }
   }
-  # Leave the scan ports out
-  # The flow times the scan enable as an input, and it reaches every flop.
-  set inputs {}
-  foreach port [all_inputs -no_clocks] {
-    if {![string match scan_* [get_full_name $port]]} {
-      lappend inputs $port
-    }
-  }
-  set outputs {}
-  foreach port [all_outputs] {
-    if {![string match scan_* [get_full_name $port]]} {
-      lappend outputs $port
-    }
-  }
-  set port_flops [dict create]
-  foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
-    if {[dict exists $flops [get_full_name $pin]]} {
-      dict set port_flops [get_full_name $pin] $pin
-    }
-  }
-  foreach pin [get_fanout -from $inputs -flat -endpoints_only] {
-    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock==1"] {
-      if {[dict exists $flops [get_full_name $clock_pin]]} {
-        dict set port_flops [get_full_name $clock_pin] $clock_pin
-      }
-    }
-  }
+  set port_flops [port_register_clock_pins $flops]
 
   set channel [open $file w]
   puts $channel [format "%-14s %-6s %6s %8s %8s %8s %8s" group corner pins min mean max spread]

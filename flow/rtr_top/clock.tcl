@@ -6,8 +6,10 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_wire_layer M5
 
 # Sink clusters
+# On route 5 a leaf of 40 um read 60.5 ps of clock slew at TT at its far
+# register (apb_pslverr), against 60 ps, so leaves span 30 um at most.
 set cts_cluster_size 20
-set cts_cluster_diameter 40
+set cts_cluster_diameter 30
 
 # Clock gate and slice clusters
 # The tree builder clusters clock gates with the slices' clock pins, by
@@ -46,6 +48,13 @@ set cts_macro_early_pins {wclk {wen_in waddr_in wdata_in wmask_in}}
 # Receive data, 500 ps after rx_clk, still lands well inside the period.
 set cts_port_clock_pins {tx_clk rx_clk_p rx_clk_m}
 
+# Early port registers
+# On route 5 the last flop of scan chain 11, on a gated leaf, reached sign-off
+# 62 ps ahead of the core clock's mean over its 529 port registers, against
+# a limit of 44.4 ps. Port registers more than 30 ps early at the tree get
+# tree buffers on their clock pins.
+set cts_port_early_ps 30
+
 # Hold margin
 # Hold across the slice boundary can read a few ps worse in flat timing
 # across both levels than against the slice's views. Hold at FF also fell
@@ -58,3 +67,9 @@ set cts_hold_margin_ps 12
 # port unbuffered. It reaches every flop and the four slices, and the shift
 # mode times it there.
 set cts_held_inputs {scan_en}
+
+# Hold repair on the routed top
+# Hold at FF fell from -2.5 ps at global route to -9.9 ps on route 5's
+# extracted wires, so the repair stage adds hold buffers there with this
+# margin and routes their nets with the router's last markers.
+set eco_hold_margin_ps 5

@@ -434,8 +434,11 @@ foreach net {VDD VSS} {
 # slice shows only its straps on M3 to M6, so the top's router would take
 # those layers over the slices for itself. These obstructions hold M3 to M5
 # (clear of the pins along the edges) and the two M6 tracks that the slice
-# keeps, as a band from 0 to 0.096 um in each 0.192 um.
-set m6_band 0.096
+# keeps, each at the track's own width. On route 5 a single 0.096 um band
+# for both tracks read as wide metal, which asks for 0.072 um of spacing,
+# and the router left markers beside the free track.
+set m6_kept {0.0 0.064}
+set m6_width 0.032
 set m6_period 0.192
 set pin_clearance 0.5
 set reserved 0
@@ -447,23 +450,39 @@ foreach name [dict values $slices] {
       [expr {[$box xMin] + [dbu $pin_clearance]}] [expr {[$box yMin] + [dbu $pin_clearance]}] \
       [expr {[$box xMax] - [dbu $pin_clearance]}] [expr {[$box yMax] - [dbu $pin_clearance]}]
   }
-  set flipped [expr {[$inst getOrient] in {MX R180}}]
-  for {set offset 0} {$offset + [dbu $m6_band] <= [$box yMax] - [$box yMin]} {incr offset [dbu $m6_period]} {
-    set y [expr {$flipped ? [$box yMax] - $offset - [dbu $m6_band] : [$box yMin] + $offset}]
+
+  # Hold all of M6 over the south slices
+  # Mirrored in y, a slice's free tracks fall 8 nm off the top's M6 tracks
+  # while its pins stay on the M4 tracks, and no offset serves both, so a
+  # top wire there would break the spacing to the slice's own. Route 5 used
+  # no M6 over the slices but four short stubs at the edge of the west
+  # slices, two of them on such a track.
+  if {[$inst getOrient] in {MX R180}} {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
-      [$box xMin] $y [$box xMax] [expr {$y + [dbu $m6_band]}]
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     incr reserved
+    continue
+  }
+  for {set offset 0} {$offset + [dbu $m6_period] <= [$box yMax] - [$box yMin]} {incr offset [dbu $m6_period]} {
+    foreach track $m6_kept {
+      set y [expr {[$box yMin] + $offset + [dbu $track]}]
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
+        [$box xMin] $y [$box xMax] [expr {$y + [dbu $m6_width]}]
+      incr reserved
+    }
   }
 }
-puts "floorplan: M3 to M5 and $reserved M6 bands reserved over the slices"
+puts "floorplan: M3 to M5 and $reserved M6 obstructions reserved over the slices"
 
 # Place the bumps
 # Bumps are supply pins on the M9 strap of their rail. Each rail has one
-# every 50 um both ways, the two rails 25 um apart, and a denser row along
+# every 50 um both ways, the two rails 25 um apart, and a denser row across
 # the halo's south edge, each rail every 25 um, feeds the PHY's bus. None
-# stands over the PHY or its halo.
+# stands over the PHY. The dense row reaches 5 um into the halo, which
+# holds no cells but may carry metal; on route 5 it stood 1 um below the
+# halo and the PHY's pins read 2.06% of drop against 2%.
 set bump_length 8.0
-set dense_y [expr {[lindex $halo 1] - $bump_length / 2 - 1.0}]
+set dense_y [expr {[lindex $halo 1] + 1.0}]
 foreach net {VDD VSS} {
   set bterm [odb::dbBTerm_create [$block findNet $net] $net]
   $bterm setIoType INOUT
@@ -505,10 +524,15 @@ foreach {net first} {VDD 25.0 VSS 50.0} {
   }
 }
 set dense 0
+set sites 0
 for {set x [expr {[lindex $halo 0] + 6.25}]} {$x < [lindex $halo 2]} {set x [expr {$x + 12.5}]} {
-  incr dense [add_bump [expr {$dense % 2 ? "VSS" : "VDD"}] $x $dense_y]
+  incr dense [add_bump [expr {$sites % 2 ? "VSS" : "VDD"}] $x $dense_y]
+  incr sites
 }
 puts "floorplan: $bumps bumps at 50 um and $dense along the halo"
+if {$dense != $sites} {
+  error "floorplan: only $dense of $sites bumps along the halo found an M9 strap"
+}
 
 # Fence the allocator at the centre of the slices' loop pins
 # A slice's request reaches the allocator and every slice's grant returns

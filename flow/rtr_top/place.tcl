@@ -40,6 +40,21 @@ foreach slice [get_cells -filter "ref_name == rtr_slice" *] {
   }
 }
 
+# Buffer the slices' grant pins
+# The slice's view gives the grant pin a scalar setup time, taken with a
+# BUFx4 driving the pin. On route 5 the grant reached the pin with 212 ps of
+# slew at SS, and flat timing read the grant loop 43 ps worse than the view
+# did, most of it in the slice's input buffer. A buffer right at each grant
+# pin gives the pin the slew that the view assumes, and the long wire's
+# cost is then timed in the top.
+foreach slice [get_cells -filter "ref_name == rtr_slice" *] {
+  set pin [get_pins [get_full_name $slice]/xbar_grant]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell $loop_buffer \
+    -buffer_name loop_grant -net_name loop_grant_net \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
 # Legalize
 # Long-wire buffers on the PHY's nets can land deep in its halo, beyond the
 # placer's default window of 100 rows, so the window is widened.
