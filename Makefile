@@ -7,7 +7,7 @@ export THREADS
 .PHONY: all model slice-place slice-placed-views slice-final top-synth top-place top-final handoff signoff \
   signoff-slice signoff-top bench bench-top bench-slice \
   mutants early early-slice early-top check-floorplan check-floorplan-case reset-xcheck \
-  scan-shift own-checks own-checks-ci ci clean
+  scan-shift formal own-checks own-checks-ci ci clean
 
 all: top-final
 
@@ -103,10 +103,14 @@ own-checks: slice-final top-final
 own-checks-ci: slice-place
 	$(MAKE) -f flow/own_checks.mk slvt-share-slice utilization-slice slvt-share-case utilization-slice-case
 
+# Equivalence proofs of the two surviving control mutants, with a bad mutant each
+formal:
+	bash formal/run.sh
+
 # Continuous integration
 ci:
 	$(SIGNOFF) lock
-	$(MAKE) -j 5 bench mutants early check-floorplan check-floorplan-case reset-xcheck own-checks-ci
+	$(MAKE) -j 5 bench mutants early check-floorplan check-floorplan-case reset-xcheck own-checks-ci formal
 
 clean:
 	rm -rf build/*

@@ -1,0 +1,87 @@
+#!/usr/bin/env python3
+# Mutant copies for the formal checks
+
+import argparse
+import re
+import sys
+
+
+def fail(message):
+    sys.exit(f"mutate: {message}")
+
+
+def rename_module(text, name, new_name):
+    pattern = rf"^module {name}\b"
+    if len(re.findall(pattern, text, flags=re.M)) != 1:
+        fail(f"module {name} not found exactly once")
+    return re.sub(pattern, f"module {new_name}", text, flags=re.M)
+
+
+def replace_once(text, old, new):
+    if text.count(old) != 1:
+        fail(f"found {text.count(old)} copies of: {old.strip()}")
+    return text.replace(old, new)
+
+
+# Replace the pool_up term of one output and VC by a constant
+def pool_up(text, args):
+    old = "pool_up = pool_up || !below_private[o][v];"
+    new = (f"pool_up = ((o == {args.output}) && (v == {args.vc})) ? 1'b{args.value}"
+           " : (pool_up || !below_private[o][v]);")
+    return replace_once(text, old, new)
+
+
+# Give control_flip its own copy of the phase test, with phase held at a constant
+# The statement shares its if with crc_first, so it is moved into a second if that keeps
+# the original test of crc_first.
+def flip_phase(text, args):
+    lines = text.split("\n")
+    starts = [n for n, line in enumerate(lines) if line.strip() == "if (!phase) begin"]
+    found = []
+    for start in starts:
+        end = start + 1
+        while lines[end].strip() != "end":
+            end += 1
+        body = [n for n in range(start + 1, end) if lines[n].strip().startswith("control_flip <=")]
+        if body:
+            found.append((start, end, body[0]))
+    if len(found) != 1:
+        fail(f"found {len(found)} 'if (!phase)' blocks that assign control_flip")
+    start, end, statement = found[0]
+    indent = lines[start][:len(lines[start]) - len(lines[start].lstrip())]
+    moved = [f"{indent}if (!1'b{args.value}) begin", lines[statement], f"{indent}end"]
+    lines = lines[:statement] + lines[statement + 1:end + 1] + moved + lines[end + 1:]
+    return "\n".join(lines)
+
+
+# Hold phase at a constant in the header test
+def header_phase(text, args):
+    old = "assign header_valid = locked && !phase;"
+    new = f"assign header_valid = locked && !1'b{args.value};"
+    return replace_once(text, old, new)
+
+
+MUTATIONS = {
+    "pool_up": ("inner_alloc", pool_up),
+    "flip_phase": ("z_rx", flip_phase),
+    "header_phase": ("z_rx", header_phase),
+}
+
+parser = argparse.ArgumentParser()
+parser.add_argument("mutation", choices=sorted(MUTATIONS))
+parser.add_argument("source")
+parser.add_argument("target")
+parser.add_argument("--value", choices=["0", "1"], required=True)
+parser.add_argument("--output", type=int, default=0)
+parser.add_argument("--vc", type=int, default=0)
+args = parser.parse_args()
+
+module, change = MUTATIONS[args.mutation]
+with open(args.source) as source:
+    text = source.read()
+mutated = change(text, args)
+if mutated == text:
+    fail("the mutation changed nothing")
+mutated = rename_module(mutated, module, f"{module}_mutant")
+with open(args.target, "w") as target:
+    target.write(mutated)

@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# Formal checks of surviving mutants
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+export FORMAL_WORK=${FORMAL_WORK:-$PWD/build/formal}
+limit=${FORMAL_TIMEOUT:-1200}
+mkdir -p "$FORMAL_WORK/src"
+failed=0
+
+z_rx_sources="rtl/rtr_pkg.sv rtl/crc32_step.sv rtl/rtr_sync.sv rtl/gray_counter_sync.sv rtl/pulse_sync.sv
+  rtl/z_align.sv rtl/z_queue_reset.sv rtl/rtr_sram_128x64.sv rtl/z_rx.sv"
+
+# Write the mutants from the current RTL
+python3 formal/mutate.py pool_up rtl/inner_alloc.sv "$FORMAL_WORK/src/inner_alloc_pool_up.sv" \
+  --output 4 --vc 4 --value 1 || failed=1
+python3 formal/mutate.py pool_up rtl/inner_alloc.sv "$FORMAL_WORK/src/inner_alloc_expected_fail.sv" \
+  --output 4 --vc 0 --value 0 || failed=1
+python3 formal/mutate.py flip_phase rtl/z_rx.sv "$FORMAL_WORK/src/z_rx_control_flip.sv" --value 0 || failed=1
+python3 formal/mutate.py header_phase rtl/z_rx.sv "$FORMAL_WORK/src/z_rx_expected_fail.sv" --value 0 || failed=1
+
+# Write the state pairs from the current RTL
+python3 formal/state_pairs.py --top inner_alloc --output "$FORMAL_WORK/src/inner_alloc_pairs.svh" \
+  rtl/rtr_pkg.sv rtl/inner_alloc.sv || failed=1
+python3 formal/state_pairs.py --top z_rx --verilog formal/fakeregfile_128x64_free.v \
+  --output "$FORMAL_WORK/src/z_rx_control_flip_pairs.svh" --skip control_flip $z_rx_sources || failed=1
+python3 formal/state_pairs.py --top z_rx --verilog formal/fakeregfile_128x64_free.v \
+  --output "$FORMAL_WORK/src/z_rx_expected_fail_pairs.svh" $z_rx_sources || failed=1
+
+if [ $failed -ne 0 ]; then
+  echo "formal: FAIL, the mutants or state pairs could not be written"
+  exit 1
+fi
+
+# Run one task and compare its status with the expected one
+run_task() {
+  local design=$1 task=$2 expected=$3
+  local name=${design}_${task}
+  local log=$FORMAL_WORK/$name.log
+  echo "formal: $name running, expecting $expected, log in $log"
+  local start=$SECONDS
+  (cd formal && timeout "$limit" sby -f -j 2 -d "$FORMAL_WORK/$name" "$design.sby" "$task") > "$log" 2>&1
+  local status
+  status=$(cut -d ' ' -f 1 "$FORMAL_WORK/$name/status" 2>/dev/null || echo NONE)
+  grep -E "summary: (engine|successful|  failed)|DONE" "$log" | sed 's/^.*\] /  /'
+  if [ "$status" = "$expected" ]; then
+    echo "formal: $name $status as expected in $((SECONDS - start)) s"
+  else
+    echo "formal: $name MISS, status $status, expected $expected ($((SECONDS - start)) s)"
+    failed=1
+  fi
+}
+
+run_task inner_alloc pool_up PASS
+run_task inner_alloc expected_fail FAIL
+run_task z_rx control_flip PASS
+run_task z_rx expected_fail FAIL
+
+if [ $failed -ne 0 ]; then
+  echo "formal: FAIL"
+  exit 1
+fi
+echo "formal: PASS, both mutants proven equivalent and both bad mutants caught"
