@@ -30,7 +30,7 @@ foreach net_name {VDD VSS} {
   foreach mpin [[$master findMTerm $net_name] getMPins] {
     foreach geometry [$mpin getGeometry] {
       if {[[$geometry getTechLayer] getName] eq "M6"} {
-        lappend rows [expr {([$geometry yMin] + [$geometry yMax]) / 2}]
+        lappend rows [list [expr {([$geometry yMin] + [$geometry yMax]) / 2}] [$geometry xMin] [$geometry xMax]]
       }
     }
   }
@@ -51,15 +51,28 @@ foreach net_name {VDD VSS} {
   set columns [lsort -integer -unique $columns]
 
   # Print a point at each crossing, a line for each strap
+  # Straps over the macros span the macro only, so a column counts where
+  # it lies over the strap, and a point where two straps overlap counts once.
   puts "feed_points: $net_name [llength $rows] straps x [llength $columns] columns"
   set lines {}
-  foreach y [lsort -integer $rows] {
+  set count 0
+  set seen [dict create]
+  foreach row [lsort -integer -index 0 $rows] {
+    lassign $row y low high
     set points {}
     foreach x $columns {
+      if {$x < $low || $x > $high || [dict exists $seen $x $y]} {
+        continue
+      }
+      dict set seen $x $y 1
+      incr count
       lappend points [format {["M6", %.3f, %.3f]} [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     }
-    lappend lines [join $points ", "]
+    if {[llength $points] > 0} {
+      lappend lines [join $points ", "]
+    }
   }
+  puts "feed_points: $net_name $count points"
   puts $out "sources.$net_name = \[\n  [join $lines ",\n  "],\n\]"
 }
 close $out

@@ -185,7 +185,8 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_$vt -endcap_master TAPCEL
 
 # Build the power grid
 # Rails on M1 and M2, straps on M5, and the macros' M4 rails joined to the
-# M5 straps that cross them.
+# M5 straps that cross them. M5 repeats every 2.7 um, as at the top, so that
+# no cell is more than 1.35 um of M1 and M2 rail from a strap.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
@@ -193,7 +194,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo {2.0 2.0 2.0 2.0}
@@ -205,16 +206,23 @@ pdngen
 # 0.192 um group (VDD at 0.016, VSS at 0.080), so it covers none of the
 # top's tracks, and the top lands its M7 on it. No via rule of the kit
 # joins a 0.032 um M6 wire to a 0.12 um M5 strap, so pdngen can't; two cuts
-# of the kit's VIA56 are placed at each crossing instead.
+# of the kit's VIA56 are placed at each crossing instead. Each rail's
+# straps repeat every 2.688 um, which halves the run along M6 from a cell
+# row to the top's nearest M7 strap.
 set tech [ord::get_db_tech]
 set m5 [$tech findLayer M5]
 set m6 [$tech findLayer M6]
 set via [$tech findVia VIA56]
 set half_width [expr {round(0.016 * $dbu)}]
-set strap_pitch [expr {round(5.376 * $dbu)}]
+set strap_pitch [expr {round(2.688 * $dbu)}]
 set cut_offset [expr {round(0.029 * $dbu)}]
 set core [$block getCoreArea]
 set pins 0
+proc add_supply_pin {bterm layer x_low y_low x_high y_high} {
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer $x_low $y_low $x_high $y_high
+  $bpin setPlacementStatus FIRM
+}
 set supply_wires [dict create]
 foreach net_name {VDD VSS} track {0.016 0.080} type {POWER GROUND} {
   set net [$block findNet $net_name]
@@ -246,9 +254,7 @@ foreach net_name {VDD VSS} track {0.016 0.080} type {POWER GROUND} {
       odb::dbSBox_create $swire $via [expr {$x - $cut_offset}] $y STRIPE
       odb::dbSBox_create $swire $via [expr {$x + $cut_offset}] $y STRIPE
     }
-    set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin $m6 [$core xMin] [expr {$y - $half_width}] [$core xMax] [expr {$y + $half_width}]
-    $bpin setPlacementStatus FIRM
+    add_supply_pin $bterm $m6 [$core xMin] [expr {$y - $half_width}] [$core xMax] [expr {$y + $half_width}]
     incr pins
   }
 }
@@ -256,13 +262,16 @@ puts "floorplan: $pins M6 supply straps"
 
 # Mesh the macros' supply
 # The macros draw three quarters of the slice's power, and their only
-# supply pins are M4 rails, which the core grid's M5 straps met once or
-# twice a macro. Over each macro, single-track M5 straps on two of every
+# supply pins are M4 rails, which the core grid's M5 straps met a few
+# times a macro. Over each macro, single-track M5 straps on two of every
 # eight tracks (VDD, VSS, then six free) take each rail every 0.384 um, and
-# every M6 supply strap that crosses the macro joins the M5 straps of its
-# rail. The rest of the M5 tracks over the macros stay free for signals,
-# which cross the macros on no other layer. M5 keeps 0.5 um clear of the
-# macros' signal pin edges. The supply pins stay as they are.
+# single-track M6 straps on one kept track of every other 0.192 um group
+# (VDD at 0.016 in groups 0 mod 4, VSS at 0.080 in groups 2 mod 4) join
+# them. These M6 straps are supply pins too, so each M7 strap of the top
+# that crosses a macro feeds it every 0.768 um. Three quarters of the M5
+# and the kept M6 tracks over the macros stay free for signals, which cross
+# the macros on no other layer. M5 keeps 0.5 um clear of the macros' signal
+# pin edges.
 set via45 [$tech findVia VIA45]
 set m5_half [expr {round(0.012 * $dbu)}]
 set edge_keep [expr {round(0.5 * $dbu)}]
@@ -330,6 +339,29 @@ foreach name $macros {
     }
   }
 
+  # Add the M6 straps as pins, joined to every M5 strap of their net
+  set meshed [dict create VDD {} VSS {}]
+  set group_pitch [expr {round(0.192 * $dbu)}]
+  set group_first [expr {int(ceil(double([$box yMin]) / $group_pitch))}]
+  for {set group $group_first} {($group + 1) * $group_pitch <= [$box yMax]} {incr group} {
+    if {$group % 2} {
+      continue
+    }
+    set net_name [lindex {VDD VSS} [expr {$group % 4 / 2}]]
+    set y [expr {$group * $group_pitch + round([lindex {0.016 0.080} [expr {$group % 4 / 2}]] * $dbu)}]
+    set swire [dict get $supply_wires $net_name]
+    odb::dbSBox_create $swire $m6 [$box xMin] [expr {$y - $half_width}] [$box xMax] [expr {$y + $half_width}] STRIPE
+    add_supply_pin [$block findBTerm $net_name] $m6 [$box xMin] [expr {$y - $half_width}] [$box xMax] \
+      [expr {$y + $half_width}]
+    incr pins
+    incr mesh_straps
+    dict set meshed $net_name $y 1
+    foreach x [dict get $straps $net_name] {
+      odb::dbSBox_create $swire $via $x $y STRIPE
+      incr mesh_vias
+    }
+  }
+
   # Join the core grid's M6 straps over the macro to the new M5 straps
   foreach net_name {VDD VSS} {
     set swire [dict get $supply_wires $net_name]
@@ -338,7 +370,7 @@ foreach name $macros {
         continue
       }
       set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
-      if {$y < [$box yMin] || $y > [$box yMax]} {
+      if {$y < [$box yMin] || $y > [$box yMax] || [dict exists $meshed $net_name $y]} {
         continue
       }
       foreach x [dict get $straps $net_name] {
@@ -348,7 +380,7 @@ foreach name $macros {
     }
   }
 }
-puts "floorplan: $mesh_straps mesh straps and $mesh_vias vias over the macros"
+puts "floorplan: $mesh_straps mesh straps and $mesh_vias vias over the macros, $pins M6 supply pins in all"
 
 
 # Swap in scan flops
