@@ -27,6 +27,14 @@ are open or failing, and electrical failed only on its stale pending row.
 Flat timing across both levels misses by 63.7 ps of setup on the grant loop
 and 9.9 ps of hold. Every open item is listed in `signoff/pending`.
 
+The slice's grid was strengthened after routing 6 (commit 95be3a1). At
+placement, OpenROAD's own grid analysis reads a worst drop of 0.78% (VDD)
+and 0.92% (VSS) against 1.86% and 1.81% for the routing 6 grid on the same
+netlist, at its default activity. That change has not been routed or
+signed off, and its trial global route at placement reads 135 overflow
+against 2, so every slice and top figure below is still from the grid of
+routing 6.
+
 ## RTL freeze
 
 The RTL is frozen at commit 47dcba9. Its last change took the late grant
@@ -50,7 +58,7 @@ Figures name the run and the commit that made them. Runs are recorded in
 | Inner port throughput, sustained | ≥ 1.0 flit per cycle | 1.00 | slice sign-off bench, `runs/rtr_slice_route6.rst`, 34cb335 |
 | Z link throughput, 64 ns outside round trip | ≥ 0.5 flit per `z_tx_clk` cycle | 0.50 | same |
 | Inner port to port, uncontended | ≤ 10 cycles | 8 | same |
-| Mutants caught at the top, all modules / control | ≥ 85% / ≥ 70% | 100% / 90% (30 of 30, 18 of 20); the two control survivors, in `inner_alloc` and `z_rx`, are read as equivalent and not proved | `signoff run signoff/rtr_top.toml --only mutants` with the bench of 4bb9e5a |
+| Mutants caught at the top, all modules / control | ≥ 85% / ≥ 70% | 100% / 90% (30 of 30, 18 of 20); the two control survivors, in `inner_alloc` and `z_rx`, are proved equivalent by k-induction (`make formal`), the first under the assumption that no input requests the network port on VC 4, which is not proved | `signoff run signoff/rtr_top.toml --only mutants` with the bench of 4bb9e5a; proofs `make formal`, 4a43a1b |
 | Slice coverage, lines / branches | ≥ 90% | 100% / 100% | `runs/rtr_slice_route6.rst`, 34cb335 |
 | Slice cells (synthesis) | planned 20,000; at most 60,000 | 19,878 | same |
 | Slice utilization after placement | 54% | 54.1% (61.9% at sign-off) | same |
@@ -82,7 +90,8 @@ files rests on their typical-only view, so it is an estimate.
 
 The project needs the installed `signoff` command (the project's sign-off;
 only SIGNOFF PASS is signed off), OpenROAD, Yosys with `read_slang`,
-Verilator 5, Icarus Verilog, KLayout, and `rumur` for the Murphi models
+Verilator 5, Icarus Verilog, KLayout, SymbiYosys with Yices (`sby`, for
+`make formal`), and `rumur` for the Murphi models
 (`make model`, outside CI).
 
 One item rests on a limit of the command itself. Its static drop analysis
@@ -103,8 +112,8 @@ That runs `signoff run --only lock,design,bench` at both levels (with the
 goals on the bench figures at the top) and the mutants at the top, the
 slice's flow through placement with its placed views and its floorplan check
 (and the check's bad-input case), the top's synthesis, `signoff run --early`
-at both levels, the four-state reset check, and the slice's SLVT share and
-utilization checks with their bad inputs.
+at both levels, the four-state reset check, the slice's SLVT share and
+utilization checks with their bad inputs, and the mutant proofs.
 
 Other targets:
 
@@ -115,6 +124,7 @@ Other targets:
 | `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF and SDC of both levels, and the PHY's views |
 | `make signoff` | every level to GDS, `signoff run` at the slice and the top, and the own checks |
 | `make own-checks` | reset X check, scan shift simulation, SLVT share, utilization, channels, PHY halo, flat timing, the top's static drop with the slices' current spread, each with its bad input |
+| `make formal` | the equivalence proofs of the two surviving control mutants, each with a bad mutant that must fail |
 | `make model` | the Murphi models of the link protocol and the input buffer |
 
 `make signoff` has not yet run as one command. Its parts have: the slice's
