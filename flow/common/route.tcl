@@ -24,6 +24,15 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
 
+# Derate the upper layers by block
+# A block that sets route_layer_adjustment derates those layers by its
+# own figures in place of the stock one.
+if {[info exists route_layer_adjustment]} {
+  foreach {layer adjustment} $route_layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
 # Route globally
 # A block that sets route_congestion_iterations caps the router's extra
 # passes and keeps what overflow is left. The stage then stops after the

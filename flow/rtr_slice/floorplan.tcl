@@ -185,8 +185,11 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_$vt -endcap_master TAPCEL
 
 # Build the power grid
 # Rails on M1 and M2, straps on M5, and the macros' M4 rails joined to the
-# M5 straps that cross them. M5 repeats every 2.7 um, as at the top, so that
-# no cell is more than 1.35 um of M1 and M2 rail from a strap.
+# M5 straps that cross them. M5 repeats every 2.688 um, so that no cell is
+# more than 1.35 um of M1 and M2 rail from a strap. Each strap is a single
+# track, VDD and VSS on neighbouring tracks: the 0.12 um pairs took eight
+# M5 tracks and a column of wide vias on M3 each, and global route then
+# overflowed at the mouth of the channel between the macro columns.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
@@ -194,7 +197,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.024 -spacing 0.024 -pitch 2.688 -offset 0.3 -snap_to_grid
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo {2.0 2.0 2.0 2.0}
@@ -204,9 +207,8 @@ pdngen
 # Add M6 straps as the supply pins
 # Each strap is a single-track wire on one of the two kept tracks of a
 # 0.192 um group (VDD at 0.016, VSS at 0.080), so it covers none of the
-# top's tracks, and the top lands its M7 on it. No via rule of the kit
-# joins a 0.032 um M6 wire to a 0.12 um M5 strap, so pdngen can't; two cuts
-# of the kit's VIA56 are placed at each crossing instead. Each rail's
+# top's tracks, and the top lands its M7 on it. One cut of the kit's VIA56
+# is placed at each crossing with an M5 strap. Each rail's
 # straps repeat every 2.688 um, which halves the run along M6 from a cell
 # row to the top's nearest M7 strap.
 set tech [ord::get_db_tech]
@@ -215,7 +217,6 @@ set m6 [$tech findLayer M6]
 set via [$tech findVia VIA56]
 set half_width [expr {round(0.016 * $dbu)}]
 set strap_pitch [expr {round(2.688 * $dbu)}]
-set cut_offset [expr {round(0.029 * $dbu)}]
 set core [$block getCoreArea]
 set pins 0
 proc add_supply_pin {bterm layer x_low y_low x_high y_high} {
@@ -251,8 +252,7 @@ foreach net_name {VDD VSS} track {0.016 0.080} type {POWER GROUND} {
     }
     odb::dbSBox_create $swire $m6 [$core xMin] [expr {$y - $half_width}] [$core xMax] [expr {$y + $half_width}] STRIPE
     foreach x $crossings {
-      odb::dbSBox_create $swire $via [expr {$x - $cut_offset}] $y STRIPE
-      odb::dbSBox_create $swire $via [expr {$x + $cut_offset}] $y STRIPE
+      odb::dbSBox_create $swire $via $x $y STRIPE
     }
     add_supply_pin $bterm $m6 [$core xMin] [expr {$y - $half_width}] [$core xMax] [expr {$y + $half_width}]
     incr pins
@@ -265,13 +265,14 @@ puts "floorplan: $pins M6 supply straps"
 # supply pins are M4 rails, which the core grid's M5 straps met a few
 # times a macro. Over each macro, single-track M5 straps on two of every
 # eight tracks (VDD, VSS, then six free) take each rail every 0.384 um, and
-# single-track M6 straps on one kept track of every other 0.192 um group
-# (VDD at 0.016 in groups 0 mod 4, VSS at 0.080 in groups 2 mod 4) join
+# single-track M6 straps on one kept track of every fourth 0.192 um group
+# (VDD at 0.016 in groups 0 mod 8, VSS at 0.080 in groups 4 mod 8) join
 # them. These M6 straps are supply pins too, so each M7 strap of the top
-# that crosses a macro feeds it every 0.768 um. Three quarters of the M5
-# and the kept M6 tracks over the macros stay free for signals, which cross
-# the macros on no other layer. M5 keeps 0.5 um clear of the macros' signal
-# pin edges.
+# that crosses a macro feeds it every 1.536 um. Signals cross the macros on
+# M5 and M6 alone, so three quarters of the M5 tracks and seven eighths of
+# the kept M6 tracks there stay free. With a strap in every other group,
+# the nets that cross the macro columns overflowed M6 over them and turned
+# under them. M5 keeps 0.5 um clear of the macros' signal pin edges.
 set via45 [$tech findVia VIA45]
 set m5_half [expr {round(0.012 * $dbu)}]
 set edge_keep [expr {round(0.5 * $dbu)}]
@@ -297,11 +298,14 @@ foreach name $macros {
     }
   }
 
-  # Keep clear of the core grid's wide M5 straps over the macro
+  # Keep clear of the core grid's M5 straps over the macro
+  # They run the core's height, while other macros' mesh straps end at
+  # their own macro.
   set wide {}
   foreach net_name {VDD VSS} {
     foreach shape [[dict get $supply_wires $net_name] getWires] {
-      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M5" && [$shape getDX] > 2 * $m5_half \
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M5" \
+          && [$shape yMin] < [$box yMin] && [$shape yMax] > [$box yMax] \
           && [$shape xMax] > [$box xMin] && [$shape xMin] < [$box xMax]} {
         lappend wide [list [$shape xMin] [$shape xMax]]
       }
@@ -344,11 +348,11 @@ foreach name $macros {
   set group_pitch [expr {round(0.192 * $dbu)}]
   set group_first [expr {int(ceil(double([$box yMin]) / $group_pitch))}]
   for {set group $group_first} {($group + 1) * $group_pitch <= [$box yMax]} {incr group} {
-    if {$group % 2} {
+    if {$group % 4} {
       continue
     }
-    set net_name [lindex {VDD VSS} [expr {$group % 4 / 2}]]
-    set y [expr {$group * $group_pitch + round([lindex {0.016 0.080} [expr {$group % 4 / 2}]] * $dbu)}]
+    set net_name [lindex {VDD VSS} [expr {$group % 8 / 4}]]
+    set y [expr {$group * $group_pitch + round([lindex {0.016 0.080} [expr {$group % 8 / 4}]] * $dbu)}]
     set swire [dict get $supply_wires $net_name]
     odb::dbSBox_create $swire $m6 [$box xMin] [expr {$y - $half_width}] [$box xMax] [expr {$y + $half_width}] STRIPE
     add_supply_pin [$block findBTerm $net_name] $m6 [$box xMin] [expr {$y - $half_width}] [$box xMax] \

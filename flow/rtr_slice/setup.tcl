@@ -65,6 +65,14 @@ set place_fanout_trees {rst_n 20 BUFx6f_ASAP7_75t_L}
 set route_second_pass 1
 set route_locked_legalization 1
 
+# Over the macros M6 is the only horizontal layer, and their supply mesh
+# takes a quarter of its kept tracks there. With the stock derating, nets
+# that cross the macro columns turned under them, and global route left 83
+# overflow at the mouth of the channel between the columns (M2, M3 and
+# M5). M6 is the top layer, holds only kept tracks and no pins, and was 9%
+# used, so it is derated by 10%, and M5 by 15%.
+set route_layer_adjustment {M5 0.15 M6 0.10}
+
 # Extraction read setup 11 ps worse than global route on routing 5, with
 # the budgets read again, so the repairs there keep 10 ps in hand.
 set route_setup_margin_ps 10
