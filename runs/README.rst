@@ -252,3 +252,25 @@ stage that measures them.
      - 53,042 cells synthesised, 79,331 placed at sign-off, 60.3%
      - 34cb335
      - ``rtr_top_route5.rst``
+   * - slice routing 7
+     - slice
+     - GDS, full sign-off
+     - +2.3 (sign-off)
+     - 0
+     - +1.1 ps at FF
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 27,011 cells; drop 0.84% VDD, 0.70% VSS
+     - 72753f8 (RTL 47dcba9)
+     - ``rtr_slice_route7.rst``
+   * - slice routing 8
+     - slice
+     - GDS, full sign-off outside the record
+     - +5.4 (sign-off)
+     - 0
+     - +5.6 ps at FF
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 26,740 cells; drop 0.61% VDD, 0.58% VSS
+     - the commit of ``rtr_slice_route8.rst`` (RTL 47dcba9)
+     - ``rtr_slice_route8.rst``

@@ -198,6 +198,21 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.024 -spacing 0.024 -pitch 2.688 -offset 0.3 -snap_to_grid
+
+# Feed the rail ends beside the macro columns
+# Rows stop 2 um from each macro, and the rail ends there were fed from
+# one side only, up to 1.9 um from a strap: the slice's worst drop at
+# placement sat there. A strap pair just outside each side of the two
+# macro columns feeds them.
+set column_box [[$block findInst [lindex $macros 0]] getBBox]
+set column_pitch [expr {double([[[$block findInst [lindex $macros 1]] getBBox] xMin] - [$column_box xMin]) / $dbu}]
+set core_x [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set west_offset [expr {double([$column_box xMin]) / $dbu - 2.0 - 0.06 - 0.072 - $core_x}]
+set east_offset [expr {double([$column_box xMax]) / $dbu + 2.0 + 0.06 - $core_x}]
+foreach offset [list $west_offset $east_offset] {
+  add_pdn_stripe -grid core -layer M5 -width 0.024 -spacing 0.024 -pitch $column_pitch -offset $offset \
+    -number_of_straps 2 -snap_to_grid
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo {2.0 2.0 2.0 2.0}
