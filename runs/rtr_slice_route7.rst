@@ -53,7 +53,7 @@ Static drop                     0.84% on VDD, 0.70% on VSS (limit 0.5%)
 Clock                           265 ps mean insertion at SS, port skew
                                 40.7 ps (limit 44.4 ps), clock slew 25.9 ps
                                 at TT
-Bench, coverage, mutants        pass
+Bench, coverage, mutants        pass (15 runs); lines and branches 100%
 Gate simulation, equivalence    pass
 ==============================  ==============================================
 
@@ -106,5 +106,8 @@ columns.
 What was not checked
 --------------------
 
-The own checks (scan shift, SLVT share, utilization, four-state reset) were
-not run on this database. Flat timing waits for the top's route 6.
+On this layout, ``make -k -f flow/own_checks.mk slvt-share-slice
+utilization-slice scan-shift-slice reset-xcheck THREADS=2`` passed: 3.2%
+SLVT of 27,011 logic cells, 54.1% of the core after placement, a pattern
+through both scan chains, and no checked output unknown after reset. Flat
+timing waits for the top's route 6.

@@ -10,30 +10,29 @@ slice `rtr_slice`, hardened once and placed four times at the corners, and the
 top `rtr_top` with the crossbars, the Z links, the PHY black box and the APB
 registers.
 
-![Routed slice](runs/rtr_slice_route6.png)
+![Routed slice](runs/rtr_slice_route7.png)
 
 ![Routed top](runs/rtr_top_route5.png)
 
 The design is **not signed off**. Both levels have full-size RTL, testbench,
 constraints and a make-driven flow through clock tree, routing and GDS, and
 both have been built from their synthesis to GDS and through whole sign-off
-runs. The slice's latest run (routing 6) ends in SIGNOFF OPEN: setup misses
-by 2.8 ps on the grant and the static drop is open, and every other check
-passes. The top's latest run (route 5, on the routing 6 slice) ended in
-SIGNOFF FAIL: 10 router markers at the slices' edges, 20.8 ps of setup and
-9.9 ps of hold, two port registers over the skew limit, a slice abstract
-that changed after the top was placed, and the static drop (a `tool:` row)
-are open or failing, and electrical failed only on its stale pending row.
-Flat timing across both levels misses by 63.7 ps of setup on the grant loop
-and 9.9 ps of hold. Every open item is listed in `signoff/pending`.
+runs. The slice's latest recorded run (routing 7, commit 72753f8) ends in
+SIGNOFF OPEN: every check passes except the static drop, 0.84% against
+0.5% (2.36% on routing 6). Routing 8 (commit 90530f7, the current flow)
+adds straps beside the macro columns and reads 0.61% with every other check
+passing, in a sign-off outside the record; the 0.5% is missed after three
+grids, at the buffer macros, whose current leaves along single-track M6
+pins (`runs/rtr_slice_route8.rst`).
 
-The slice's grid was strengthened after routing 6 (commit 95be3a1). At
-placement, OpenROAD's own grid analysis reads a worst drop of 0.78% (VDD)
-and 0.92% (VSS) against 1.86% and 1.81% for the routing 6 grid on the same
-netlist, at its default activity. That change has not been routed or
-signed off, and its trial global route at placement reads 135 overflow
-against 2, so every slice and top figure below is still from the grid of
-routing 6.
+The top's latest run (route 5, on slice routing 6) ended in SIGNOFF FAIL:
+10 router markers at the slices' edges, 20.8 ps of setup and 9.9 ps of
+hold, two port registers over the skew limit, a slice abstract that changed
+after the top was placed, and the static drop (a `tool:` row) are open or
+failing. Flat timing across both levels misses by 63.7 ps of setup on the
+grant loop and 9.9 ps of hold. The top's route 6, on slice routing 7, with
+the flow changes made since route 5, is being built and has reached global
+route with no overflow. Every open item is listed in `signoff/pending`.
 
 ## RTL freeze
 
@@ -55,22 +54,22 @@ Figures name the run and the commit that made them. Runs are recorded in
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Inner port throughput, sustained | ≥ 1.0 flit per cycle | 1.00 | slice sign-off bench, `runs/rtr_slice_route6.rst`, 34cb335 |
+| Inner port throughput, sustained | ≥ 1.0 flit per cycle | 1.00 | slice sign-off bench, `runs/rtr_slice_route7.rst`, 72753f8 |
 | Z link throughput, 64 ns outside round trip | ≥ 0.5 flit per `z_tx_clk` cycle | 0.50 | same |
 | Inner port to port, uncontended | ≤ 10 cycles | 8 | same |
 | Mutants caught at the top, all modules / control | ≥ 85% / ≥ 70% | 100% / 90% (30 of 30, 18 of 20); the two control survivors, in `inner_alloc` and `z_rx`, are proved equivalent by k-induction (`make formal`), the first under the assumption that no input requests the network port on VC 4, which is not proved | `signoff run signoff/rtr_top.toml --only mutants` with the bench of 4bb9e5a; proofs `make formal`, 4a43a1b |
-| Slice coverage, lines / branches | ≥ 90% | 100% / 100% | `runs/rtr_slice_route6.rst`, 34cb335 |
+| Slice coverage, lines / branches | ≥ 90% | 100% / 100% | `runs/rtr_slice_route7.rst`, 72753f8 |
 | Slice cells (synthesis) | planned 20,000; at most 60,000 | 19,878 | same |
-| Slice utilization after placement | 54% | 54.1% (61.9% at sign-off) | same |
+| Slice utilization after placement | 54% | 54.1% (61.6% at sign-off); own check passes | same |
 | Slice outline | fixed since 643845f | 67.392 x 125.280 um, 8,443 um2 | same |
 | Slice channels, top | ≤ 12 um | 11.88 um between slices, 11.60 and 11.62 um to the halo | own check on the final top, `runs/rtr_top_route3.rst`, eaea56b |
-| Slice SLVT share | ≤ 28% | 3.6% (top 3.4%, route 3) | own check on the final databases, `runs/rtr_slice_route6.rst` and `runs/rtr_top_route3.rst`, 34cb335 and eaea56b |
-| Slice setup / hold slack, sign-off | ≥ 0 | −2.8 ps (SS), on the grant into the VC select's request registers / +3.6 ps (FF) | `runs/rtr_slice_route6.rst`, 34cb335 |
+| Slice SLVT share | ≤ 28% | 3.2% (top 3.4%, route 3) | own check on the final databases, `runs/rtr_slice_route7.rst` and `runs/rtr_top_route3.rst`, 72753f8 and eaea56b |
+| Slice setup / hold slack, sign-off | ≥ 0 | +2.3 ps (SS) / +1.1 ps (FF); routing 8: +5.4 / +5.6 ps | `runs/rtr_slice_route7.rst`, 72753f8; `runs/rtr_slice_route8.rst`, 90530f7 |
 | Slice slew | ≤ 320 ps | pass | same |
-| Slice static drop | ≤ 0.5% | 2.36% (VSS), 2.23% (VDD) | same |
-| Slice DRC, LVS, routing | clean | clean, 0 router violations | same |
-| Slice power (TT, workload) | none | 49.1 mW | same |
-| Slice clock skew / port skew, clock slew | port skew at most 5% of the period (44.4 ps), clock slew at most 60 ps | 76.5 ps / 41.9 ps, 27.3 ps at TT | same |
+| Slice static drop | ≤ 0.5% | 0.84% (VDD), 0.70% (VSS); routing 8: 0.61% (VDD), 0.58% (VSS) | same |
+| Slice DRC, LVS, routing | clean | clean, 0 router violations (both runs) | same |
+| Slice power (TT, workload) | none | 49.0 mW (routing 8: 48.9 mW) | same |
+| Slice port skew, clock slew | port skew at most 5% of the period (44.4 ps), clock slew at most 60 ps | 40.7 ps, 25.9 ps at TT; routing 8: 18.0 ps, 28.4 ps | same |
 | Top cells (synthesis) | at most 54,000 | 53,059 (sign-off counts 53,042) | `runs/rtr_top_route4.rst`, 74991b9 |
 | Top setup / hold at global route, overflow | ≥ 0, 0 | −5.4 ps (SS) / −2.5 ps (FF), 0 | `runs/rtr_top_route5.rst`, 34cb335 |
 | Top detailed route | 0 violations | 14 after 30 passes, 10 after the repair stage routed their nets again, at the slices' east edges | same |
