@@ -274,3 +274,14 @@ stage that measures them.
      - 26,740 cells; drop 0.61% VDD, 0.58% VSS
      - the commit of ``rtr_slice_route8.rst`` (RTL 47dcba9)
      - ``rtr_slice_route8.rst``
+   * - top route 6 (in progress)
+     - top
+     - detailed route, third pass
+     - +0.3 (global route, after repair)
+     - 0
+     - -2.8 ps at FF (global route)
+     - 0
+     - 7,789 router markers after the second pass
+     - 53,059 cells synthesised, 88,013 after the tree
+     - 72753f8 (slice routing 7)
+     - ``rtr_top_route6.rst``
