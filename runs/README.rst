@@ -276,12 +276,12 @@ stage that measures them.
      - ``rtr_slice_route8.rst``
    * - top route 6 (in progress)
      - top
-     - detailed route, third pass
-     - +0.3 (global route, after repair)
+     - repair stage on the detailed route
+     - -40.3 (extracted, after swaps)
+     - -75
+     - -4.0 ps at SS (extracted, before hold buffers)
      - 0
-     - -2.8 ps at FF (global route)
-     - 0
-     - 7,789 router markers after the second pass
+     - 2 router markers after the detailed route
      - 53,059 cells synthesised, 88,013 after the tree
      - 72753f8 (slice routing 7)
      - ``rtr_top_route6.rst``

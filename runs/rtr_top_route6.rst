@@ -11,9 +11,9 @@ It is the first run of the top flow changes made after route 5 (c4e47ca and
 registers that arrive early, hold buffers added on the extracted route in
 the repair stage, the M6 reservations over the slices at the kept tracks'
 own width, the moved bump row, and clock leaves of at most 40 um. This
-record holds the figures up to detailed routing. The run had not finished
-its detailed route when this record was written, and no sign-off has been
-run on it.
+record holds the figures through the detailed route and the repair stage's
+first, extracting session. The repair stage was still running when the
+record was written, and no sign-off has been run on it.
 
 Flow figures
 ------------
@@ -26,6 +26,8 @@ clock tree                             -12.9       -58.4
 global route, before repair            -54.8       n/a
 global route, after the first repair   -46.2       n/a
 global route, after both repairs       +0.3        -2.8
+extracted route, before the swaps      -42.8       -4.0 (SS)
+after 52 swaps, before hold buffers    -40.3       -4.0 (SS)
 =====================================  ==========  ==========
 
 Route 5 read -5.4 ps and -2.5 ps after both repairs at global route. Global
@@ -38,11 +40,24 @@ core). The worst setup path at global route is the reset input into its
 synchronizer (``core_rst_n`` to ``core_rst_sync_n``), and the worst hold
 path runs between APB read data registers.
 
-The detailed route's first pass left 34,185 markers and its second 7,789,
-each pass taking 20 to 35 minutes on 8 threads with a peak of 35 GB.
+The detailed route took 2 h 16 min on 8 threads, with a peak of 35.7 GB.
+Its first pass left 34,185 markers and its second 7,789, at 20 to 35
+minutes a pass. It ended with 2 markers, both on M6, where route 5 left 14
+after its 30 passes. Wire length is 897,086 um (M7 10,506 um), and antenna
+checking found no violation.
+
+On the extracted wires, setup reads -42.8 ps at SS. The worst path is the
+reset input ``core_rst_n`` into its synchronizer ``core_rst_sync_n``, which
+read +0.3 ps at global route, so the wire from the port reads about 43 ps
+longer after extraction. The grant loop, route 5's worst path, is not the
+worst here. Hold reads -4.0 ps at SS (``scan_in[15]`` into
+``apb_pslverr``) and -3.7 ps at FF. The repair stage chose 52 swaps and
+added or moved 30 cells for hold, and took up 61 nets (60 of them at the
+hold buffers and 1 at a router marker) to route again.
 
 What was not checked
 --------------------
 
-Detailed route, repair stage, final stage, sign-off, flat timing and the
-top's own checks had not run when this was written.
+The rest of the repair stage, the final stage, sign-off, flat timing and
+the top's own checks had not run when this was written, so route 5's
+figures stand in the README's table.

@@ -32,8 +32,10 @@ after the top was placed, and the static drop (a `tool:` row) are open or
 failing. Flat timing across both levels misses by 63.7 ps of setup on the
 grant loop and 9.9 ps of hold. The top's route 6, on slice routing 7, with
 the flow changes made since route 5, reached global route with no overflow,
-+0.3 ps of setup and -2.8 ps of hold, and was in detailed routing when this
-was written (`runs/rtr_top_route6.rst`); it has no sign-off yet. Every open item is listed in `signoff/pending`.
+and its detailed route left 2 markers (route 5: 14). On the extracted
+wires it reads -40.3 ps of setup, on the reset input into its
+synchronizer, and -4.0 ps of hold before the repair stage's hold buffers
+(`runs/rtr_top_route6.rst`). It has no sign-off yet. Every open item is listed in `signoff/pending`.
 
 ## RTL freeze
 
