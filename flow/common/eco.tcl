@@ -114,6 +114,36 @@ if {[info exists ::env(ECO_APPLY)]} {
     set reroute_nets [dict merge $reroute_nets $marker_nets]
   }
 
+  # Take up the nets at pins where an earlier attempt's router stopped
+  if {[file exists $build/5_3_eco.access_pins]} {
+    set channel [open $build/5_3_eco.access_pins]
+    foreach pin [split [read $channel] "\n"] {
+      if {[string trim $pin] eq ""} {
+        continue
+      }
+      set slash [string last / $pin]
+      set inst_name [string range $pin 0 [expr {$slash - 1}]]
+      set term_name [string range $pin [expr {$slash + 1}] end]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        error "eco: pin $pin without access point is not in the database"
+      }
+      set iterm [$inst findITerm $term_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: pin $pin without access point has no net"
+      }
+      set net [$iterm getNet]
+      if {![$net isSpecial]} {
+        dict set reroute_nets [$net getName] $net
+      }
+    }
+    close $channel
+    puts "eco: nets at pins without access point taken up as well, [dict size $reroute_nets] nets in all"
+  }
+
   # Route the taken-up nets again
   if {[dict size $reroute_nets] > 0} {
     set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
@@ -184,7 +214,40 @@ if {[info exists eco_repair] && $eco_repair eq "swap"} {
   close $swaps
   puts "eco: $count threshold-voltage swaps chosen on the extracted wires"
   report_timing_summary $build/5_3_eco.timing
-  exec env ECO_APPLY=1 openroad -no_init -threads $::env(THREADS) -exit flow/common/eco.tcl >@ stdout 2>@ stderr
+
+  # Apply them in a session of its own, again if its detailed route stops
+  # The router can stop with DRT-1231 on a pin without an access point, on
+  # a net that the repair did not touch: route 6's repair stage stopped so
+  # at a scan input of the PHY's transmit data register. The nets at those
+  # pins are then taken up as well and the session runs again, at most
+  # three times; any other failure ends the stage.
+  set access_file $build/5_3_eco.access_pins
+  file delete -force $access_file
+  for {set attempt 1} {1} {incr attempt} {
+    set apply_log $build/5_3_eco_apply$attempt.log
+    set failed [catch {exec env ECO_APPLY=1 openroad -no_init -threads $::env(THREADS) -exit \
+      flow/common/eco.tcl > $apply_log 2>@1} message]
+    set channel [open $apply_log]
+    set text [read $channel]
+    close $channel
+    puts -nonewline $text
+    if {!$failed} {
+      break
+    }
+    set pins {}
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      lappend pins $pin
+    }
+    if {[llength $pins] == 0 || $attempt >= 3} {
+      error "eco: the session applying the repair failed (attempt $attempt): $message"
+    }
+    set channel [open $access_file a]
+    foreach pin $pins {
+      puts $channel $pin
+    }
+    close $channel
+    puts "eco: attempt $attempt stopped at [llength $pins] pins without access point: $pins"
+  }
   exit
 }
 
