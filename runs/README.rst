@@ -274,9 +274,9 @@ stage that measures them.
      - 26,740 cells; drop 0.61% VDD, 0.58% VSS
      - the commit of ``rtr_slice_route8.rst`` (RTL 47dcba9)
      - ``rtr_slice_route8.rst``
-   * - top route 6 (in progress)
+   * - top route 6 (stopped in the repair stage)
      - top
-     - repair stage on the detailed route
+     - repair stage stopped (DRT-1231); no sign-off
      - -40.3 (extracted, after swaps)
      - -75
      - -4.0 ps at SS (extracted, before hold buffers)

@@ -33,9 +33,10 @@ failing. Flat timing across both levels misses by 63.7 ps of setup on the
 grant loop and 9.9 ps of hold. The top's route 6, on slice routing 7, with
 the flow changes made since route 5, reached global route with no overflow,
 and its detailed route left 2 markers (route 5: 14). On the extracted
-wires it reads -40.3 ps of setup, on the reset input into its
-synchronizer, and -4.0 ps of hold before the repair stage's hold buffers
-(`runs/rtr_top_route6.rst`). It has no sign-off yet. Every open item is listed in `signoff/pending`.
+wires it reads -40.3 ps of setup, on the grant loop from `u_slice_ym` to
+`u_slice_yp`, and -4.0 ps of hold before the repair stage's hold buffers.
+Its repair stage stopped with a router error (DRT-1231), so it has no
+sign-off (`runs/rtr_top_route6.rst`). Every open item is listed in `signoff/pending`.
 
 ## RTL freeze
 
