@@ -61,10 +61,58 @@ def header_phase(text, args):
     return replace_once(text, old, new)
 
 
+# Hold the class-2 test of the inner class rule at a constant
+def class_two(text, args):
+    old = "assign class_illegal = in_class == 2'd2 ||"
+    new = f"assign class_illegal = 1'b{args.value} ||"
+    return replace_once(text, old, new)
+
+
+# Set the low class bit of a flit landing at the network port from Z
+def landing_class(text, args):
+    old = "out_vc = {2'd3, 1'b0};"
+    new = f"out_vc = {{1'b1, 1'b{args.value}, 1'b0}};"
+    return replace_once(text, old, new)
+
+
+# Hold the discard term of the buffer write at a constant
+def write_discard(text, args):
+    old = "assign write = live & ~arrival_crc_error & ~arrival_discard & fits;"
+    new = f"assign write = live & ~arrival_crc_error & 1'b{args.value} & fits;"
+    return replace_once(text, old, new)
+
+
+# Hold the second-entry test of the requested VC at a constant
+def second_valid(text, args):
+    old = "| (next_valid & request_onehot);"
+    new = f"| ({{NUM_VCS{{1'b{args.value}}}}} & request_onehot);"
+    return replace_once(text, old, new)
+
+
+# Hold the pool test of the buffer write at a constant
+def pool_grow(text, args):
+    old = "assign pool_add = write && arrival_above_private &&"
+    new = f"assign pool_add = write && 1'b{args.value} &&"
+    return replace_once(text, old, new)
+
+
+# Hold the return of a popped slot to the free map at a constant
+def slot_return(text, args):
+    old = "if (commit && !recycle) begin"
+    new = f"if (commit && !recycle && 1'b{args.value}) begin"
+    return replace_once(text, old, new)
+
+
 MUTATIONS = {
     "pool_up": ("inner_alloc", pool_up),
     "flip_phase": ("z_rx", flip_phase),
     "header_phase": ("z_rx", header_phase),
+    "class_two": ("route_compute", class_two),
+    "landing_class": ("outer_route", landing_class),
+    "write_discard": ("input_buffer", write_discard),
+    "pool_grow": ("input_buffer", pool_grow),
+    "slot_return": ("input_buffer", slot_return),
+    "second_valid": ("vc_select", second_valid),
 }
 
 parser = argparse.ArgumentParser()
@@ -74,6 +122,7 @@ parser.add_argument("target")
 parser.add_argument("--value", choices=["0", "1"], required=True)
 parser.add_argument("--output", type=int, default=0)
 parser.add_argument("--vc", type=int, default=0)
+parser.add_argument("--name", help="module name of the copy, by default the original name with _mutant")
 args = parser.parse_args()
 
 module, change = MUTATIONS[args.mutation]
@@ -82,6 +131,6 @@ with open(args.source) as source:
 mutated = change(text, args)
 if mutated == text:
     fail("the mutation changed nothing")
-mutated = rename_module(mutated, module, f"{module}_mutant")
+mutated = rename_module(mutated, module, args.name or f"{module}_mutant")
 with open(args.target, "w") as target:
     target.write(mutated)

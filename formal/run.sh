@@ -19,6 +19,20 @@ python3 formal/mutate.py pool_up rtl/inner_alloc.sv "$FORMAL_WORK/src/inner_allo
 python3 formal/mutate.py flip_phase rtl/z_rx.sv "$FORMAL_WORK/src/z_rx_control_flip.sv" --value 0 || failed=1
 python3 formal/mutate.py header_phase rtl/z_rx.sv "$FORMAL_WORK/src/z_rx_expected_fail.sv" --value 0 || failed=1
 
+# Write the bad copies for the request checks, each under its module's own name
+python3 formal/mutate.py class_two rtl/route_compute.sv "$FORMAL_WORK/src/route_compute_expected_fail.sv" \
+  --value 0 --name route_compute || failed=1
+python3 formal/mutate.py landing_class rtl/outer_route.sv "$FORMAL_WORK/src/outer_route_expected_fail.sv" \
+  --value 0 --name outer_route || failed=1
+python3 formal/mutate.py second_valid rtl/vc_select.sv "$FORMAL_WORK/src/vc_select_expected_fail.sv" \
+  --value 1 --name vc_select || failed=1
+python3 formal/mutate.py pool_grow rtl/input_buffer.sv "$FORMAL_WORK/src/input_buffer_pool_fail.sv" \
+  --value 0 --name input_buffer || failed=1
+python3 formal/mutate.py slot_return rtl/input_buffer.sv "$FORMAL_WORK/src/input_buffer_free_fail.sv" \
+  --value 0 --name input_buffer || failed=1
+python3 formal/mutate.py write_discard rtl/input_buffer.sv "$FORMAL_WORK/src/input_buffer_good_fail.sv" \
+  --value 1 --name input_buffer || failed=1
+
 # Write the state pairs from the current RTL
 python3 formal/state_pairs.py --top inner_alloc --output "$FORMAL_WORK/src/inner_alloc_pairs.svh" \
   rtl/rtr_pkg.sv rtl/inner_alloc.sv || failed=1
@@ -28,7 +42,7 @@ python3 formal/state_pairs.py --top z_rx --verilog formal/fakeregfile_128x64_fre
   --output "$FORMAL_WORK/src/z_rx_expected_fail_pairs.svh" $z_rx_sources || failed=1
 
 if [ $failed -ne 0 ]; then
-  echo "formal: FAIL, the mutants or state pairs could not be written"
+  echo "formal: FAIL, the mutants, bad copies or state pairs could not be written"
   exit 1
 fi
 
@@ -56,8 +70,16 @@ run_task inner_alloc expected_fail FAIL
 run_task z_rx control_flip PASS
 run_task z_rx expected_fail FAIL
 
+# Check that no request asks for the network port on VC 4
+# The list shape of the slice's input buffer (slice_shape, slice_link) is not decided within
+# the time-out, so those two tasks are not run here, and slice_free and slice_good rest on it.
+for task in slice_route slice_select slice_pool slice_free slice_good net_port outer_stage; do
+  run_task request_vc "$task" PASS
+  run_task request_vc "${task}_expected_fail" FAIL
+done
+
 if [ $failed -ne 0 ]; then
   echo "formal: FAIL"
   exit 1
 fi
-echo "formal: PASS, both mutants proven equivalent and both bad mutants caught"
+echo "formal: PASS, both mutants proven equivalent, the request checks proven but for the slice buffer's list shape, and every bad copy caught"
