@@ -265,14 +265,14 @@ stage that measures them.
      - ``rtr_slice_route7.rst``
    * - slice routing 8
      - slice
-     - GDS, full sign-off outside the record
+     - GDS, full sign-off, recorded (SIGNOFF OPEN, ir)
      - +5.4 (sign-off)
      - 0
      - +5.6 ps at FF
      - 0
      - 0 router markers; DRC and LVS pass
      - 26,740 cells; drop 0.61% VDD, 0.58% VSS
-     - the commit of ``rtr_slice_route8.rst`` (RTL 47dcba9)
+     - 90530f7 (RTL 47dcba9)
      - ``rtr_slice_route8.rst``
    * - top route 6 (stopped in the repair stage)
      - top

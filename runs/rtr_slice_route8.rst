@@ -9,9 +9,17 @@ rail-end straps below), in a second work tree::
 
 and ran the whole sign-off into a folder of its own with ``signoff run
 signoff/rtr_slice.toml -j 2 --out DIR``, with the bench of 4bb9e5a and the
-feed points of routing 7, which this grid shares. Its figures are not in
-``runs/signoff.csv``, and the top has not been built on it: the top's
-route 6 uses routing 7's views.
+feed points of routing 7, which this grid shares.
+
+The same build folder was then taken into the main work tree, where
+every stage's content stamp matched the flow of 90530f7, so no stage ran
+again, and the whole sign-off was run there once more and recorded in
+``runs/signoff.csv``::
+
+  signoff run signoff/rtr_slice.toml -j 2 --record
+
+That run ended in SIGNOFF OPEN: 26 checks pass and only ir is open, with
+the figures below. The top's route 7 is built on these views.
 
 .. image:: rtr_slice_route8.png
 
@@ -27,10 +35,11 @@ left no overflow after 91 of its extra passes.
 Results
 -------
 
-The sign-off failed only on the pending row for setup, which this run's
-pending list still held and which no longer matches a failure; ir is open
-and every other check passes. Slack, with that row set aside, passes at
-every mode and corner.
+The first sign-off failed only on the pending row for setup, which that
+work tree's pending list still held and which no longer matched a failure;
+ir was open and every other check passed. The recorded run, with the
+current pending list, ended in SIGNOFF OPEN with the same figures
+(setup +5.4 ps, hold +5.6 ps, 26 checks passing, ir open).
 
 ==============================  ==============================================
 Placed cells                    26,740 at sign-off (61.4%)
@@ -74,5 +83,10 @@ dense as global route allows over the macros (routing 7).
 What was not checked
 --------------------
 
-The own checks were not run on this database, and no top has been built on
-its views.
+The own checks that need only the slice were run on this database in the
+main work tree (``make -f flow/own_checks.mk scan-shift-slice
+slvt-share-slice utilization-slice reset-xcheck``), and pass: both scan
+chains shift, SLVT 3.0% of 26,740 logic cells, utilization 54.1% of the
+core (placed database), and the reset X check passes at both levels (RTL).
+The top's route 7 is the first top built on these views; its record
+holds what was run on it.

@@ -10,20 +10,18 @@ slice `rtr_slice`, hardened once and placed four times at the corners, and the
 top `rtr_top` with the crossbars, the Z links, the PHY black box and the APB
 registers.
 
-![Routed slice](runs/rtr_slice_route7.png)
+![Routed slice](runs/rtr_slice_route8.png)
 
 ![Routed top](runs/rtr_top_route5.png)
 
 The design is **not signed off**. Both levels have full-size RTL, testbench,
 constraints and a make-driven flow through clock tree, routing and GDS, and
 both have been built from their synthesis to GDS and through whole sign-off
-runs. The slice's latest recorded run (routing 7, commit 72753f8) ends in
-SIGNOFF OPEN: every check passes except the static drop, 0.84% against
-0.5% (2.36% on routing 6). Routing 8 (commit 90530f7, the current flow)
-adds straps beside the macro columns and reads 0.61% with every other check
-passing, in a sign-off outside the record; the 0.5% is missed after three
-grids, at the buffer macros, whose current leaves along single-track M6
-pins (`runs/rtr_slice_route8.rst`).
+runs. The slice's latest recorded run (routing 8, the flow of commit
+90530f7) ends in SIGNOFF OPEN: every check passes except the static drop,
+0.61% (VDD) and 0.58% (VSS) against 0.5% (routing 7: 0.84%; routing 6:
+2.36%). The 0.5% is missed after three grids, at the buffer macros, whose
+current leaves along single-track M6 pins (`runs/rtr_slice_route8.rst`).
 
 The top's latest run (route 5, on slice routing 6) ended in SIGNOFF FAIL:
 10 router markers at the slices' edges, 20.8 ps of setup and 9.9 ps of
@@ -58,22 +56,22 @@ Figures name the run and the commit that made them. Runs are recorded in
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Inner port throughput, sustained | ≥ 1.0 flit per cycle | 1.00 | slice sign-off bench, `runs/rtr_slice_route7.rst`, 72753f8 |
+| Inner port throughput, sustained | ≥ 1.0 flit per cycle | 1.00 | slice sign-off bench, `runs/rtr_slice_route8.rst`, flow 90530f7 |
 | Z link throughput, 64 ns outside round trip | ≥ 0.5 flit per `z_tx_clk` cycle | 0.50 | same |
 | Inner port to port, uncontended | ≤ 10 cycles | 8 | same |
 | Mutants caught at the top, all modules / control | ≥ 85% / ≥ 70% | 100% / 90% (30 of 30, 18 of 20); the two control survivors, in `inner_alloc` and `z_rx`, are proved equivalent by k-induction (`make formal`), the first under the assumption that no input requests the network port on VC 4. `make formal` proves that assumption for the network port and the outer stage, and for the four slices only given the input buffer's list shape, whose two checks were undecided after 2,700 s and are not run, so the assumption is not fully proved | `signoff run signoff/rtr_top.toml --only mutants` with the bench of 4bb9e5a; proofs `make formal`, 4a43a1b; request checks `make formal` (about 5 minutes on a clean clone), the commit that adds `formal/request_vc.sby` |
-| Slice coverage, lines / branches | ≥ 90% | 100% / 100% | `runs/rtr_slice_route7.rst`, 72753f8 |
+| Slice coverage, lines / branches | ≥ 90% | 100% / 100% | recorded sign-off of routing 8, `runs/rtr_slice_route8.rst`, flow 90530f7 |
 | Slice cells (synthesis) | planned 20,000; at most 60,000 | 19,878 | same |
-| Slice utilization after placement | 54% | 54.1% (61.6% at sign-off); own check passes | same |
+| Slice utilization after placement | 54% | 54.1% (61.4% at sign-off); own check passes | same |
 | Slice outline | fixed since 643845f | 67.392 x 125.280 um, 8,443 um2 | same |
 | Slice channels, top | ≤ 12 um | 11.88 um between slices, 11.60 and 11.62 um to the halo | own check on the final top, `runs/rtr_top_route3.rst`, eaea56b |
-| Slice SLVT share | ≤ 28% | 3.2% (top 3.4%, route 3) | own check on the final databases, `runs/rtr_slice_route7.rst` and `runs/rtr_top_route3.rst`, 72753f8 and eaea56b |
-| Slice setup / hold slack, sign-off | ≥ 0 | +2.3 ps (SS) / +1.1 ps (FF); routing 8: +5.4 / +5.6 ps | `runs/rtr_slice_route7.rst`, 72753f8; `runs/rtr_slice_route8.rst`, 90530f7 |
+| Slice SLVT share | ≤ 28% | 3.0% (top 3.4%, route 3) | own check on the final databases, `runs/rtr_slice_route8.rst`, flow 90530f7, and `runs/rtr_top_route3.rst`, eaea56b |
+| Slice setup / hold slack, sign-off | ≥ 0 | +5.4 ps (SS) / +5.6 ps (FF); routing 7: +2.3 / +1.1 ps | `runs/rtr_slice_route8.rst`, flow 90530f7; `runs/rtr_slice_route7.rst`, 72753f8 |
 | Slice slew | ≤ 320 ps | pass | same |
-| Slice static drop | ≤ 0.5% | 0.84% (VDD), 0.70% (VSS); routing 8: 0.61% (VDD), 0.58% (VSS) | same |
+| Slice static drop | ≤ 0.5% | 0.61% (VDD), 0.58% (VSS); routing 7: 0.84% (VDD), 0.70% (VSS) | same |
 | Slice DRC, LVS, routing | clean | clean, 0 router violations (both runs) | same |
-| Slice power (TT, workload) | none | 49.0 mW (routing 8: 48.9 mW) | same |
-| Slice port skew, clock slew | port skew at most 5% of the period (44.4 ps), clock slew at most 60 ps | 40.7 ps, 25.9 ps at TT; routing 8: 18.0 ps, 28.4 ps | same |
+| Slice power (TT, workload) | none | 48.9 mW (routing 7: 49.0 mW) | same |
+| Slice port skew, clock slew | port skew at most 5% of the period (44.4 ps), clock slew at most 60 ps | 18.0 ps, 28.4 ps at TT; routing 7: 40.7 ps, 25.9 ps | same |
 | Top cells (synthesis) | at most 54,000 | 53,059 (sign-off counts 53,042) | `runs/rtr_top_route4.rst`, 74991b9 |
 | Top setup / hold at global route, overflow | ≥ 0, 0 | −5.4 ps (SS) / −2.5 ps (FF), 0 | `runs/rtr_top_route5.rst`, 34cb335 |
 | Top detailed route | 0 violations | 14 after 30 passes, 10 after the repair stage routed their nets again, at the slices' east edges | same |
