@@ -21,7 +21,8 @@ source flow/common/setup.tcl
 # after the swaps.
 if {[info exists ::env(ECO_APPLY)]} {
   source flow/$::env(BLOCK)/clock.tcl
-  set eco_hold [info exists eco_hold_margin_ps]
+  set swaps_only [info exists ::env(ECO_SWAPS_ONLY)]
+  set eco_hold [expr {[info exists eco_hold_margin_ps] && !$swaps_only}]
   if {$eco_hold} {
     set flow_scan_free 1
     set ::clock_tree_built 1
@@ -91,7 +92,7 @@ if {[info exists ::env(ECO_APPLY)]} {
   # Take up the wires of the nets at the router's last markers
   # A block that sets eco_reroute_markers routes them again, with the rest
   # of the wiring in place.
-  if {[info exists eco_reroute_markers] && $eco_reroute_markers} {
+  if {!$swaps_only && [info exists eco_reroute_markers] && $eco_reroute_markers} {
     set marker_nets [dict create]
     set report [open $build/5_route_drc.rpt]
     foreach line [split [read $report] "\n"] {
@@ -115,7 +116,7 @@ if {[info exists ::env(ECO_APPLY)]} {
   }
 
   # Take up the nets at pins where an earlier attempt's router stopped
-  if {[file exists $build/5_3_eco.access_pins]} {
+  if {!$swaps_only && [file exists $build/5_3_eco.access_pins]} {
     set channel [open $build/5_3_eco.access_pins]
     foreach pin [split [read $channel] "\n"] {
       if {[string trim $pin] eq ""} {
@@ -219,8 +220,12 @@ if {[info exists eco_repair] && $eco_repair eq "swap"} {
   # The router can stop with DRT-1231 on a pin without an access point, on
   # a net that the repair did not touch: route 6's repair stage stopped so
   # at a scan input of the PHY's transmit data register. The nets at those
-  # pins are then taken up as well and the session runs again, at most
-  # three times; any other failure ends the stage.
+  # pins are then taken up as well and the session runs again. On route 7
+  # each of two attempts stopped so at a new scan pin, 10 and 35 minutes
+  # into its detailed route, so after the second the swaps are applied
+  # alone, in a session without hold buffers, marker nets or detailed
+  # route, and the stage says so; hold and the markers are then left to
+  # sign-off. Any other failure ends the stage.
   set access_file $build/5_3_eco.access_pins
   file delete -force $access_file
   for {set attempt 1} {1} {incr attempt} {
@@ -238,8 +243,15 @@ if {[info exists eco_repair] && $eco_repair eq "swap"} {
     foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
       lappend pins $pin
     }
-    if {[llength $pins] == 0 || $attempt >= 3} {
+    if {[llength $pins] == 0} {
       error "eco: the session applying the repair failed (attempt $attempt): $message"
+    }
+    if {$attempt >= 2} {
+      puts "eco: attempt $attempt stopped at [llength $pins] pins without access point: $pins"
+      puts "eco: FALLBACK, the swaps are applied alone, without hold buffers or marker nets routed again"
+      exec env ECO_APPLY=1 ECO_SWAPS_ONLY=1 openroad -no_init -threads $::env(THREADS) -exit \
+        flow/common/eco.tcl >@ stdout 2>@ stderr
+      break
     }
     set channel [open $access_file a]
     foreach pin $pins {
