@@ -285,3 +285,14 @@ stage that measures them.
      - 53,059 cells synthesised, 88,013 after the tree
      - 72753f8 (slice routing 7)
      - ``rtr_top_route6.rst``
+   * - top route 7
+     - top
+     - GDS, full sign-off, recorded (SIGNOFF FAIL on a stale pending row; slack, clocks, routing, ir open)
+     - -34.6 (sign-off)
+     - -34.6
+     - -2.2 ps at FF
+     - 0
+     - 2 router markers; DRC and LVS pass
+     - 53,042 cells synthesised, 80,976 at sign-off
+     - 43eead7 (slice routing 8, RTL 47dcba9)
+     - ``rtr_top_route7.rst``

@@ -1,5 +1,5 @@
 Top route 6 (stopped in the repair stage)
-========================================
+=========================================
 
 This run rebuilds the top from its synthesis with the RTL of 47dcba9 and
 the flow of 72753f8, on slice routing 7's views and GDS::

@@ -12,7 +12,7 @@ registers.
 
 ![Routed slice](runs/rtr_slice_route8.png)
 
-![Routed top](runs/rtr_top_route5.png)
+![Routed top](runs/rtr_top_route7.png)
 
 The design is **not signed off**. Both levels have full-size RTL, testbench,
 constraints and a make-driven flow through clock tree, routing and GDS, and
@@ -23,18 +23,19 @@ runs. The slice's latest recorded run (routing 8, the flow of commit
 2.36%). The 0.5% is missed after three grids, at the buffer macros, whose
 current leaves along single-track M6 pins (`runs/rtr_slice_route8.rst`).
 
-The top's latest run (route 5, on slice routing 6) ended in SIGNOFF FAIL:
-10 router markers at the slices' edges, 20.8 ps of setup and 9.9 ps of
-hold, two port registers over the skew limit, a slice abstract that changed
-after the top was placed, and the static drop (a `tool:` row) are open or
-failing. Flat timing across both levels misses by 63.7 ps of setup on the
-grant loop and 9.9 ps of hold. The top's route 6, on slice routing 7, with
-the flow changes made since route 5, reached global route with no overflow,
-and its detailed route left 2 markers (route 5: 14). On the extracted
-wires it reads -40.3 ps of setup, on the grant loop from `u_slice_ym` to
-`u_slice_yp`, and -4.0 ps of hold before the repair stage's hold buffers.
-Its repair stage stopped with a router error (DRT-1231), so it has no
-sign-off (`runs/rtr_top_route6.rst`). Every open item is listed in `signoff/pending`.
+The top's latest run (route 7, on slice routing 8, flow of 43eead7)
+ended in SIGNOFF FAIL, only because a pending row for a
+slice abstract that no longer changes had stayed in; that row is now
+removed, and what remains is open: one setup endpoint at -34.6 ps (the
+network port's head clock gate enable, reached from the grant logic), one
+hold endpoint at -2.2 ps, 2 router markers on one net at a slice's edge,
+port skew of 59.8 ps against 44.4 ps and clock slew of 80.5 ps against
+60 ps, and the static drop (a `tool:` row, 2.62%; the own check reads
+2.23% at a Z queue). The grant loop between slices meets timing against
+the slice's views and reads -21.9 ps in flat timing. The repair stage's
+router stopped twice with DRT-1231, so the stage fell back to its 10
+threshold-voltage swaps and its hold buffers and marker reroute are not in
+the database (`runs/rtr_top_route7.rst`). Every open item is listed in `signoff/pending`.
 
 ## RTL freeze
 
@@ -73,16 +74,16 @@ Figures name the run and the commit that made them. Runs are recorded in
 | Slice power (TT, workload) | none | 48.9 mW (routing 7: 49.0 mW) | same |
 | Slice port skew, clock slew | port skew at most 5% of the period (44.4 ps), clock slew at most 60 ps | 18.0 ps, 28.4 ps at TT; routing 7: 40.7 ps, 25.9 ps | same |
 | Top cells (synthesis) | at most 54,000 | 53,059 (sign-off counts 53,042) | `runs/rtr_top_route4.rst`, 74991b9 |
-| Top setup / hold at global route, overflow | ≥ 0, 0 | −5.4 ps (SS) / −2.5 ps (FF), 0 | `runs/rtr_top_route5.rst`, 34cb335 |
-| Top detailed route | 0 violations | 14 after 30 passes, 10 after the repair stage routed their nets again, at the slices' east edges | same |
-| Top setup / hold slack, sign-off | ≥ 0 | −20.8 ps (SS, grant loop) / −9.9 ps (FF, Z transmit data into the PHY) | same |
+| Top setup / hold at global route, overflow | ≥ 0, 0 | −25.8 ps (SS, one endpoint) / +2.4 ps (FF), 0 | `runs/rtr_top_route7.rst`, 43eead7 |
+| Top detailed route | 0 violations | 2 after 30 passes, on one net at `u_slice_xm`'s east edge (M6); not routed again, as the repair stage fell back to swaps | same |
+| Top setup / hold slack, sign-off | ≥ 0 | −34.6 ps (SS, 1 endpoint: the network port's head clock gate enable) / −2.2 ps (FF, 1 endpoint: Z transmit data scan input) | same |
 | Top slew | ≤ 320 ps | pass | same |
-| Top static drop | ≤ 2% | 11.73% (VDD), 11.42% (VSS) by sign-off (a `tool:` row); 2.06% (VSS) and 2.01% (VDD) at the PHY by the own check `top-ir`, slices 0.64% to 1.04% | same |
-| Top DRC, LVS, routing | clean | DRC and LVS pass; routing fails on 10 router markers | same |
+| Top static drop | ≤ 2% | 2.62% (VSS), 2.08% (VDD) by sign-off (a `tool:` row); own check `top-ir`: 2.23% (VSS) at a Z transmit queue register file, 1.46% (VDD), slices 0.37% to 0.68% | same |
+| Top DRC, LVS, routing | clean | DRC and LVS pass; routing open on 2 router markers | same |
 | Top bench, coverage, mutants, equivalence, rtl, crossings | pass | pass; coverage 99.7% of lines, mutants 100% / 90% | same |
 | Top gate simulation | pass | pass, 24 of 24 | same |
-| Top clock port skew, clock slew | at most 44.4 ps, at most 60 ps | 62.7 ps at SS at 2 of 529 port registers, 60.5 ps at TT at one pin | same |
-| Flat timing, both levels | ≥ 0 | −63.7 ps setup (func, SS, grant loop), −9.9 ps hold (FF) | own check, `runs/rtr_top_route5.rst`, 34cb335 |
+| Top clock port skew, clock slew | at most 44.4 ps, at most 60 ps | 59.8 ps at SS (341 of 530 port registers over), 80.5 ps at TT at 20 pins | same |
+| Flat timing, both levels | ≥ 0 | −40.0 ps setup (func, SS, head clock gate enable), −21.9 ps on the grant loop, −2.2 ps hold (FF) | own check, `runs/rtr_top_route7.rst`, 43eead7 |
 
 Open items stand in `signoff/pending`. Every figure through the register
 files rests on their typical-only view, so it is an estimate.
@@ -96,12 +97,13 @@ Verilator 5, Icarus Verilog, KLayout, SymbiYosys with Yices (`sby`, for
 (`make model`, outside CI).
 
 One item rests on a limit of the command itself. Its static drop analysis
-at the top draws each hardened slice's current from one point of each
-single-track supply pin wire, which reads 12% where the top's straps feed
+at the top draws each hardened slice's current from each whole
+single-track supply pin wire, which read 12% on route 5 where the top's straps feed
 every pin wire through vias along its length. That item stays open in
 `signoff/pending` as a `tool:` row, and the own check `top-ir`, which cuts
-each pin wire under its vias, stands in for it (`runs/rtr_top_route3.rst`); route 5 still reads 11.7% there.
-On route 5 the own check still fails at the PHY, with 2.06% against 2% (`runs/rtr_top_route5.rst`).
+each pin wire under its vias, stands in for it (`runs/rtr_top_route3.rst`). On route 7 the sign-off reads 2.62%
+and the own check's case with whole pin wires reproduces its 2.08% on VDD; the own check itself fails on VSS with
+2.23% at a Z transmit queue register file (`runs/rtr_top_route7.rst`).
 
 ## Test command
 
