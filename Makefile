@@ -4,6 +4,14 @@ THREADS ?= 6
 SIGNOFF ?= signoff
 export THREADS
 
+# Thread counts of the two levels' flows
+# A stage repeats exactly only at a fixed thread count, and each stage's
+# content stamp holds its count, so each level keeps the count that its
+# recorded run was built at. THREADS sets the sign-off runs' jobs and the
+# own checks.
+SLICE_THREADS ?= 7
+TOP_THREADS ?= 12
+
 .PHONY: all model slice-place slice-placed-views slice-final top-synth top-place top-final handoff signoff \
   signoff-slice signoff-top bench bench-top bench-slice \
   mutants early early-slice early-top check-floorplan check-floorplan-case reset-xcheck \
@@ -19,29 +27,29 @@ model:
 # Later targets depend on these phony steps, never on the stage files, so
 # that a parallel make runs each stage once.
 slice-place:
-	$(MAKE) -f flow/rtr_slice.mk place
+	$(MAKE) -f flow/rtr_slice.mk place THREADS=$(SLICE_THREADS)
 
 slice-placed-views: slice-place
-	$(MAKE) -f flow/rtr_slice.mk placed_views
+	$(MAKE) -f flow/rtr_slice.mk placed_views THREADS=$(SLICE_THREADS)
 
 # Slice to GDS, and its hand-off views from the routed database
 slice-final:
-	$(MAKE) -f flow/rtr_slice.mk final views
+	$(MAKE) -f flow/rtr_slice.mk final views THREADS=$(SLICE_THREADS)
 
 # Top through synthesis on the placed slice's views, as CI runs it
 top-synth: slice-placed-views
-	$(MAKE) -f flow/rtr_top.mk synth RTR_TOP_SLICE_VIEWS=build/rtr_slice/placed
+	$(MAKE) -f flow/rtr_top.mk synth RTR_TOP_SLICE_VIEWS=build/rtr_slice/placed THREADS=$(TOP_THREADS)
 
 # Top through placement and to GDS, on the routed slice's views and GDS
 top-place: slice-final
-	$(MAKE) -f flow/rtr_top.mk place
+	$(MAKE) -f flow/rtr_top.mk place THREADS=$(TOP_THREADS)
 
 top-final: slice-final
-	$(MAKE) -f flow/rtr_top.mk final
+	$(MAKE) -f flow/rtr_top.mk final THREADS=$(TOP_THREADS)
 
 # Hand-off views: GDS, LEF, Liberty, netlists, SPEF and SDC of both levels and the PHY's views
 handoff: top-final
-	$(MAKE) -f flow/rtr_top.mk handoff
+	$(MAKE) -f flow/rtr_top.mk handoff THREADS=$(TOP_THREADS)
 
 # Every level to GDS, its whole sign-off and the own checks
 # The slice's run goes first, into the folder where the top's levels check
