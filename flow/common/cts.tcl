@@ -197,11 +197,209 @@ foreach net [$block getNets] {
   }
 }
 
+# Split wide leaves
+# Leaf nets are routed like signal nets, mostly on M2 and M3, while the
+# estimate here takes M5 for every clock wire. On top route 7 the leaf at
+# the Z+ transmit data, 20 registers over 53 um beside the PHY, read 42 ps
+# of slew at SS on this estimate and 86 ps on the extracted route, 80.5 ps
+# at TT against sign-off's 60 ps. A block that sets cts_leaf_span_um gives
+# each leaf whose pins span more than that (half perimeter) a copy of its
+# buffer, fed from the same branch, for the half of its loads farther along
+# the longer side; each buffer then stands at the centre of its half.
+proc pins_box {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+proc pins_centre {iterms} {
+  set sx 0
+  set sy 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  return [list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
+}
+
+if {[info exists cts_leaf_span_um]} {
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {[[$driver getMaster] isBlock] || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set loads {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+        set leaf 0
+      }
+      lappend loads $iterm
+    }
+    if {$leaf && [llength $loads] >= 2} {
+      lappend leaves $net $driver $loads
+    }
+  }
+  set split_buffers 0
+  foreach {net driver loads} $leaves {
+    lassign [pins_box [concat $loads [list [$driver findITerm Y]]]] x0 y0 x1 y1
+    set span [expr {double($x1 - $x0 + $y1 - $y0) / $dbu}]
+    if {$span <= $cts_leaf_span_um} {
+      continue
+    }
+    set axis [expr {($x1 - $x0) >= ($y1 - $y0) ? 1 : 2}]
+    set keyed {}
+    foreach iterm $loads {
+      lappend keyed [list [lindex [$iterm getAvgXY] $axis] $iterm]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+    set half [expr {[llength $keyed] / 2}]
+    set near [lmap entry [lrange $keyed 0 [expr {$half - 1}]] {lindex $entry 1}]
+    set far [lmap entry [lrange $keyed $half end] {lindex $entry 1}]
+    set branch [[$driver findITerm A] getNet]
+    set name clkbuf_split_[incr split_buffers]
+    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+    set split_net [odb::dbNet_create $block ${name}_net]
+    $split_net setSigType CLOCK
+    [$buffer findITerm A] connect $branch
+    [$buffer findITerm Y] connect $split_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    lassign [pins_centre $far] x y
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    lassign [pins_centre $near] x y
+    $driver setLocation [expr {int($x)}] [expr {int($y)}]
+    puts [format "cts: leaf %s over %.0f um split, %d loads moved to %s" [$net getName] $span [llength $far] $name]
+  }
+  puts "cts: $split_buffers wide leaves split"
+}
+
 # Read the constraints again on the built tree
 # Port budgets then count from the registers' mean clock arrival.
 set ::clock_tree_built 1
 estimate_parasitics -placement
 refresh_budgets
+
+# Delay early clock gates
+# The tree builder puts clock gates in its macro clusters with the
+# hardened blocks' clock pins and reaches them at about the blocks' pin
+# time, without counting the gated branch behind each gate. On top route 7
+# the registers behind the 103 gates came at a mean of 380 ps at SS against
+# 458 ps at the ungated ones, and those behind the network port's head gate
+# at 337 ps. The head gate's enable then missed setup by 34.6 ps, and 341
+# of the 530 port registers, nearly all ungated, lay more than 44.4 ps
+# after the clock's mean over all registers. A block that sets
+# cts_gate_balance_ps puts tree buffers in front of a gate's clock pin
+# while the mean arrival at SS of the registers behind it is more than that
+# ahead of the mean at its clock's ungated registers, a few buffers a round.
+# The gap on this estimate can be read short of the routed one: a block
+# that sets cts_gate_route_ps adds that much to it.
+proc clock_gate_above {net} {
+  global clock_gate_memo
+  set name [$net getName]
+  if {[info exists clock_gate_memo($name)]} {
+    return $clock_gate_memo($name)
+  }
+  set gate ""
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} {
+      set gate $inst
+    } elseif {![$master isBlock]} {
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend inputs [$iterm getNet]
+        }
+      }
+      if {[llength $inputs] == 1} {
+        set gate [clock_gate_above [lindex $inputs 0]]
+      }
+    }
+  }
+  set clock_gate_memo($name) $gate
+  return $gate
+}
+
+if {[info exists cts_gate_balance_ps]} {
+  set route_offset [expr {[info exists cts_gate_route_ps] ? $cts_gate_route_ps : 0}]
+  set gate_buffers 0
+  for {set round 1} {$round <= 6} {incr round} {
+    array unset clock_gate_memo
+    sta::worst_slack_cmd max
+    set ungated [dict create]
+    set gated [dict create]
+    set gate_clock [dict create]
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set clock [get_full_name [lindex [get_property $pin clocks] 0]]
+      set time [dict get [clock_arrival_at $pin] ss]
+      set gate [clock_gate_above [$iterm getNet]]
+      if {$gate eq ""} {
+        dict lappend ungated $clock $time
+      } else {
+        dict lappend gated $gate $time
+        dict set gate_clock $gate $clock
+      }
+    }
+    set moves {}
+    dict for {gate times} $gated {
+      set clock [dict get $gate_clock $gate]
+      if {![dict exists $ungated $clock]} {
+        continue
+      }
+      set target [expr {[tcl::mathop::+ {*}[dict get $ungated $clock]] / [llength [dict get $ungated $clock]]}]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set gap [expr {$target - $mean + $route_offset}]
+      if {$gap > $cts_gate_balance_ps} {
+        set count [expr {max(1, int(($gap - $cts_gate_balance_ps / 2.0) / $cts_gate_buffer_ps))}]
+        lappend moves $gate $count $gap
+      }
+    }
+    if {[llength $moves] == 0} {
+      break
+    }
+    set words {}
+    foreach {gate count gap} $moves {
+      set gate_name [string map {\\ ""} [$gate getName]]
+      set clock_pin [$gate findITerm CLK]
+      lassign [$clock_pin getAvgXY] found x y
+      for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -buffer_cell [lindex $cts_buffers 0] -load_pins [get_pins $gate_name/CLK] \
+          -buffer_name clkbuf_gate_[incr gate_buffers] \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        [$clock_pin getNet] setSigType CLOCK
+      }
+      lappend words [format "%s +%d (%.0f ps early with the route's share)" $gate_name $count $gap]
+    }
+    puts "cts: round $round delayed [expr {[llength $moves] / 3}] clock gates: [join $words {, }]"
+    estimate_parasitics -placement
+  }
+  puts "cts: $gate_buffers tree buffers put in front of early clock gates"
+}
 
 # Move early macro clock pins up the tree
 # A pin named in cts_macro_early_pins captures data from registers that can

@@ -70,8 +70,21 @@ if {[info exists ::env(ECO_APPLY)]} {
     }
     set masters [cell_masters 1]
     global_route -start_incremental
-    repair_timing -hold -hold_margin $eco_hold_margin_ps
-    legalize_repair $masters
+
+    # Buffer only a route that misses hold
+    # Each detailed route after buffers sweeps the whole top for 20 minutes
+    # a pass and can stop with DRT-1231, so a route that meets hold on its
+    # extracted wires, after the swaps, keeps them.
+    # Slowing the missing path's cell with the most setup slack by its
+    # threshold voltage was tried on route 7's one missing endpoint and left
+    # hold at -6.8 ps against -2.2 ps before, so it is not used.
+    set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    if {$hold_worst < 0} {
+      repair_timing -hold -hold_margin $eco_hold_margin_ps
+      legalize_repair $masters
+    } else {
+      puts [format "eco: hold met on the extracted route after the swaps (%.1f ps), no hold buffers" $hold_worst]
+    }
     set changed 0
     foreach inst [$block getInsts] {
       set name [$inst getName]

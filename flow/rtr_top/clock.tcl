@@ -74,3 +74,23 @@ set cts_held_inputs {scan_en}
 # extracted wires, so the repair stage adds hold buffers there with this
 # margin and routes their nets with the router's last markers.
 set eco_hold_margin_ps 5
+
+# Early clock gates
+# The tree builder reaches clock gates at about the slices' clock pin time,
+# without their gated branches, so that on route 7 the registers behind
+# gates came 78 ps ahead of the ungated ones at SS on the mean, and those
+# behind the network port's head gate 120 ps ahead. Gates whose registers
+# come more than this ahead get tree buffers in front of their clock pins;
+# a BUFx4 there adds about 20 ps at SS.
+# On route 7 each gate's gap read 26 ps larger on the extracted route than on
+# the tree's placement estimate, by the median over the 38 gates that the
+# first round moved (16 to 59 ps), so that much is added to the estimate.
+set cts_gate_balance_ps 15
+set cts_gate_buffer_ps 20
+set cts_gate_route_ps 26
+
+# Wide leaves
+# Leaves are routed mostly on M2 and M3, where 20 registers over 53 um
+# beside the PHY read 80.5 ps of clock slew at TT on route 7 against 60 ps.
+# Leaves whose pins span more than this are split in two.
+set cts_leaf_span_um 45
