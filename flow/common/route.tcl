@@ -97,14 +97,18 @@ if {[info exists route_second_pass] && $route_second_pass} {
 # Repair setup again on the repaired route
 # Hold buffers and legalization after the first repair can cost setup again.
 # A block that sets route_setup_repair_again repairs setup once more, keeping
-# the hold buffers in place, and routes the moved cells again.
+# the hold buffers in place, and routes the moved cells again. Hold is then
+# repaired once more: on top route 8 this pass, after the first hold repair
+# had reached +12 ps, left -5.2 ps at FF on APB scan paths.
 if {[info exists route_setup_repair_again] && $route_setup_repair_again} {
   estimate_parasitics -global_routing
   refresh_budgets
   report_timing_summary $build/5_1_grt_before_second_repair.timing
+  set before_repair [cell_masters]
   global_route -start_incremental
   repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_buffer_removal
-  detailed_placement -max_displacement {1000 400}
+  repair_timing -hold -hold_margin $cts_hold_margin_ps
+  legalize_repair $before_repair
   global_route -end_incremental {*}$route_options -congestion_report_file $build/5_route_congestion_repair2.rpt
 }
 check_placement -verbose
