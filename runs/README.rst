@@ -296,3 +296,14 @@ stage that measures them.
      - 53,042 cells synthesised, 80,976 at sign-off
      - 43eead7 (slice routing 8, RTL 47dcba9)
      - ``rtr_top_route7.rst``
+   * - top route 8
+     - top
+     - GDS; sign-off of timing alone (SIGNOFF PARTIAL); repair stage's swaps applied alone
+     - -3.7 (sign-off, timing alone)
+     - -6.7
+     - -0.5 ps at FF (sign-off)
+     - 0
+     - 5 router markers (not rerouted)
+     - 53,042 cells synthesised, 87,962 after the tree
+     - ecd2b9c (slice routing 8, RTL 47dcba9)
+     - ``rtr_top_route8.rst``

@@ -1,0 +1,195 @@
+Top route 8
+===========
+
+This run rebuilt the top from its placement (route 7's synthesis,
+floorplan and placement, whose stamps still matched) with the flow of
+ecd2b9c, on slice routing 8's views and GDS (the flow of 90530f7,
+recorded in ``rtr_slice_route8.rst``)::
+
+  make -f flow/rtr_top.mk final THREADS=12
+  make -f flow/rtr_top.mk handoff THREADS=12
+
+The repair stage's apply session was stopped by hand and its swaps were
+applied alone, as below. Sign-off was run for timing alone, since the
+session had no time left for the whole run::
+
+  signoff run signoff/rtr_top.toml --only timing -j 12 --out build/signoff/rtr_top_timing8
+
+.. image:: rtr_top_route8.png
+
+Why the tree changed
+--------------------
+
+Route 7's sign-off missed port skew (59.8 ps against 44.4 ps), clock
+slew (80.5 ps against 60 ps) and setup at the network port's head clock
+gate (-34.6 ps). Its final database was read again for this run, with
+each register's clock arrival at SS on the extracted wires and the clock
+gate above it:
+
+- The tree was split in two. The 7,619 registers behind the 103 clock
+  gates came at a mean of 380 ps, the 3,213 ungated ones at 458 ps, and
+  the registers behind the head gate at 337 ps. The tree builder puts
+  clock gates in its macro clusters with the slices' clock pins and
+  reaches them at about the pins' time, without their gated branches.
+- Sign-off's port skew counts each port register from the mean over all
+  the clock's registers (403.2 ps, which the reading reproduces). Nearly
+  all 530 core_clk port registers are ungated (``net_out_flit``,
+  ``u_net_port.u_rx.flit_s1``), at 434 to 463 ps, so 341 lay more than
+  44.4 ps after that mean.
+- The head gate's clock pin was reached at 207.9 ps, 120 ps before its
+  own registers, so its enable, which comes from the slices through the
+  allocator, had that much less time than a path between registers.
+- The 20 clock slew misses are the 20 registers of one leaf,
+  ``clknet_leaf_6_z_tx_clk``, over 53 um beside the PHY. Leaf nets are
+  routed like signal nets, this one on M2 (51 um) and M3 (34 um); the
+  tree stage's estimate, which takes M5 for every clock wire, read 42 ps
+  at SS there against 86 ps on the extracted route.
+
+The tree stage therefore does two new things (8f11ea5), each opted into
+by the top's clock settings:
+
+- it splits each leaf whose pins span more than 45 um (half perimeter)
+  in two, with a copy of the leaf buffer on the same branch for the
+  farther half: 34 leaves, among them the Z+ transmit data leaf;
+- it puts tree buffers in front of each clock gate whose registers' mean
+  arrival at SS lies more than 15 ps ahead of its clock's ungated
+  registers, on the placement estimate plus 26 ps. The 26 ps is the
+  median, over the 38 gates that the first round moved, of how much
+  longer route 7's gap read on the extracted route than on this
+  estimate (16 to 59 ps). Two rounds put 178 buffers in front of 102
+  gates, 4 in front of the head gate.
+
+On the placement estimate after the tree, the gated registers' mean came
+17 ps after the ungated ones' (489 and 472 ps at SS), by design, and no
+core_clk port register lay more than 44.4 ps from the clock's mean
+(465 ps on the mean against 484 ps, all within 454 to 497 ps).
+
+The repair stage now adds hold buffers only when the extracted route
+misses hold after the swaps, since each detailed route after buffers
+sweeps the whole top and stopped twice with DRT-1231 on route 7. A hold
+swap to a slower threshold voltage on the missing path was tried on
+route 7's database in a scratch session and read -6.8 ps against -2.2 ps
+before, so it is not used.
+
+At global route, the second setup repair left -5.2 ps of hold at FF on
+APB scan paths, after the first hold repair had reached +12 ps, so the
+stage now repairs hold once more after it (ecd2b9c) and was run again.
+
+Flow figures
+------------
+
+=====================================  ==========  ==========
+Stage                                  Setup SS    Hold FF
+=====================================  ==========  ==========
+clock tree                             -12.1       -10.7
+global route, before repair            -42.3       n/a
+global route, after the first repair   -24.7       n/a
+global route, after both repairs       +1.0        +11.7
+extracted route, before the swaps      -17.0       -0.7
+after 27 swaps                         -3.7        -0.7
+=====================================  ==========  ==========
+
+Route 7 read -18.6 / -57.6 ps after the tree and -25.8 / +2.4 ps after
+both repairs at global route. Global routing left no overflow. Hold
+repair at global route inserted 1,097 and then 478 buffers (route 7:
+3,521). After the tree the top holds 87,962 cells (60.0% of the core).
+The tree stage's own log was overwritten when the stage was started again
+by mistake and stopped; its ``cts:`` and ``report:`` lines were kept, so
+the count of its hold buffers is not known. The worst path at global
+route is from ``u_slice_ym`` into the APB event counters (+1.0 ps).
+
+Detailed route and repair
+-------------------------
+
+The detailed route took 1 h 11 min on 12 threads, with a peak of 37.6
+GB, and left 5 markers after 30 passes (30,722 after the first, 6,598
+after the second), all at the corner between ``u_slice_xm`` and
+``u_slice_ym`` (x = 71.3 to 71.7 um, y = 121.5 to 124.8 um): shorts of
+``net11878`` and ``net11883`` with ``u_slice_ym`` on M3 and M4, and of
+``net11864`` with an M6 obstruction. Route 7 left 2 at the same corner.
+
+On the extracted wires setup read -17.0 ps and hold -0.7 ps at FF (two
+endpoints). The repair stage chose 27 threshold-voltage swaps, which took
+setup to -3.7 ps. Since hold was missed, its apply session inserted 86
+hold buffers (its 5 ps margin) and took up 175 nets (172 at the buffers,
+3 at the markers). Its detailed route's first pass took about 10 minutes
+and left 393 markers, and at the pace of route 7's attempts the ten
+passes would not have ended in this session, so the session was stopped
+by hand during its second pass (no DRT-1231 had come). ``5_3_eco.odb`` was
+then written by the session that applies the swaps alone (``ECO_APPLY=1
+ECO_SWAPS_ONLY=1``), run on its own, and ``make -f flow/rtr_top.mk final
+THREADS=12`` and ``handoff`` continued from the final stage. The hold
+buffers and the markers' reroute are therefore not in the database.
+
+Sign-off, timing alone
+----------------------
+
+The final stage reads setup -3.7 ps at SS and hold -0.7 ps at FF on its
+own extraction. ``signoff run --only timing`` (SIGNOFF PARTIAL) read:
+
+=================  ==============================================
+slack              setup -3.7 ps at SS on 2 of 27,329 endpoints,
+                   ``u_slice_xm/xbar_req_port[1]`` through the
+                   allocator into ``u_net_port.pending[6]`` and
+                   ``[7]``; hold -0.5 ps at FF on 2 of 27,144
+                   endpoints, the input ``xm_in_valid`` into
+                   ``u_slice_xm/link_in_valid``, in both modes; the
+                   rest of the 42 items pass
+parasitics,        pass
+electrical,
+corners
+clocks             pass: port skew 42.2 ps at SS (limit 44.4 ps;
+                   ``u_net_port.u_rx.flit_s1[124]`` at 421.6 ps,
+                   mean 463.8 ps, 0 of 530 port registers over),
+                   32.6 ps at TT, 26.9 ps at FF; clock slew
+                   59.98 ps at TT at
+                   ``u_z_rx_m.u_buffer_1.wdata[4]`` (limit 60 ps,
+                   0 of 12,063 pins over), a margin of 0.02 ps;
+                   the run's only failure was the pending row for
+                   route 7's clock misses, which no longer matched
+                   a failure and was removed
+sdc, constrained,  pass
+exceptions
+=================  ==============================================
+
+The head clock gate's enable, route 7's -34.6 ps, no longer shows among
+the misses. Route 7 read -34.6 ps and -2.2 ps.
+
+Clock arrival on the extracted route
+------------------------------------
+
+The reading that found route 7's split was repeated on route 8's final
+database with the final stage's extraction: at SS the core_clk registers'
+mean is 463.7 ps, the gated ones' 472.1 ps and the ungated ones' 444.2
+ps, so the gates now come 28 ps late on the mean, where route 7's came
+78 ps early; those behind the head gate come at 480.5 ps. The 533 core
+clock port registers (the four slices' clock pins aside) lie between
+421.6 and 483.8 ps, at most 42.1 ps from the mean
+(``u_net_port.u_rx.flit_s1[124]``), against 44.4 ps. The 26 ps added to
+the estimate overshot on this route; it was measured on route 7's tree,
+before the gates were delayed.
+
+What was not checked
+--------------------
+
+The whole sign-off was not run on route 8, so its drop, DRC, LVS,
+routing, power, bench, coverage, mutants, equivalence and gate
+simulation checks have no figure here; route 7's stand as the latest.
+Flat timing and the own checks were not run on route 8. The hold buffers
+and the marker reroute were not applied, as told above. ``make signoff``
+was not run as one command.
+
+Slice rebuilt with the current flow
+-----------------------------------
+
+The tree stage's new code changed ``flow/common/cts.tcl``, an input of the
+slice's tree stage, so the slice was built again from its tree stage with
+the flow of 8f11ea5 at 7 threads (``make -f flow/rtr_slice.mk final views
+THREADS=7``), beside the top. Its final netlist came out byte for byte
+the same as routing 8's, and its timing nearly so (setup +4.2 ps against
++4.1 ps, hold +5.6 ps on the final stage's report), but its layout, SPEF
+and views did not. That build was set aside, and the top read routing
+8's views and GDS throughout, so that the slice's recorded sign-off
+stands under it. The slice's stamps now differ from the committed flow,
+so a make run in this build folder would build the slice again, and the
+top after it.

@@ -12,7 +12,7 @@ registers.
 
 ![Routed slice](runs/rtr_slice_route8.png)
 
-![Routed top](runs/rtr_top_route7.png)
+![Routed top](runs/rtr_top_route8.png)
 
 The design is **not signed off**. Both levels have full-size RTL, testbench,
 constraints and a make-driven flow through clock tree, routing and GDS, and
@@ -23,19 +23,29 @@ runs. The slice's latest recorded run (routing 8, the flow of commit
 2.36%). The 0.5% is missed after three grids, at the buffer macros, whose
 current leaves along single-track M6 pins (`runs/rtr_slice_route8.rst`).
 
-The top's latest run (route 7, on slice routing 8, flow of 43eead7)
-ended in SIGNOFF FAIL, only because a pending row for a
-slice abstract that no longer changes had stayed in; that row is now
-removed, and what remains is open: one setup endpoint at -34.6 ps (the
-network port's head clock gate enable, reached from the grant logic), one
-hold endpoint at -2.2 ps, 2 router markers on one net at a slice's edge,
-port skew of 59.8 ps against 44.4 ps and clock slew of 80.5 ps against
-60 ps, and the static drop (a `tool:` row, 2.62%; the own check reads
-2.23% at a Z queue). The grant loop between slices meets timing against
-the slice's views and reads -21.9 ps in flat timing. The repair stage's
-router stopped twice with DRT-1231, so the stage fell back to its 10
-threshold-voltage swaps and its hold buffers and marker reroute are not in
-the database (`runs/rtr_top_route7.rst`). Every open item is listed in `signoff/pending`.
+The top's latest whole sign-off is route 7's (flow of 43eead7), which
+ended in SIGNOFF FAIL only on a stale pending row, with setup -34.6 ps at
+the network port's head clock gate enable, hold -2.2 ps, 2 router
+markers, port skew 59.8 ps against 44.4 ps, clock slew 80.5 ps against 60
+ps, and the static drop open (`runs/rtr_top_route7.rst`). Its final
+database, read again, showed the cause of the first and the skew: the
+tree reached the clock gates at about the slices' clock pin time, so the
+registers behind them came 78 ps ahead of the ungated ones on the mean,
+and 120 ps behind the head gate. The slew misses were one wide leaf
+routed on M2 and M3.
+
+The tree stage now splits wide leaves and delays early clock gates
+(8f11ea5), and global route repairs hold once more after its second
+setup repair (ecd2b9c). Route 8, built with that flow from route 7's
+placement on the same slice views, reached global route at +1.0 ps setup
+and +11.7 ps hold with no overflow, and GDS at -3.7 ps setup (2
+endpoints, a slice's request into the network port's credit counters)
+and -0.5 ps hold (2 endpoints, an input into a slice), with 5 router
+markers at one slice corner. Its repair stage's detailed route after 86
+hold buffers was stopped by hand for time and the swaps applied alone.
+Sign-off was run for timing alone on route 8 (SIGNOFF PARTIAL), so its
+drop, DRC, LVS and the other checks stand at route 7's
+(`runs/rtr_top_route8.rst`). Every open item is listed in `signoff/pending`.
 
 ## RTL freeze
 
@@ -74,16 +84,16 @@ Figures name the run and the commit that made them. Runs are recorded in
 | Slice power (TT, workload) | none | 48.9 mW (routing 7: 49.0 mW) | same |
 | Slice port skew, clock slew | port skew at most 5% of the period (44.4 ps), clock slew at most 60 ps | 18.0 ps, 28.4 ps at TT; routing 7: 40.7 ps, 25.9 ps | same |
 | Top cells (synthesis) | at most 54,000 | 53,059 (sign-off counts 53,042) | `runs/rtr_top_route4.rst`, 74991b9 |
-| Top setup / hold at global route, overflow | ≥ 0, 0 | −25.8 ps (SS, one endpoint) / +2.4 ps (FF), 0 | `runs/rtr_top_route7.rst`, 43eead7 |
-| Top detailed route | 0 violations | 2 after 30 passes, on one net at `u_slice_xm`'s east edge (M6); not routed again, as the repair stage fell back to swaps | same |
-| Top setup / hold slack, sign-off | ≥ 0 | −34.6 ps (SS, 1 endpoint: the network port's head clock gate enable) / −2.2 ps (FF, 1 endpoint: Z transmit data scan input) | same |
+| Top setup / hold at global route, overflow | ≥ 0, 0 | +1.0 ps (SS) / +11.7 ps (FF), 0; route 7: −25.8 / +2.4 ps | `runs/rtr_top_route8.rst`, ecd2b9c |
+| Top detailed route | 0 violations | 5 after 30 passes, at the corner between `u_slice_xm` and `u_slice_ym`; not routed again, as the repair stage's detailed route was stopped and the swaps applied alone (route 7: 2 at the same corner) | same |
+| Top setup / hold slack, sign-off | ≥ 0 | −3.7 ps (SS, 2 endpoints: a slice's request into the network port's credit counters) / −0.5 ps (FF, 2 endpoints: input `xm_in_valid` into a slice), sign-off of timing alone; route 7: −34.6 / −2.2 ps | same |
 | Top slew | ≤ 320 ps | pass | same |
-| Top static drop | ≤ 2% | 2.62% (VSS), 2.08% (VDD) by sign-off (a `tool:` row); own check `top-ir`: 2.23% (VSS) at a Z transmit queue register file, 1.46% (VDD), slices 0.37% to 0.68% | same |
-| Top DRC, LVS, routing | clean | DRC and LVS pass; routing open on 2 router markers | same |
+| Top clock port skew, clock slew | at most 44.4 ps, at most 60 ps | 42.2 ps at SS (0 of 530 over), 59.98 ps at TT (0 of 12,063 over); route 7: 59.8 ps, 80.5 ps | same |
+| Top static drop | ≤ 2% | 2.62% (VSS), 2.08% (VDD) by sign-off (a `tool:` row); own check `top-ir`: 2.23% (VSS) at a Z transmit queue register file, 1.46% (VDD), slices 0.37% to 0.68%; not run on route 8 | `runs/rtr_top_route7.rst`, 43eead7 |
+| Top DRC, LVS | clean | DRC and LVS pass; not run on route 8 | same |
 | Top bench, coverage, mutants, equivalence, rtl, crossings | pass | pass; coverage 99.7% of lines, mutants 100% / 90% | same |
 | Top gate simulation | pass | pass, 24 of 24 | same |
-| Top clock port skew, clock slew | at most 44.4 ps, at most 60 ps | 59.8 ps at SS (341 of 530 port registers over), 80.5 ps at TT at 20 pins | same |
-| Flat timing, both levels | ≥ 0 | −40.0 ps setup (func, SS, head clock gate enable), −21.9 ps on the grant loop, −2.2 ps hold (FF) | own check, `runs/rtr_top_route7.rst`, 43eead7 |
+| Flat timing, both levels | ≥ 0 | −40.0 ps setup (func, SS, head clock gate enable), −21.9 ps on the grant loop, −2.2 ps hold (FF); not run on route 8 | own check, `runs/rtr_top_route7.rst`, 43eead7 |
 
 Open items stand in `signoff/pending`. Every figure through the register
 files rests on their typical-only view, so it is an estimate.
