@@ -298,12 +298,12 @@ stage that measures them.
      - ``rtr_top_route7.rst``
    * - top route 8
      - top
-     - GDS; sign-off of timing alone (SIGNOFF PARTIAL); repair stage's swaps applied alone
-     - -3.7 (sign-off, timing alone)
+     - GDS; whole sign-off (SIGNOFF OPEN: slack, routing, ir, levels), own checks; repair stage's swaps applied alone
+     - -3.7 (sign-off); flat -35.5
      - -6.7
-     - -0.5 ps at FF (sign-off)
+     - -0.5 ps at FF (sign-off); flat -6.8
      - 0
-     - 5 router markers (not rerouted)
+     - 5 router markers (not rerouted); DRC and LVS pass
      - 53,042 cells synthesised, 87,962 after the tree
      - ecd2b9c (slice routing 8, RTL 47dcba9)
      - ``rtr_top_route8.rst``

@@ -10,10 +10,13 @@ recorded in ``rtr_slice_route8.rst``)::
   make -f flow/rtr_top.mk handoff THREADS=12
 
 The repair stage's apply session was stopped by hand and its swaps were
-applied alone, as below. Sign-off was run for timing alone, since the
-session had no time left for the whole run::
+applied alone, as below. Sign-off was first run for timing alone, and in
+the next session in whole, with the own checks after it, on the same
+databases::
 
   signoff run signoff/rtr_top.toml --only timing -j 12 --out build/signoff/rtr_top_timing8
+  signoff run signoff/rtr_top.toml -j 8 --record
+  make -k -f flow/own_checks.mk own-checks THREADS=6
 
 .. image:: rtr_top_route8.png
 
@@ -112,10 +115,11 @@ On the extracted wires setup read -17.0 ps and hold -0.7 ps at FF (two
 endpoints). The repair stage chose 27 threshold-voltage swaps, which took
 setup to -3.7 ps. Since hold was missed, its apply session inserted 86
 hold buffers (its 5 ps margin) and took up 175 nets (172 at the buffers,
-3 at the markers). Its detailed route's first pass took about 10 minutes
-and left 393 markers, and at the pace of route 7's attempts the ten
-passes would not have ended in this session, so the session was stopped
-by hand during its second pass (no DRT-1231 had come). ``5_3_eco.odb`` was
+3 at the markers). Its detailed route's first pass (the router's 0th
+iteration) took 15 min 14 s at a peak of 40.1 GB and left 393 markers,
+and at the pace of route 7's attempts the ten passes would not have
+ended in this session, so the session was stopped by hand a minute into
+its next pass (no DRT-1231 had come). ``5_3_eco.odb`` was
 then written by the session that applies the swaps alone (``ECO_APPLY=1
 ECO_SWAPS_ONLY=1``), run on its own, and ``make -f flow/rtr_top.mk final
 THREADS=12`` and ``handoff`` continued from the final stage. The hold
@@ -169,15 +173,88 @@ clock port registers (the four slices' clock pins aside) lie between
 the estimate overshot on this route; it was measured on route 7's tree,
 before the gates were delayed.
 
+Whole sign-off
+--------------
+
+``signoff run signoff/rtr_top.toml -j 8 --record`` on the same databases
+(the final stage's output as above, slice routing 8's views and GDS)
+ended in SIGNOFF OPEN after 56 minutes: 25 checks pass, and slack,
+routing, ir and levels are open, each on its pending row.
+
+=================  ==============================================
+slack              setup -3.7 ps at SS on 2 of 27,329 endpoints
+                   and hold -0.5 ps at FF on 2 of 27,144, the same
+                   paths as in the timing-alone run
+routing            the router's 5 markers (1 on M3, 3 on M4, 1 on
+                   M6) at the ``u_slice_xm`` / ``u_slice_ym`` corner
+ir                 2.62% on VSS inside ``u_slice_ym`` and 2.08% on
+                   VDD inside ``u_slice_xp`` against 2%, as on route
+                   7 (a ``tool:`` row, tried again on this run)
+levels             the slice's recorded run is OPEN (its static drop)
+drc, lvs           pass (LVS traces the metal to the slices' and
+                   macros' pins and does not look inside them)
+clocks             pass, as in the timing-alone run
+power              pass: 428.3 mW at TT on the workload
+bench, coverage,   pass; gate simulation 24 of 24
+mutants, equiv,
+gatesim, rtl,
+crossings
+=================  ==============================================
+
+Figures written to ``runs/signoff.csv``: cell area 11,378 um2, wire
+length 878,550 um, 57,354 timed endpoints.
+
+The router's markers lie inside the slice's outline. The slice's
+abstract joins its M3 shapes there into one obstruction up to 18 nm from
+its east edge (x = 0.216 to 67.374 um at y = 7.501 to 9.149 um in the
+slice), and its M4 shapes into a strip at x = 66.845 to 67.212 um, while
+the pins ``xbar_down[3]`` and ``[5]`` are M4 stubs of 192 nm at the edge.
+Read against the slice's own routing in its DEF, the top's M3 wire of
+``net11878`` lies on a free track between slice wires 18 nm away on each
+side, and its M4 wire on a free track 24 nm from the slice's M4 wires
+above and below. Sign-off's DRC on the merged GDS passes, which agrees
+that the shapes are legal; that reading of the M6 marker was not made.
+
+Own checks
+----------
+
+``make -k -f flow/own_checks.mk own-checks`` on route 8:
+
+- pass: the reset X check (697 samples at the top, 48 at the slice),
+  scan shift (2 slice chains, 16 top chains), SLVT share (slice 3.0%,
+  top 3.5% of 79,011 logic cells), slice utilization 54.1%, channels
+  (11.60 to 11.88 um, Z macros 11.51 um), PHY halo;
+- top-ir fails on VSS with 2.23% at the Z transmit queue register file
+  ``u_z_tx_p.u_queue_1`` (VDD passes at 1.46%; slices 0.37% to 0.68%), as
+  on route 7;
+- flat timing fails:
+
+  =====  ======  ==========  =========
+  mode   corner  setup (ps)  hold (ps)
+  =====  ======  ==========  =========
+  func   SS      -35.5       +19.2
+  func   FF      +233.8      -6.8
+  shift  SS      +4,043.8    +19.2
+  shift  FF      +4,357.8    -6.8
+  =====  ======  ==========  =========
+
+  The setup miss is the grant loop from ``u_slice_ym``'s
+  ``xbar_link_up`` register into ``u_slice_xp``'s
+  ``u_select.request_upper[5]`` (route 7: -21.9 ps). The west slices'
+  clock pins share the leaf ``clkbuf_leaf_4_core_clk``, 90.5 ps at SS
+  behind a 126 um wire from its parent, and the east slices'
+  ``clkbuf_leaf_7_core_clk`` takes 61.5 ps behind 109 um, so the launch
+  comes 41 ps after the capture's clock. The hold miss is the input
+  ``xm_in_valid`` into ``u_slice_xm``'s ``u_rx.valid_s1``, the same
+  path that sign-off reads at -0.5 ps against the slice's views.
+
+Every bad-input case of the own checks failed as it should.
+
 What was not checked
 --------------------
 
-The whole sign-off was not run on route 8, so its drop, DRC, LVS,
-routing, power, bench, coverage, mutants, equivalence and gate
-simulation checks have no figure here; route 7's stand as the latest.
-Flat timing and the own checks were not run on route 8. The hold buffers
-and the marker reroute were not applied, as told above. ``make signoff``
-was not run as one command.
+The hold buffers and the marker reroute were not applied, as told
+above. ``make signoff`` was not run as one command on this build.
 
 Slice rebuilt with the current flow
 -----------------------------------

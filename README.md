@@ -23,29 +23,25 @@ runs. The slice's latest recorded run (routing 8, the flow of commit
 2.36%). The 0.5% is missed after three grids, at the buffer macros, whose
 current leaves along single-track M6 pins (`runs/rtr_slice_route8.rst`).
 
-The top's latest whole sign-off is route 7's (flow of 43eead7), which
-ended in SIGNOFF FAIL only on a stale pending row, with setup -34.6 ps at
-the network port's head clock gate enable, hold -2.2 ps, 2 router
-markers, port skew 59.8 ps against 44.4 ps, clock slew 80.5 ps against 60
-ps, and the static drop open (`runs/rtr_top_route7.rst`). Its final
-database, read again, showed the cause of the first and the skew: the
-tree reached the clock gates at about the slices' clock pin time, so the
-registers behind them came 78 ps ahead of the ungated ones on the mean,
-and 120 ps behind the head gate. The slew misses were one wide leaf
-routed on M2 and M3.
+The top's latest whole sign-off is route 8's (flow of ecd2b9c, slice
+routing 8's views), which ended in SIGNOFF OPEN: 25 checks pass, DRC,
+LVS, clocks, power, bench and gate simulation among them, and four are
+open: setup -3.7 ps at SS (2 endpoints, a slice's request into the
+network port's credit counters), hold -0.5 ps at FF (2 endpoints, the
+input `xm_in_valid` into a slice), 5 router markers at one slice corner,
+the static drop (a `tool:` row), and the slice's own open drop
+(`runs/rtr_top_route8.rst`). Port skew (42.2 ps against 44.4 ps) and
+clock slew (59.98 ps against 60 ps) pass since the tree stage splits wide
+leaves and delays early clock gates (8f11ea5); route 7 had missed both,
+and setup by -34.6 ps at the network port's head clock gate. Route 8's
+repair stage was stopped by hand during its detailed route after 86 hold
+buffers, and its swaps were applied alone, so the hold buffers and the
+markers' reroute are not in it.
 
-The tree stage now splits wide leaves and delays early clock gates
-(8f11ea5), and global route repairs hold once more after its second
-setup repair (ecd2b9c). Route 8, built with that flow from route 7's
-placement on the same slice views, reached global route at +1.0 ps setup
-and +11.7 ps hold with no overflow, and GDS at -3.7 ps setup (2
-endpoints, a slice's request into the network port's credit counters)
-and -0.5 ps hold (2 endpoints, an input into a slice), with 5 router
-markers at one slice corner. Its repair stage's detailed route after 86
-hold buffers was stopped by hand for time and the swaps applied alone.
-Sign-off was run for timing alone on route 8 (SIGNOFF PARTIAL), so its
-drop, DRC, LVS and the other checks stand at route 7's
-(`runs/rtr_top_route8.rst`). Every open item is listed in `signoff/pending`.
+Flat timing across both levels on route 8 reads -35.5 ps setup on the
+grant loop between slices, where the west slices' shared clock leaf
+comes 41 ps after the east slices', and -6.8 ps hold on `xm_in_valid`.
+Every open item is listed in `signoff/pending`.
 
 ## RTL freeze
 
@@ -75,8 +71,8 @@ Figures name the run and the commit that made them. Runs are recorded in
 | Slice cells (synthesis) | planned 20,000; at most 60,000 | 19,878 | same |
 | Slice utilization after placement | 54% | 54.1% (61.4% at sign-off); own check passes | same |
 | Slice outline | fixed since 643845f | 67.392 x 125.280 um, 8,443 um2 | same |
-| Slice channels, top | ≤ 12 um | 11.88 um between slices, 11.60 and 11.62 um to the halo | own check on the final top, `runs/rtr_top_route3.rst`, eaea56b |
-| Slice SLVT share | ≤ 28% | 3.0% (top 3.4%, route 3) | own check on the final databases, `runs/rtr_slice_route8.rst`, flow 90530f7, and `runs/rtr_top_route3.rst`, eaea56b |
+| Slice channels, top | ≤ 12 um | 11.88 um between slices, 11.60 and 11.62 um to the halo | own check on the final top, `runs/rtr_top_route8.rst`, ecd2b9c |
+| Slice SLVT share | ≤ 28% | 3.0% (top 3.5%, route 8) | own check on the final databases, `runs/rtr_slice_route8.rst`, flow 90530f7, and `runs/rtr_top_route8.rst`, ecd2b9c |
 | Slice setup / hold slack, sign-off | ≥ 0 | +5.4 ps (SS) / +5.6 ps (FF); routing 7: +2.3 / +1.1 ps | `runs/rtr_slice_route8.rst`, flow 90530f7; `runs/rtr_slice_route7.rst`, 72753f8 |
 | Slice slew | ≤ 320 ps | pass | same |
 | Slice static drop | ≤ 0.5% | 0.61% (VDD), 0.58% (VSS); routing 7: 0.84% (VDD), 0.70% (VSS) | same |
@@ -86,14 +82,15 @@ Figures name the run and the commit that made them. Runs are recorded in
 | Top cells (synthesis) | at most 54,000 | 53,059 (sign-off counts 53,042) | `runs/rtr_top_route4.rst`, 74991b9 |
 | Top setup / hold at global route, overflow | ≥ 0, 0 | +1.0 ps (SS) / +11.7 ps (FF), 0; route 7: −25.8 / +2.4 ps | `runs/rtr_top_route8.rst`, ecd2b9c |
 | Top detailed route | 0 violations | 5 after 30 passes, at the corner between `u_slice_xm` and `u_slice_ym`; not routed again, as the repair stage's detailed route was stopped and the swaps applied alone (route 7: 2 at the same corner) | same |
-| Top setup / hold slack, sign-off | ≥ 0 | −3.7 ps (SS, 2 endpoints: a slice's request into the network port's credit counters) / −0.5 ps (FF, 2 endpoints: input `xm_in_valid` into a slice), sign-off of timing alone; route 7: −34.6 / −2.2 ps | same |
+| Top setup / hold slack, sign-off | ≥ 0 | −3.7 ps (SS, 2 endpoints: a slice's request into the network port's credit counters) / −0.5 ps (FF, 2 endpoints: input `xm_in_valid` into a slice), whole sign-off; route 7: −34.6 / −2.2 ps | same |
 | Top slew | ≤ 320 ps | pass | same |
 | Top clock port skew, clock slew | at most 44.4 ps, at most 60 ps | 42.2 ps at SS (0 of 530 over), 59.98 ps at TT (0 of 12,063 over); route 7: 59.8 ps, 80.5 ps | same |
-| Top static drop | ≤ 2% | 2.62% (VSS), 2.08% (VDD) by sign-off (a `tool:` row); own check `top-ir`: 2.23% (VSS) at a Z transmit queue register file, 1.46% (VDD), slices 0.37% to 0.68%; not run on route 8 | `runs/rtr_top_route7.rst`, 43eead7 |
-| Top DRC, LVS | clean | DRC and LVS pass; not run on route 8 | same |
-| Top bench, coverage, mutants, equivalence, rtl, crossings | pass | pass; coverage 99.7% of lines, mutants 100% / 90% | same |
+| Top static drop | ≤ 2% | 2.62% (VSS), 2.08% (VDD) by sign-off (a `tool:` row); own check `top-ir`: 2.23% (VSS) at a Z transmit queue register file, 1.46% (VDD), slices 0.37% to 0.68%; route 7 read the same | `runs/rtr_top_route8.rst`, ecd2b9c |
+| Top DRC, LVS | clean | DRC and LVS pass | same |
+| Top bench, coverage, mutants, equivalence, rtl, crossings | pass | pass; coverage 99.7% of lines and 99.5% of branches, mutants 100% / 90% | same |
 | Top gate simulation | pass | pass, 24 of 24 | same |
-| Flat timing, both levels | ≥ 0 | −40.0 ps setup (func, SS, head clock gate enable), −21.9 ps on the grant loop, −2.2 ps hold (FF); not run on route 8 | own check, `runs/rtr_top_route7.rst`, 43eead7 |
+| Top power (TT, workload) | none | 428.3 mW | same |
+| Flat timing, both levels | ≥ 0 | −35.5 ps setup (func, SS, the grant loop between slices), −6.8 ps hold (FF, `xm_in_valid` into a slice); route 7: −40.0 ps at the head clock gate, −21.9 ps on the grant loop | own check, `runs/rtr_top_route8.rst`, ecd2b9c |
 
 Open items stand in `signoff/pending`. Every figure through the register
 files rests on their typical-only view, so it is an estimate.
