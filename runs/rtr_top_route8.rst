@@ -241,10 +241,15 @@ Own checks
   The setup miss is the grant loop from ``u_slice_ym``'s
   ``xbar_link_up`` register into ``u_slice_xp``'s
   ``u_select.request_upper[5]`` (route 7: -21.9 ps). The west slices'
-  clock pins share the leaf ``clkbuf_leaf_4_core_clk``, 90.5 ps at SS
-  behind a 126 um wire from its parent, and the east slices'
-  ``clkbuf_leaf_7_core_clk`` takes 61.5 ps behind 109 um, so the launch
-  comes 41 ps after the capture's clock. The hold miss is the input
+  clock pins share the leaf ``clkbuf_leaf_4_core_clk``, which the path
+  reads at 90.5 ps at SS (late, derated by 1.05) behind a 126 um wire
+  from its parent, and the east slices share ``clkbuf_leaf_7_core_clk``,
+  read at 61.5 ps (early, derated by 0.95) behind 109 um. So the launch
+  leaf's output comes 41 ps after the capture leaf's on the path, of
+  which the constraints' ±5% derate on the two separate branches makes
+  much: without the derate, the final stage's extraction puts the west
+  slices' clock pins at 243 and 246 ps and the east ones' at 231 and 234
+  ps at SS, 12 ps apart. The hold miss is the input
   ``xm_in_valid`` into ``u_slice_xm``'s ``u_rx.valid_s1``, the same
   path that sign-off reads at -0.5 ps against the slice's views.
 

@@ -40,7 +40,9 @@ markers' reroute are not in it.
 
 Flat timing across both levels on route 8 reads -35.5 ps setup on the
 grant loop between slices, where the west slices' shared clock leaf
-comes 41 ps after the east slices', and -6.8 ps hold on `xm_in_valid`.
+comes 41 ps after the east slices' on the path (late against early with
+the constraints' ±5% derate; 12 ps apart at the pins without it), and
+-6.8 ps hold on `xm_in_valid`.
 Every open item is listed in `signoff/pending`.
 
 ## RTL freeze
