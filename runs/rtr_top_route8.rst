@@ -255,6 +255,25 @@ Own checks
 
 Every bad-input case of the own checks failed as it should.
 
+Why the views read better than flat timing
+------------------------------------------
+
+The slice's views leave out the constraints' ±5% derate. A scratch
+session read slice routing 8's final database, its SS parasitics and its
+functional constraints as ``flow/rtr_slice/views.tcl`` does, and wrote
+the SS timing model twice, once as is and once after
+``unset_timing_derate``: the two files differ only in the library's
+name. So ``write_timing_model`` takes no derate, and each check arc at a
+slice input, which holds the slice's inner data delay less its inner
+clock delay (about 240 ps at SS), is timed at the top without it, while
+flat timing derates both. That lets the views read a path into a slice
+some 10 to 20 ps better than flat timing for setup, and a few ps better
+for hold, which matches the gaps on this route (the grant loop met
+against -35.5 ps; ``xm_in_valid`` -0.5 ps against -6.8 ps). The top's
+flow repairs against the views, so it leaves those paths open. This was
+read from one probe and the reports; no run has yet been made with a
+correction.
+
 What was not checked
 --------------------
 
