@@ -266,10 +266,14 @@ the SS timing model twice, once as is and once after
 name. So ``write_timing_model`` takes no derate, and each check arc at a
 slice input, which holds the slice's inner data delay less its inner
 clock delay (about 240 ps at SS), is timed at the top without it, while
-flat timing derates both. That lets the views read a path into a slice
-some 10 to 20 ps better than flat timing for setup, and a few ps better
-for hold, which matches the gaps on this route (the grant loop met
-against -35.5 ps; ``xm_in_valid`` -0.5 ps against -6.8 ps). The top's
+flat timing derates both. On the grant loop's capture side that is 5%
+of the inner data delay (about 156 ps) and inner clock delay (about 219
+ps), some 19 ps of setup; the launch side's clock-to-output arc (about
+434 ps inside ``u_slice_ym``) adds as much again if sign-off does not
+derate a view's arcs, which was not checked. For hold the same reading
+gives a few ps. The gaps on this route are of that size: the grant loop
+meets against the views and reads -35.5 ps flat; ``xm_in_valid`` reads
+-0.5 ps against -6.8 ps. The top's
 flow repairs against the views, so it leaves those paths open. This was
 read from one probe and the reports; no run has yet been made with a
 correction.
