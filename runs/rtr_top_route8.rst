@@ -278,6 +278,19 @@ flow repairs against the views, so it leaves those paths open. This was
 read from one probe and the reports; no run has yet been made with a
 correction.
 
+A second probe re-timed sign-off's own inputs for this route (its
+database, SPEF, libraries and SDC, in OpenROAD at SS and at FF). Against
+the views, the grant loop's capture pin ``u_slice_xp/xbar_grant`` meets
+by +3.8 ps, 39 ps better than flat timing's -35.5 ps on the same loop,
+so the launch side's inner delays go underated as well; the worst hold
+into a slice is ``u_slice_xm/link_in_valid`` at -0.5 ps, 6.3 ps better
+than flat. The probe also found that ``set_clock_uncertainty`` on the
+slices' clock pins replaces the clock's own uncertainty at the checks
+inside the slices rather than adding to it: 20 ps there read 6.7 ps
+better than the clock's 26.7 ps. A margin for the missing derate at the
+slices' inputs must therefore be written as the clock's figure plus the
+margin, and the paths that the slices launch need one of their own.
+
 What was not checked
 --------------------
 
