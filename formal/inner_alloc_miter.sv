@@ -88,8 +88,7 @@ module inner_alloc_miter
   // route_compute discards a class-2 arrival and never gives class 2 to a non-Z port, and
   // outer_route gives class 3 to every flit it sends inward, so no input of the top asks
   // for the network port on VC 4. The request checks in request_vc.sby prove this for the
-  // network port and the outer stage, and for the slices only where the input buffer's list
-  // shape is assumed, which is not proved.
+  // network port, the outer stage and the slices.
   for (genvar i = 0; i < NUM_XBAR; i++) begin : g_input
     always_comb begin
       assume (!(req_valid[i] && req_port[i] == PORT_NET && req_vc[i] == 3'd4));

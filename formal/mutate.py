@@ -103,6 +103,20 @@ def slot_return(text, args):
     return replace_once(text, old, new)
 
 
+# Hold the tail update of the buffer write at a constant
+def tail_write(text, args):
+    old = "if (write && arrival_vc == 3'(v)) begin"
+    new = f"if (write && arrival_vc == 3'(v) && 1'b{args.value}) begin"
+    return replace_once(text, old, new)
+
+
+# Hold the window test of the link write at a constant
+def link_empty(text, args):
+    old = "assign link_write = write & window_valid[3*arrival_vc];"
+    new = f"assign link_write = write & 1'b{args.value};"
+    return replace_once(text, old, new)
+
+
 MUTATIONS = {
     "pool_up": ("inner_alloc", pool_up),
     "flip_phase": ("z_rx", flip_phase),
@@ -112,6 +126,8 @@ MUTATIONS = {
     "write_discard": ("input_buffer", write_discard),
     "pool_grow": ("input_buffer", pool_grow),
     "slot_return": ("input_buffer", slot_return),
+    "tail_write": ("input_buffer", tail_write),
+    "link_empty": ("input_buffer", link_empty),
     "second_valid": ("vc_select", second_valid),
 }
 

@@ -32,6 +32,10 @@ python3 formal/mutate.py slot_return rtl/input_buffer.sv "$FORMAL_WORK/src/input
   --value 0 --name input_buffer || failed=1
 python3 formal/mutate.py write_discard rtl/input_buffer.sv "$FORMAL_WORK/src/input_buffer_good_fail.sv" \
   --value 1 --name input_buffer || failed=1
+python3 formal/mutate.py tail_write rtl/input_buffer.sv "$FORMAL_WORK/src/input_buffer_shape_fail.sv" \
+  --value 0 --name input_buffer || failed=1
+python3 formal/mutate.py link_empty rtl/input_buffer.sv "$FORMAL_WORK/src/input_buffer_link_fail.sv" \
+  --value 1 --name input_buffer || failed=1
 
 # Write the state pairs from the current RTL
 python3 formal/state_pairs.py --top inner_alloc --output "$FORMAL_WORK/src/inner_alloc_pairs.svh" \
@@ -71,9 +75,7 @@ run_task z_rx control_flip PASS
 run_task z_rx expected_fail FAIL
 
 # Check that no request asks for the network port on VC 4
-# The list shape of the slice's input buffer (slice_shape, slice_link) is not decided within
-# the time-out, so those two tasks are not run here, and slice_free and slice_good rest on it.
-for task in slice_route slice_select slice_pool slice_free slice_good net_port outer_stage; do
+for task in slice_route slice_select slice_pool slice_free slice_shape slice_link slice_good net_port outer_stage; do
   run_task request_vc "$task" PASS
   run_task request_vc "${task}_expected_fail" FAIL
 done
@@ -82,4 +84,4 @@ if [ $failed -ne 0 ]; then
   echo "formal: FAIL"
   exit 1
 fi
-echo "formal: PASS, both mutants proven equivalent, the request checks proven but for the slice buffer's list shape, and every bad copy caught"
+echo "formal: PASS, both mutants proven equivalent, the request checks proven, and every bad copy caught"

@@ -72,6 +72,9 @@ module slice_requests
   // assumes a group in the same cycle only where that group never depends on the task's own
   // group. Otherwise it assumes the group's facts as they were one cycle earlier, which stays
   // sound because every group is proved at each cycle from all groups in the cycle before.
+  // The shape and link groups prove their facts for free slots and a free VC, and assume the
+  // facts of the cycle before only at the slots that the cycle moves. The free map and request
+  // groups assume the same facts for every slot and VC, which those proofs cover.
 `define FACT_ASSERT(name, condition) always_comb begin : name assert (condition); end
 `define FACT_ASSUME(name, condition) always_comb begin : name assume (condition); end
 `define FACT_HELD(name, condition) held_fact name (.clk (clk), .check (condition));
@@ -87,6 +90,7 @@ module slice_requests
   `define SHAPE_FACT(name, condition) `FACT_SKIP(name, condition)
   `define SHAPE_KEY_FACT(name, condition) `FACT_SKIP(name, condition)
   `define LINK_FACT(name, condition) `FACT_SKIP(name, condition)
+  `define LIST_FACT(name, condition) `FACT_SKIP(name, condition)
   `define GOOD_FACT(name, condition) `FACT_SKIP(name, condition)
 `elsif SELECT_GROUP
   `define ROUTE_FACT(name, condition) `FACT_SKIP(name, condition)
@@ -98,6 +102,7 @@ module slice_requests
   `define SHAPE_FACT(name, condition) `FACT_SKIP(name, condition)
   `define SHAPE_KEY_FACT(name, condition) `FACT_SKIP(name, condition)
   `define LINK_FACT(name, condition) `FACT_SKIP(name, condition)
+  `define LIST_FACT(name, condition) `FACT_SKIP(name, condition)
   `define GOOD_FACT(name, condition) `FACT_SKIP(name, condition)
 `elsif POOL_GROUP
   `define ROUTE_FACT(name, condition) `FACT_SKIP(name, condition)
@@ -109,6 +114,7 @@ module slice_requests
   `define SHAPE_FACT(name, condition) `FACT_SKIP(name, condition)
   `define SHAPE_KEY_FACT(name, condition) `FACT_SKIP(name, condition)
   `define LINK_FACT(name, condition) `FACT_SKIP(name, condition)
+  `define LIST_FACT(name, condition) `FACT_SKIP(name, condition)
   `define GOOD_FACT(name, condition) `FACT_SKIP(name, condition)
 `elsif FREE_GROUP
   `define ROUTE_FACT(name, condition) `FACT_SKIP(name, condition)
@@ -120,6 +126,7 @@ module slice_requests
   `define SHAPE_FACT(name, condition) `FACT_SKIP(name, condition)
   `define SHAPE_KEY_FACT(name, condition) `FACT_HELD(name, condition)
   `define LINK_FACT(name, condition) `FACT_SKIP(name, condition)
+  `define LIST_FACT(name, condition) `FACT_SKIP(name, condition)
   `define GOOD_FACT(name, condition) `FACT_SKIP(name, condition)
 `elsif SHAPE_GROUP
   `define ROUTE_FACT(name, condition) `FACT_SKIP(name, condition)
@@ -129,8 +136,9 @@ module slice_requests
   `define FREE_FACT(name, condition) `FACT_SKIP(name, condition)
   `define FREE_KEY_FACT(name, condition) `FACT_HELD(name, condition)
   `define SHAPE_FACT(name, condition) `FACT_ASSERT(name, condition)
-  `define SHAPE_KEY_FACT(name, condition) `FACT_ASSERT(name, condition)
-  `define LINK_FACT(name, condition) `FACT_HELD(name, condition)
+  `define SHAPE_KEY_FACT(name, condition) `FACT_SKIP(name, condition)
+  `define LINK_FACT(name, condition) `FACT_SKIP(name, condition)
+  `define LIST_FACT(name, condition) `FACT_HELD(name, condition)
   `define GOOD_FACT(name, condition) `FACT_SKIP(name, condition)
 `elsif LINK_GROUP
   `define ROUTE_FACT(name, condition) `FACT_SKIP(name, condition)
@@ -139,9 +147,10 @@ module slice_requests
   `define POOL_FACT(name, condition) `FACT_ASSUME(name, condition)
   `define FREE_FACT(name, condition) `FACT_SKIP(name, condition)
   `define FREE_KEY_FACT(name, condition) `FACT_HELD(name, condition)
-  `define SHAPE_FACT(name, condition) `FACT_HELD(name, condition)
-  `define SHAPE_KEY_FACT(name, condition) `FACT_HELD(name, condition)
+  `define SHAPE_FACT(name, condition) `FACT_SKIP(name, condition)
+  `define SHAPE_KEY_FACT(name, condition) `FACT_SKIP(name, condition)
   `define LINK_FACT(name, condition) `FACT_ASSERT(name, condition)
+  `define LIST_FACT(name, condition) `FACT_HELD(name, condition)
   `define GOOD_FACT(name, condition) `FACT_SKIP(name, condition)
 `elsif GOOD_GROUP
   `define ROUTE_FACT(name, condition) `FACT_ASSUME(name, condition)
@@ -153,6 +162,7 @@ module slice_requests
   `define SHAPE_FACT(name, condition) `FACT_SKIP(name, condition)
   `define SHAPE_KEY_FACT(name, condition) `FACT_HELD(name, condition)
   `define LINK_FACT(name, condition) `FACT_SKIP(name, condition)
+  `define LIST_FACT(name, condition) `FACT_SKIP(name, condition)
   `define GOOD_FACT(name, condition) `FACT_ASSERT(name, condition)
 `endif
 
@@ -184,6 +194,7 @@ module slice_requests
   logic [6:0]                              alloc_slot;
   logic [6:0]                              spare_slot;
   logic [SLOTS-1:0]                        free_map;
+  logic [6:0]                              refill_slot;
 
   for (genvar v = 0; v < NUM_VCS; v++) begin : g_name_vc
     assign count[v] = dut.u_buffer.count[8*v +: 8];
@@ -208,6 +219,7 @@ module slice_requests
   assign alloc_slot = dut.u_buffer.alloc_slot;
   assign spare_slot = dut.u_buffer.spare_slot;
   assign free_map = dut.u_buffer.free_map;
+  assign refill_slot = dut.u_buffer.refill_slot;
 
   // Count flits and pool slots below each VC and free slots below each slot
   // These sums are kept as tracking state that moves with each write, pop and slot handover,
@@ -346,61 +358,185 @@ module slice_requests
   `FREE_FACT(free_spare, !reset_done || queued != 2'd2
                          || (!used[spare_slot] && !free_map[spare_slot] && spare_slot != alloc_slot))
 
-  // Find slots that share a VC and a place in its list with a later slot
-  logic [SLOTS-1:0] duplicate;
+  // State each list fact for one slot, one VC or one pair of slots
+`define SLOT_LAST(s) (slot_sequence[s] == next_sequence[slot_vc[s]] - 8'd1)
+`define SLOT_NEXT(s) stored[s][12:6]
+`define WINDOW_SLOT(v, k) window_entry[v][k][12:6]
+`define LINKED_BEFORE_TAIL(s) (!used[s] || `SLOT_LAST(s) || linked[s])
+`define LINK_FOLLOWS(s) (!used[s] || !linked[s] \
+    || (used[`SLOT_NEXT(s)] && slot_vc[`SLOT_NEXT(s)] == slot_vc[s] \
+        && slot_sequence[`SLOT_NEXT(s)] == slot_sequence[s] + 8'd1))
+`define WINDOW_MATCHES(v, k) (!window_valid[v][k] \
+    || (used[`WINDOW_SLOT(v, k)] && slot_vc[`WINDOW_SLOT(v, k)] == (v) \
+        && slot_sequence[`WINDOW_SLOT(v, k)] == head_sequence[v] + 8'(k)))
+`define TAIL_MATCHES(v) (count[v] == 8'd0 \
+    || (used[tail[v]] && slot_vc[tail[v]] == (v) \
+        && slot_sequence[tail[v]] == next_sequence[v] - 8'd1 && !linked[tail[v]]))
 
-  for (genvar s = 0; s < SLOTS; s++) begin : g_duplicate
-    always_comb begin
-      duplicate[s] = 1'b0;
-      for (int t = s + 1; t < SLOTS; t++) begin
-        duplicate[s] = duplicate[s] || (used[s] && used[t] && slot_vc[s] == slot_vc[t]
-                                        && slot_sequence[s] == slot_sequence[t]);
-      end
-    end
+  // Check the list facts for a free slot, a second free slot, and a free VC and window place
+  // The solver chooses these at the start and keeps them, so a proof covers every choice. The
+  // same facts stated for every slot at once were not decided in 2,700 s, because each step
+  // then has to follow 128 links and compare 8,128 pairs of slots.
+  logic [7:0] watch_byte;
+  logic [7:0] other_byte;
+  logic [7:0] place_byte;
+  logic [6:0] watch_slot;
+  logic [6:0] other_slot;
+  logic [2:0] watch_vc;
+  logic [1:0] watch_place;
+
+  free_constant u_watch (
+    .value (watch_byte)
+  );
+
+  free_constant u_other (
+    .value (other_byte)
+  );
+
+  free_constant u_place (
+    .value (place_byte)
+  );
+
+  assign watch_slot = watch_byte[6:0];
+  assign other_slot = other_byte[6:0];
+  assign watch_vc = place_byte[2:0];
+  assign watch_place = place_byte[4:3];
+
+  always_comb begin
+    assume (watch_place < 2'd3);
+  end
+
+  // Keep a copy of the tracking state of the two free slots
+  // The facts below read the copies, which follow the same writes, pops and links as the
+  // tables above. A table read at a free index is slow to prove, because the solver has to
+  // split it into every slot.
+  logic       watch_used;
+  logic       watch_linked;
+  logic [2:0] watch_slot_vc;
+  logic [7:0] watch_sequence;
+  logic [6:0] watch_next;
+  logic       other_used;
+  logic       other_linked;
+  logic [2:0] other_slot_vc;
+  logic [7:0] other_sequence;
+  logic [6:0] other_next;
+
+  slot_shadow u_watch_shadow (
+    .clk              (clk),
+    .restart          (restart),
+    .slot             (watch_slot),
+    .commit           (commit),
+    .pop_slot         (pop_slot),
+    .write            (write),
+    .alloc_slot       (alloc_slot),
+    .arrival_vc       (arrival_vc),
+    .arrival_sequence (next_sequence[arrival_vc]),
+    .link             (dut.u_buffer.link_select[watch_slot]),
+    .new_slot         (alloc_slot),
+    .used             (watch_used),
+    .linked           (watch_linked),
+    .vc               (watch_slot_vc),
+    .order            (watch_sequence),
+    .next_slot        (watch_next)
+  );
+
+  slot_shadow u_other_shadow (
+    .clk              (clk),
+    .restart          (restart),
+    .slot             (other_slot),
+    .commit           (commit),
+    .pop_slot         (pop_slot),
+    .write            (write),
+    .alloc_slot       (alloc_slot),
+    .arrival_vc       (arrival_vc),
+    .arrival_sequence (next_sequence[arrival_vc]),
+    .link             (dut.u_buffer.link_select[other_slot]),
+    .new_slot         (alloc_slot),
+    .used             (other_used),
+    .linked           (other_linked),
+    .vc               (other_slot_vc),
+    .order            (other_sequence),
+    .next_slot        (other_next)
+  );
+
+  // State the facts of one copied slot
+`define COPY_LAST(p) (p``_sequence == next_sequence[p``_slot_vc] - 8'd1)
+`define COPY_RANGE(p) (!p``_used || p``_sequence - head_sequence[p``_slot_vc] < count[p``_slot_vc])
+`define COPY_TAIL(p) (!p``_used || !`COPY_LAST(p) || tail[p``_slot_vc] == p``_slot)
+`define COPY_LINKED(p) (!p``_used || `COPY_LAST(p) || p``_linked)
+`define COPY_TABLE(p) (used[p``_slot] == p``_used && (!p``_used || (linked[p``_slot] == p``_linked \
+    && slot_vc[p``_slot] == p``_slot_vc && slot_sequence[p``_slot] == p``_sequence)) \
+    && (!p``_used || !p``_linked || `SLOT_NEXT(p``_slot) == p``_next))
+`define COPY_DISTINCT(p, s) (p``_slot == (s) || !p``_used || !used[s] \
+    || p``_slot_vc != slot_vc[s] || p``_sequence != slot_sequence[s])
+`define COPY_FREE(p) (queued == 2'd0 || alloc_slot != p``_slot || !p``_used)
+`define COPY_WINDOW(p, v, k) (!window_valid[v][k] || `WINDOW_SLOT(v, k) != p``_slot \
+    || (p``_used && p``_slot_vc == (v) && p``_sequence == head_sequence[v] + 8'(k)))
+`define COPY_AT_TAIL(p, v) (count[v] == 8'd0 || tail[v] != p``_slot \
+    || (p``_used && p``_slot_vc == (v) && p``_sequence == next_sequence[v] - 8'd1 && !p``_linked))
+
+  `SHAPE_FACT(shape_distinct, !reset_done || watch_slot == other_slot || !watch_used || !other_used
+                              || watch_slot_vc != other_slot_vc || watch_sequence != other_sequence)
+  `SHAPE_FACT(shape_range, !reset_done || `COPY_RANGE(watch))
+  `SHAPE_FACT(shape_tail, !reset_done || `COPY_TAIL(watch))
+  `SHAPE_FACT(shape_linked, !reset_done || `COPY_LINKED(watch))
+  `SHAPE_FACT(shape_window, !reset_done || `COPY_WINDOW(watch, watch_vc, watch_place))
+  `SHAPE_FACT(shape_last, !reset_done || `COPY_AT_TAIL(watch, watch_vc))
+  `LINK_FACT(link_next, !reset_done || !watch_used || !watch_linked || watch_next != other_slot
+                        || (other_used && other_slot_vc == watch_slot_vc && other_sequence == watch_sequence + 8'd1))
+  `LINK_FACT(link_table, !reset_done || `COPY_TABLE(watch))
+
+  // Assume the list facts of the cycle before at the slots and VCs that this cycle moves
+  // Each of them is one of the facts above at one choice of the free slots and VC, read from
+  // the tables where the slot is not a free one, which the table fact allows. So these
+  // assumptions rest on the shape and link tasks alone.
+  `LIST_FACT(list_watch_table, !reset_done || `COPY_TABLE(watch))
+  `LIST_FACT(list_other_table, !reset_done || `COPY_TABLE(other))
+  `LIST_FACT(list_watch_range, !reset_done || `COPY_RANGE(watch))
+  `LIST_FACT(list_other_range, !reset_done || `COPY_RANGE(other))
+  `LIST_FACT(list_watch_tail, !reset_done || `COPY_TAIL(watch))
+  `LIST_FACT(list_watch_linked, !reset_done || `COPY_LINKED(watch))
+  `LIST_FACT(list_watch_free, !reset_done || `COPY_FREE(watch))
+  `LIST_FACT(list_other_free, !reset_done || `COPY_FREE(other))
+  `LIST_FACT(list_watch_pop, !reset_done || `COPY_DISTINCT(watch, pop_slot))
+  `LIST_FACT(list_other_pop, !reset_done || `COPY_DISTINCT(other, pop_slot))
+  `LIST_FACT(list_watch_arrival, !reset_done || `COPY_AT_TAIL(watch, arrival_vc))
+  `LIST_FACT(list_watch_last, !reset_done || `COPY_AT_TAIL(watch, watch_vc))
+  `LIST_FACT(list_pop_head, !reset_done || `WINDOW_MATCHES(pop_vc, 0))
+  `LIST_FACT(list_refill_linked, !reset_done || `LINKED_BEFORE_TAIL(refill_slot))
+  `LIST_FACT(list_refill_next, !reset_done || `LINK_FOLLOWS(refill_slot))
+  `LIST_FACT(list_arrival_last, !reset_done || `TAIL_MATCHES(arrival_vc))
+  `LIST_FACT(list_watch_pop_head, !reset_done || `COPY_WINDOW(watch, pop_vc, 0))
+  `LIST_FACT(list_refill_window, !reset_done || count[pop_vc] < 8'd3
+                                 || (used[refill_slot] && slot_vc[refill_slot] == pop_vc
+                                     && slot_sequence[refill_slot] == head_sequence[pop_vc] + 8'd2))
+  `LIST_FACT(list_refill_watch, !reset_done || !used[refill_slot] || !linked[refill_slot]
+                                || `SLOT_NEXT(refill_slot) != watch_slot
+                                || (watch_used && watch_slot_vc == slot_vc[refill_slot]
+                                    && watch_sequence == slot_sequence[refill_slot] + 8'd1))
+
+  for (genvar k = 0; k < 3; k++) begin : g_watch_window
+    `LIST_FACT(list_window, !reset_done || `WINDOW_MATCHES(watch_vc, k))
+    `LIST_FACT(list_watch_window, !reset_done || `COPY_WINDOW(watch, watch_vc, k))
   end
 
   // Check every slot against its list
+  // shape_linked and shape_window are assumed here for every slot and VC. The shape task proves
+  // them for a free slot through its copy, and the link task proves that the copy equals the
+  // tables.
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    logic [2:0]            vc;
-    logic [ENTRY_BITS-1:0] next_entry;
-    logic [6:0]            next_slot;
-    logic                  last;
-    logic [7:0]            position;
-
-    assign vc = slot_vc[s];
-    assign position = slot_sequence[s] - head_sequence[vc];
-    assign next_entry = stored[s];
-    assign next_slot = next_entry[12:6];
-    assign last = slot_sequence[s] == next_sequence[vc] - 8'd1;
-
     `FREE_FACT(free_count, !reset_done || free_below[s+1] == free_below[s] + 8'(free_map[s]))
     `FREE_FACT(free_unused, !reset_done || !free_map[s] || !used[s])
-    `SHAPE_FACT(shape_distinct, !reset_done || !duplicate[s])
-    `SHAPE_FACT(shape_range, !reset_done || !used[s] || position < count[vc])
-    `SHAPE_FACT(shape_tail, !reset_done || !used[s] || !last || tail[vc] == 7'(s))
-    `SHAPE_KEY_FACT(shape_linked, !reset_done || !used[s] || last || linked[s])
-    `LINK_FACT(link_next, !reset_done || !used[s] || !linked[s]
-                          || (used[next_slot] && slot_vc[next_slot] == vc
-                              && slot_sequence[next_slot] == slot_sequence[s] + 8'd1))
-    `GOOD_FACT(good_next, !reset_done || !used[s] || !linked[s] || !net_vc4(next_entry))
+    `SHAPE_KEY_FACT(shape_linked, !reset_done || `LINKED_BEFORE_TAIL(s))
+    `GOOD_FACT(good_next, !reset_done || !used[s] || !linked[s] || !net_vc4(stored[s]))
   end
 
-  // Check the window and the tail of every VC
+  // Check the window of every VC
   for (genvar v = 0; v < NUM_VCS; v++) begin : g_vc
     for (genvar k = 0; k < 3; k++) begin : g_position
-      logic [6:0] slot;
-
-      assign slot = window_entry[v][k][12:6];
-
-      `SHAPE_KEY_FACT(shape_window, !reset_done || !window_valid[v][k]
-                                || (used[slot] && slot_vc[slot] == 3'(v)
-                                    && slot_sequence[slot] == head_sequence[v] + 8'(k)))
+      `SHAPE_KEY_FACT(shape_window, !reset_done || `WINDOW_MATCHES(v, k))
       `GOOD_FACT(good_window, !reset_done || !window_valid[v][k] || !net_vc4(window_entry[v][k]))
     end
-
-    `SHAPE_FACT(shape_last, !reset_done || count[v] == 8'd0
-                            || (used[tail[v]] && slot_vc[tail[v]] == 3'(v)
-                                && slot_sequence[tail[v]] == next_sequence[v] - 8'd1 && !linked[tail[v]]))
   end
 
   // Keep VC 4 off the network port
@@ -423,6 +559,49 @@ module held_fact (
 
   always_comb begin
     assume (last);
+  end
+
+endmodule
+
+// Copy of one slot's list state
+
+module slot_shadow (
+  input  logic       clk,
+  input  logic       restart,
+  input  logic [6:0] slot,
+  input  logic       commit,
+  input  logic [6:0] pop_slot,
+  input  logic       write,
+  input  logic [6:0] alloc_slot,
+  input  logic [2:0] arrival_vc,
+  input  logic [7:0] arrival_sequence,
+  input  logic       link,
+  input  logic [6:0] new_slot,
+  output logic       used,
+  output logic       linked,
+  output logic [2:0] vc,
+  output logic [7:0] order,
+  output logic [6:0] next_slot
+);
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      used <= 1'b0;
+    end else begin
+      if (commit && pop_slot == slot) begin
+        used <= 1'b0;
+      end
+      if (write && alloc_slot == slot) begin
+        used <= 1'b1;
+        linked <= 1'b0;
+        vc <= arrival_vc;
+        order <= arrival_sequence;
+      end
+      if (link) begin
+        linked <= 1'b1;
+        next_slot <= new_slot;
+      end
+    end
   end
 
 endmodule

@@ -68,7 +68,7 @@ Figures name the run and the commit that made them. Runs are recorded in
 | Inner port throughput, sustained | ≥ 1.0 flit per cycle | 1.00 | slice sign-off bench, `runs/rtr_slice_route8.rst`, flow 90530f7 |
 | Z link throughput, 64 ns outside round trip | ≥ 0.5 flit per `z_tx_clk` cycle | 0.50 | same |
 | Inner port to port, uncontended | ≤ 10 cycles | 8 | same |
-| Mutants caught at the top, all modules / control | ≥ 85% / ≥ 70% | 100% / 90% (30 of 30, 18 of 20); the two control survivors, in `inner_alloc` and `z_rx`, are proved equivalent by k-induction (`make formal`), the first under the assumption that no input requests the network port on VC 4. `make formal` proves that assumption for the network port and the outer stage, and for the four slices only given the input buffer's list shape, whose two checks were undecided after 2,700 s and are not run, so the assumption is not fully proved | `signoff run signoff/rtr_top.toml --only mutants` with the bench of 4bb9e5a; proofs `make formal`, 4a43a1b; request checks `make formal` (about 5 minutes on a clean clone), the commit that adds `formal/request_vc.sby` |
+| Mutants caught at the top, all modules / control | ≥ 85% / ≥ 70% | 100% / 90% (30 of 30, 18 of 20); the two control survivors, in `inner_alloc` and `z_rx`, are proved equivalent by k-induction (`make formal`), the first under the assumption that no input requests the network port on VC 4. `make formal` proves that assumption for the network port, the outer stage and the four slices. The input buffer's list shape is proved for a free slot, a free pair of slots and a free VC (`slice_shape` 464 s, `slice_link` 26 s, time-out 1,200 s) | `signoff run signoff/rtr_top.toml --only mutants` with the bench of 4bb9e5a; proofs `make formal`, 4a43a1b; request checks `make formal` (about 13 minutes at `sby -j 2`), the commit that adds the list-shape tasks to `formal/run.sh` |
 | Slice coverage, lines / branches | ≥ 90% | 100% / 100% | recorded sign-off of routing 8, `runs/rtr_slice_route8.rst`, flow 90530f7 |
 | Slice cells (synthesis) | planned 20,000; at most 60,000 | 19,878 | same |
 | Slice utilization after placement | 54% | 54.1% (61.4% at sign-off); own check passes | same |
@@ -136,7 +136,7 @@ Other targets:
 | `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF and SDC of both levels, and the PHY's views |
 | `make signoff` | every level to GDS, `signoff run` at the slice and the top, and the own checks |
 | `make own-checks` | reset X check, scan shift simulation, SLVT share, utilization, channels, PHY halo, flat timing, the top's static drop with the slices' current spread, each with its bad input |
-| `make formal` | the equivalence proofs of the two surviving control mutants, and the checks that no request asks for the network port on VC 4 (the slices' only given the input buffer's list shape, which is not proved), each with a bad copy that must fail |
+| `make formal` | the equivalence proofs of the two surviving control mutants, and the checks that no request asks for the network port on VC 4, with the slice input buffer's list shape, each with a bad copy that must fail |
 | `make model` | the Murphi models of the link protocol and the input buffer |
 
 `make signoff` has not yet run as one command. Its parts have: the slice's
