@@ -258,38 +258,47 @@ Every bad-input case of the own checks failed as it should.
 Why the views read better than flat timing
 ------------------------------------------
 
-The slice's views leave out the constraints' ±5% derate. A scratch
-session read slice routing 8's final database, its SS parasitics and its
-functional constraints as ``flow/rtr_slice/views.tcl`` does, and wrote
-the SS timing model twice, once as is and once after
-``unset_timing_derate``: the two files differ only in the library's
-name. So ``write_timing_model`` takes no derate, and each check arc at a
-slice input, which holds the slice's inner data delay less its inner
-clock delay (about 240 ps at SS), is timed at the top without it, while
-flat timing derates both. On the grant loop's capture side that is 5%
-of the inner data delay (about 156 ps) and inner clock delay (about 219
-ps), some 19 ps of setup; the launch side's clock-to-output arc (about
-434 ps inside ``u_slice_ym``) adds as much again if sign-off does not
-derate a view's arcs, which was not checked. For hold the same reading
-gives a few ps. The gaps on this route are of that size: the grant loop
-meets against the views and reads -35.5 ps flat; ``xm_in_valid`` reads
--0.5 ps against -6.8 ps. The top's
-flow repairs against the views, so it leaves those paths open. This was
-read from one probe and the reports; no run has yet been made with a
-correction.
+Three probes were run on route 8's inputs, none of which changes the
+design or the flow:
 
-A second probe re-timed sign-off's own inputs for this route (its
-database, SPEF, libraries and SDC, in OpenROAD at SS and at FF). Against
-the views, the grant loop's capture pin ``u_slice_xp/xbar_grant`` meets
-by +3.8 ps, 39 ps better than flat timing's -35.5 ps on the same loop,
-so the launch side's inner delays go underated as well; the worst hold
-into a slice is ``u_slice_xm/link_in_valid`` at -0.5 ps, 6.3 ps better
-than flat. The probe also found that ``set_clock_uncertainty`` on the
-slices' clock pins replaces the clock's own uncertainty at the checks
-inside the slices rather than adding to it: 20 ps there read 6.7 ps
-better than the clock's 26.7 ps. A margin for the missing derate at the
-slices' inputs must therefore be written as the clock's figure plus the
-margin, and the paths that the slices launch need one of their own.
+- A session that read slice routing 8's final database, SS parasitics
+  and functional constraints as ``flow/rtr_slice/views.tcl`` does wrote
+  the SS timing model twice, as is and after ``unset_timing_derate``.
+  The two files differ only in the library's name, so
+  ``write_timing_model`` takes no derate.
+- A session that re-timed sign-off's own inputs (database, SPEF,
+  libraries and SDC) at SS read ``u_slice_xm``'s clock-to-output arc to
+  ``xbar_link_up`` at 420.4 ps with the constraints' derate and 400.4 ps
+  after setting it to 1, so the top does derate the views' arcs.
+- The same inputs, and flat timing's, gave the worst slack through each
+  of the slices' pins. The flat session was stopped for memory beside
+  the detailed route after ``u_slice_xm``'s first pins (288 inputs and
+  269 outputs at SS, 547 and 302 at FF); the views' session covered all
+  four slices. On those pins, against flat timing, the views read:
+
+  ==================  =======================  =======================
+  pins                setup at SS (ps)         hold at FF (ps)
+  ==================  =======================  =======================
+  outputs (launched   5.6 to 33.2 better,      7.0 to 19.9 better,
+  by the slice)       median 16.4              median 13.1
+  inputs (captured    15.2 worse to 66.5       27.8 worse to 18.1
+  in the slice)       better, median 2.5 worse better, median 6.1
+                                               better
+  ==================  =======================  =======================
+
+  ``xbar_link_up`` reads 33.2 ps better against the views, most of the
+  grant loop's 39 ps: against the views its capture pin
+  ``u_slice_xp/xbar_grant`` meets by +3.8 ps, flat -35.5 ps. The hold
+  miss ``u_slice_xm/link_in_valid`` reads -0.5 ps against -6.8 ps.
+
+The cause of the gap on the slices' outputs was not found. The two
+readings use different parasitics inside the slice (the views the
+flow's extraction, flat timing sign-off's), which was not compared.
+The probe also found that ``set_clock_uncertainty`` on the slices'
+clock pins replaces the clock's own uncertainty at the checks inside
+the slices rather than adding to it (20 ps there read 6.7 ps better
+than the clock's 26.7 ps), so a margin there must be written as the
+clock's figure plus the margin.
 
 What was not checked
 --------------------

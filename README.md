@@ -42,7 +42,9 @@ Flat timing across both levels on route 8 reads -35.5 ps setup on the
 grant loop between slices, where the west slices' shared clock leaf
 comes 41 ps after the east slices' on the path (late against early with
 the constraints' ±5% derate; 12 ps apart at the pins without it), and
--6.8 ps hold on `xm_in_valid`.
+-6.8 ps hold on `xm_in_valid`. Against the slice's views, paths that a
+slice launches read 5.6 to 33.2 ps better than flat timing, for a
+cause not yet found.
 Every open item is listed in `signoff/pending`.
 
 ## RTL freeze
