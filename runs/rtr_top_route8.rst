@@ -291,9 +291,29 @@ design or the flow:
   ``u_slice_xp/xbar_grant`` meets by +3.8 ps, flat -35.5 ps. The hold
   miss ``u_slice_xm/link_in_valid`` reads -0.5 ps against -6.8 ps.
 
-The cause of the gap on the slices' outputs was not found. The two
-readings use different parasitics inside the slice (the views the
-flow's extraction, flat timing sign-off's), which was not compared.
+The same flat reading for the 33 pins with less than 30 ps of setup
+slack against the views, over all four slices, places the gap:
+
+- Paths from a slice's output into a top register read 4.6 to 5.7 ps
+  better against the views (for example ``u_slice_xm/xbar_req_port[0]``
+  into ``u_net_port.pending[6]``, +0.1 ps against -5.7 ps).
+- Paths that enter a slice at ``xbar_grant`` read 15.7 to 39.3 ps
+  better (``u_slice_xp`` 39.3, ``u_slice_ym`` 36.2, ``u_slice_yp``
+  32.5, ``u_slice_xm`` 15.7), and every slice-to-slice path in the list
+  ends behind that pin, at ``u_select.request_upper[5]``.
+
+The cause at the inputs is in the views: ``write_timing_model`` writes
+each input's setup and hold constraint as a scalar, computed with the
+slice constraints' driving cell (BUFx4) at the pin, for example
+``xbar_grant``'s setup of -0.6 ps (rise) and -9.4 ps (fall) at SS. At the
+top the pins are driven far slower: a fourth probe read the SS slew at
+the 2,508 slice inputs at a median of 114 ps, and at ``xbar_grant`` at
+95 to 156 ps, where flat timing shows the slice's input buffer taking
+72.6 ps. A slow edge at a pin with deep logic behind it therefore
+costs setup that the views do not see. The cause of the 5 ps on the
+outputs was not found; the two readings use different parasitics
+inside the slice (the views the flow's extraction, flat timing
+sign-off's), which was not compared.
 The probe also found that ``set_clock_uncertainty`` on the slices'
 clock pins replaces the clock's own uncertainty at the checks inside
 the slices rather than adding to it (20 ps there read 6.7 ps better

@@ -42,9 +42,10 @@ Flat timing across both levels on route 8 reads -35.5 ps setup on the
 grant loop between slices, where the west slices' shared clock leaf
 comes 41 ps after the east slices' on the path (late against early with
 the constraints' ±5% derate; 12 ps apart at the pins without it), and
--6.8 ps hold on `xm_in_valid`. Against the slice's views, paths that a
-slice launches read 5.6 to 33.2 ps better than flat timing, for a
-cause not yet found.
+-6.8 ps hold on `xm_in_valid`. The slice's views read paths into a slice
+at `xbar_grant` up to 39 ps better than flat timing, since they hold
+each input's setup constraint as one number for a strong driver, while
+the top drives those pins at about 100 to 160 ps of slew at SS.
 Every open item is listed in `signoff/pending`.
 
 ## RTL freeze
