@@ -307,3 +307,14 @@ stage that measures them.
      - 53,042 cells synthesised, 87,962 after the tree
      - ecd2b9c (slice routing 8, RTL 47dcba9)
      - ``rtr_top_route8.rst``
+   * - make signoff (slice routing 9, top route 9)
+     - both
+     - GDS and whole sign-off at both levels, own checks, from a clean clone in one command; slice SIGNOFF OPEN (ir), top SIGNOFF FAIL (lvs, record; open slack, routing, ir, levels)
+     - slice +5.8, top -8.0 (sign-off); flat -37.2
+     - top -19.4
+     - slice +5.6, top +5.1 ps at FF (sign-off); flat +3.2
+     - 0
+     - slice 0; top 8 router markers, LVS 1 short; DRC passes at both
+     - 53,042 cells synthesised at the top, 78,028 placed at sign-off
+     - 3343e9a (RTL 47dcba9)
+     - ``rtr_top_route9.rst``

@@ -10,21 +10,35 @@ slice `rtr_slice`, hardened once and placed four times at the corners, and the
 top `rtr_top` with the crossbars, the Z links, the PHY black box and the APB
 registers.
 
-![Routed slice](runs/rtr_slice_route8.png)
+![Routed slice](runs/rtr_slice_route9.png)
 
-![Routed top](runs/rtr_top_route8.png)
+![Routed top](runs/rtr_top_route9.png)
 
 The design is **not signed off**. Both levels have full-size RTL, testbench,
 constraints and a make-driven flow through clock tree, routing and GDS, and
 both have been built from their synthesis to GDS and through whole sign-off
-runs. The slice's latest recorded run (routing 8, the flow of commit
-90530f7) ends in SIGNOFF OPEN: every check passes except the static drop,
-0.61% (VDD) and 0.58% (VSS) against 0.5% (routing 7: 0.84%; routing 6:
-2.36%). The 0.5% is missed after three grids, at the buffer macros, whose
-current leaves along single-track M6 pins (`runs/rtr_slice_route8.rst`).
+runs. `make signoff` has run as one command on a clean clone of 3343e9a
+(`runs/rtr_top_route9.rst`), building slice routing 9 and top route 9 to
+GDS and running both sign-offs and the own checks in 6 h 49 min.
 
-The top's latest whole sign-off is route 8's (flow of ecd2b9c, slice
-routing 8's views), which ended in SIGNOFF OPEN: 25 checks pass, DRC,
+The slice (routing 9) ends in SIGNOFF OPEN: every check passes except the
+static drop, 0.61% (VDD) and 0.58% (VSS) against 0.5%, missed after three
+grids at the buffer macros, whose current leaves along single-track M6
+pins (`runs/rtr_slice_route8.rst`). Setup is +5.8 ps and hold +5.6 ps.
+
+The top (route 9) ends in SIGNOFF FAIL: 23 checks pass, DRC, clocks (port
+skew 39.9 ps against 44.4 ps, clock slew 54.9 ps against 60 ps), power,
+bench and gate simulation among them. Hold passes (+5.1 ps at FF), since
+the repair stage's 22 hold buffers were routed this time. LVS fails on one
+short, `out_flit[395]` to `req_flit[929]`, most likely where the router
+left that net's wires inside `u_slice_ym`'s outline at its east edge, on 4
+of its 8 markers. Open: setup -8.0 ps at SS (3 endpoints, a slice's
+request into the network port's credit counters), the 8 markers, the
+static drop (a `tool:` row) and the slice's open drop. The record check
+fails because the clone's `runs/signoff.csv` held route 7's setup figure.
+
+Route 8, the recorded run before it (flow of ecd2b9c, slice routing 8's
+views), ended in SIGNOFF OPEN: 25 checks pass, DRC,
 LVS, clocks, power, bench and gate simulation among them, and four are
 open: setup -3.7 ps at SS (2 endpoints, a slice's request into the
 network port's credit counters), hold -0.5 ps at FF (2 endpoints, the
@@ -38,8 +52,9 @@ repair stage was stopped by hand during its detailed route after 86 hold
 buffers, and its swaps were applied alone, so the hold buffers and the
 markers' reroute are not in it.
 
-Flat timing across both levels on route 8 reads -35.5 ps setup on the
-grant loop between slices, where the west slices' shared clock leaf
+Flat timing across both levels reads -37.2 ps setup at SS on route 9 on
+the grant loop between slices, and passes hold (+3.2 ps at FF). On route 8
+it read -35.5 ps on the same loop, where the west slices' shared clock leaf
 comes 41 ps after the east slices' on the path (late against early with
 the constraints' ±5% derate; 12 ps apart at the pins without it), and
 -6.8 ps hold on `xm_in_valid`. The slice's views read paths into a slice
@@ -78,24 +93,24 @@ Figures name the run and the commit that made them. Runs are recorded in
 | Slice outline | fixed since 643845f | 67.392 x 125.280 um, 8,443 um2 | same |
 | Slice channels, top | ≤ 12 um | 11.88 um between slices, 11.60 and 11.62 um to the halo | own check on the final top, `runs/rtr_top_route8.rst`, ecd2b9c |
 | Slice SLVT share | ≤ 28% | 3.0% (top 3.5%, route 8) | own check on the final databases, `runs/rtr_slice_route8.rst`, flow 90530f7, and `runs/rtr_top_route8.rst`, ecd2b9c |
-| Slice setup / hold slack, sign-off | ≥ 0 | +5.4 ps (SS) / +5.6 ps (FF); routing 7: +2.3 / +1.1 ps | `runs/rtr_slice_route8.rst`, flow 90530f7; `runs/rtr_slice_route7.rst`, 72753f8 |
+| Slice setup / hold slack, sign-off | ≥ 0 | +5.8 ps (SS) / +5.6 ps (FF); routing 8: +5.4 / +5.6 ps | `make signoff`, `runs/rtr_top_route9.rst`, 3343e9a; `runs/rtr_slice_route8.rst`, flow 90530f7 |
 | Slice slew | ≤ 320 ps | pass | same |
-| Slice static drop | ≤ 0.5% | 0.61% (VDD), 0.58% (VSS); routing 7: 0.84% (VDD), 0.70% (VSS) | same |
-| Slice DRC, LVS, routing | clean | clean, 0 router violations (both runs) | same |
-| Slice power (TT, workload) | none | 48.9 mW (routing 7: 49.0 mW) | same |
-| Slice port skew, clock slew | port skew at most 5% of the period (44.4 ps), clock slew at most 60 ps | 18.0 ps, 28.4 ps at TT; routing 7: 40.7 ps, 25.9 ps | same |
+| Slice static drop | ≤ 0.5% | 0.61% (VDD), 0.58% (VSS), routings 8 and 9; routing 7: 0.84% (VDD), 0.70% (VSS) | same |
+| Slice DRC, LVS, routing | clean | clean, 0 router violations (routings 8 and 9) | same |
+| Slice power (TT, workload) | none | 48.9 mW (routings 8 and 9) | same |
+| Slice port skew, clock slew | port skew at most 5% of the period (44.4 ps), clock slew at most 60 ps | 18.1 ps, 28.4 ps at TT (routing 8: 18.0 ps, 28.4 ps) | same |
 | Top cells (synthesis) | at most 54,000 | 53,059 (sign-off counts 53,042) | `runs/rtr_top_route4.rst`, 74991b9 |
-| Top setup / hold at global route, overflow | ≥ 0, 0 | +1.0 ps (SS) / +11.7 ps (FF), 0; route 7: −25.8 / +2.4 ps | `runs/rtr_top_route8.rst`, ecd2b9c |
-| Top detailed route | 0 violations | 5 after 30 passes, at the corner between `u_slice_xm` and `u_slice_ym`; not routed again, as the repair stage's detailed route was stopped and the swaps applied alone (route 7: 2 at the same corner) | same |
-| Top setup / hold slack, sign-off | ≥ 0 | −3.7 ps (SS, 2 endpoints: a slice's request into the network port's credit counters) / −0.5 ps (FF, 2 endpoints: input `xm_in_valid` into a slice), whole sign-off; route 7: −34.6 / −2.2 ps | same |
+| Top setup / hold at global route, overflow | ≥ 0, 0 | +1.6 ps (SS) / +11.3 ps (FF), 0; route 8: +1.0 / +11.7 ps | `make signoff`, `runs/rtr_top_route9.rst`, 3343e9a |
+| Top detailed route | 0 violations | 8 after the repair stage's reroute (7 before it), all at `u_slice_ym`'s east edge; route 8: 5 at the same edge | same |
+| Top setup / hold slack, sign-off | ≥ 0 | −8.0 ps (SS, 3 endpoints: a slice's request into the network port's credit counters) / +5.1 ps (FF); route 8: −3.7 / −0.5 ps without hold buffers | same |
 | Top slew | ≤ 320 ps | pass | same |
-| Top clock port skew, clock slew | at most 44.4 ps, at most 60 ps | 42.2 ps at SS (0 of 530 over), 59.98 ps at TT (0 of 12,063 over); route 7: 59.8 ps, 80.5 ps | same |
-| Top static drop | ≤ 2% | 2.62% (VSS), 2.08% (VDD) by sign-off (a `tool:` row); own check `top-ir`: 2.23% (VSS) at a Z transmit queue register file, 1.46% (VDD), slices 0.37% to 0.68%; route 7 read the same | `runs/rtr_top_route8.rst`, ecd2b9c |
-| Top DRC, LVS | clean | DRC and LVS pass | same |
+| Top clock port skew, clock slew | at most 44.4 ps, at most 60 ps | 39.9 ps at SS (0 of 530 over), 54.9 ps at TT (0 of 12,063 over); route 8: 42.2 ps, 59.98 ps; route 7: 59.8 ps, 80.5 ps | same |
+| Top static drop | ≤ 2% | 2.62% (VSS), 2.08% (VDD) by sign-off (a `tool:` row), routes 7 to 9; own check `top-ir`: 2.23% (VSS) at a Z transmit queue register file, 1.41% (VDD), as on routes 7 and 8 | same |
+| Top DRC, LVS | clean | DRC passes; LVS fails on 1 short, `out_flit[395]` to `req_flit[929]` (routes 7 and 8 passed) | same |
 | Top bench, coverage, mutants, equivalence, rtl, crossings | pass | pass; coverage 99.7% of lines and 99.5% of branches, mutants 100% / 90% | same |
 | Top gate simulation | pass | pass, 24 of 24 | same |
-| Top power (TT, workload) | none | 428.3 mW | same |
-| Flat timing, both levels | ≥ 0 | −35.5 ps setup (func, SS, the grant loop between slices), −6.8 ps hold (FF, `xm_in_valid` into a slice); route 7: −40.0 ps at the head clock gate, −21.9 ps on the grant loop | own check, `runs/rtr_top_route8.rst`, ecd2b9c |
+| Top power (TT, workload) | none | 428.4 mW | same |
+| Flat timing, both levels | ≥ 0 | −37.2 ps setup (func, SS, the grant loop between slices), hold passes (+3.2 ps at FF); route 8: −35.5 ps setup (the grant loop between slices), −6.8 ps hold (`xm_in_valid` into a slice) | own check, `make signoff`, `runs/rtr_top_route9.rst`, 3343e9a; `runs/rtr_top_route8.rst`, ecd2b9c |
 
 Open items stand in `signoff/pending`. Every figure through the register
 files rests on their typical-only view, so it is an estimate.
@@ -142,11 +157,10 @@ Other targets:
 | `make formal` | the equivalence proofs of the two surviving control mutants, and the checks that no request asks for the network port on VC 4, with the slice input buffer's list shape, each with a bad copy that must fail |
 | `make model` | the Murphi models of the link protocol and the input buffer |
 
-`make signoff` has not yet run as one command. Its parts have: the slice's
-and the top's flow from an empty build folder to GDS, hand-off and views
-(`make -f flow/rtr_slice.mk place placed_views final views`, then
-`make -f flow/rtr_top.mk final handoff`), both levels' whole sign-off runs
-and the own checks other than flat timing.
+`make signoff` has run as one command on a clean clone of 3343e9a, with
+`THREADS=8` (the levels' flows keep their pinned 7 and 12 threads), in
+6 h 49 min (`runs/rtr_top_route9.rst`), and exits with an error while any part fails. It does not build the
+hand-off views; `make handoff` does, and was last run on route 8.
 
 ## Layout of the repository
 
