@@ -13,7 +13,7 @@ checks, each sign-off at ``-j 8``. It started at 15:18 and ended at
 22:07 on the same day, 6 h 49 min, with other work beside it
 for part of that time (route 8's sign-off beside the slice, CI and four
 timing probes beside the top's detailed route). The clone had no lock
-folder beside it, so the slice's lock check read N/A; the top's levels
+folder beside it, so both levels' lock checks read N/A; the top's levels
 check read the slice's run of this clone. The flow commit 3343e9a has
 the same flow, constraints and RTL as every later commit up to the one
 that adds this record, which change records, documents and
