@@ -16,7 +16,14 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # Port drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# Setup counts a transition of 100 ps at every data input, the budget that
+# the slice's timing views state as each input pin's max_transition, so
+# that the top is held to it. The top's wiring reached the slices' inputs
+# at a median of 114 ps at SS on route 8, where a BUFx4 drive had been
+# assumed. Hold keeps the BUFx4 drive, whose sharper edge gives the shorter
+# path.
+set_driving_cell -min -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_input_transition -max 100.0 [all_inputs -no_clocks]
 
 # Drive the clock port too, except when the timing views are written
 # The timing model would otherwise count the driving cell into every arc.

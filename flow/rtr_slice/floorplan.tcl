@@ -130,6 +130,13 @@ foreach name $macros x [list $group_x $east_x $group_x $east_x] \
 # slices. Configuration, clock, reset and scan pins take the west half of
 # the south edge. Each group is spread evenly over its stretch in bit
 # order, one pin per track position.
+# Each pin is 0.384 um long, and the outer 0.24 um of it is the top's to
+# reach: a blockage along each pin edge keeps the slice's own wiring off the
+# layers above and below the pin layer there (see the edge blockages below).
+# With 0.192 um pins the slice's wires and vias came up under the whole pin,
+# its abstract merged them into one obstruction reaching 18 nm from the edge,
+# and the top's router left shorts there (route 9: an LVS short and 8
+# markers at u_slice_ym's east edge).
 proc ports {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -142,14 +149,17 @@ proc ports {patterns} {
   return $names
 }
 
+set pin_length 0.384
+set pin_reach 0.24
+
 proc place_pin_group {names edge from to} {
   global die_width die_height pin_layer_horizontal pin_layer_vertical
   if {$edge eq "south"} {
     set layer $pin_layer_vertical
-    set size {0.024 0.192}
+    set size [list 0.024 $::pin_length]
   } else {
     set layer $pin_layer_horizontal
-    set size {0.192 0.024}
+    set size [list $::pin_length 0.024]
   }
   set step [expr {($to - $from) / [llength $names]}]
   if {$step < 0.096} {
@@ -159,9 +169,9 @@ proc place_pin_group {names edge from to} {
   foreach name $names {
     set along [expr {round(($from + ($i + 0.5) * $step - 0.012) / 0.048) * 0.048 + 0.012}]
     switch $edge {
-      west {set location [list 0.096 $along]}
-      east {set location [list [expr {$die_width - 0.096}] $along]}
-      south {set location [list $along 0.096]}
+      west {set location [list [expr {$::pin_length / 2}] $along]}
+      east {set location [list [expr {$die_width - $::pin_length / 2}] $along]}
+      south {set location [list $along [expr {$::pin_length / 2}]]}
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size -placed_status
     incr i
@@ -177,6 +187,33 @@ place_pin_group [ports {xbar_req_valid xbar_req_port[*] xbar_req_vc[*] xbar_gran
   xbar_cr_valid xbar_cr_vc[*] xbar_link_up xbar_req_flit[*] xbar_out_valid xbar_out_flit[*]}] east 1.0 \
   [expr {$half_height - 1.0}]
 place_pin_group [ports {core_clk rst_n port_id[*] cfg_* scan_*}] south 1.0 [expr {$half_width - 1.0}]
+
+# Edge blockages
+# Along the west and east edges the pins are on the horizontal pin layer, so
+# the vertical layers next to it (M3, M5) are blocked over the outer
+# pin_reach; along the south edge the pins are on M5, so M4 is. M6 stays
+# open there, since every third M6 track belongs to the top, and the south
+# edge holds only the 88 clock, reset, configuration and scan pins. The
+# strips lie in the core margin, where no cell stands. The slice's router
+# then reaches each pin at its inner end, and the abstract, written after
+# these blockages are removed, shows the outer part of each pin with nothing
+# of the slice's around it.
+proc edge_blockage {layer_name x_low y_low x_high y_high} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  odb::dbObstruction_create $block $layer [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] \
+    [expr {round($x_high * $dbu)}] [expr {round($y_high * $dbu)}]
+}
+foreach layer {M3 M5} {
+  edge_blockage $layer 0 0 $pin_reach $die_height
+  edge_blockage $layer [expr {$die_width - $pin_reach}] 0 $die_width $die_height
+}
+edge_blockage M4 0 0 $die_width $pin_reach
+if {$pin_reach >= $core_margin_x || $pin_reach >= $core_margin_y} {
+  error "floorplan: edge blockages of $pin_reach um reach into the core"
+}
+puts [format "floorplan: pins %.3f um long, edge blockages %.3f um deep" $pin_length $pin_reach]
 
 # Insert taps
 # Rows are cut 2 um around the macros.

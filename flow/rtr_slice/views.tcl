@@ -60,9 +60,70 @@ if {$routed} {
 write_timing_model -library_name rtr_slice_$corner $views/rtr_slice_$corner.lib
 puts "views: wrote $views/rtr_slice_$corner.lib"
 
+# State the input transition budget on every data input
+# The model's setup constraints are written for the slice constraints'
+# 100 ps input transition, so each data input pin gets that as its
+# max_transition: the top's repair and sign-off then hold the top's wiring
+# to it. The clock pin keeps none. A line that cannot be placed stops the
+# stage.
+set input_budget_ps 100.0
+proc add_input_budget {path budget_ps} {
+  set in [open $path]
+  set lines [split [read $in] "\n"]
+  close $in
+  set scale ""
+  foreach line $lines {
+    if {[regexp {^\s*time_unit\s*:\s*"1(ps|ns)"} $line -> unit]} {
+      set scale [expr {$unit eq "ps" ? 1.0 : 0.001}]
+    }
+  }
+  if {$scale eq ""} {
+    error "views: no time_unit of 1ps or 1ns in $path"
+  }
+  set value [format %.4g [expr {$budget_ps * $scale}]]
+  set out {}
+  set group ""
+  set added 0
+  foreach line $lines {
+    if {[regexp {^\s*(pin|bus)\s*\(\s*"?([^")]+)"?\s*\)} $line -> kind name]} {
+      set group $name
+    }
+    lappend out $line
+    if {[regexp {^\s*direction\s*:\s*"?input"?\s*;} $line] && $group ne "core_clk"} {
+      if {$group eq ""} {
+        error "views: input direction outside a pin or bus group in $path"
+      }
+      regexp {^(\s*)} $line -> indent
+      lappend out "${indent}max_transition : $value ;"
+      incr added
+    }
+  }
+  if {$added == 0} {
+    error "views: no data input found in $path"
+  }
+  set outfile [open $path w]
+  puts -nonewline $outfile [join $out "\n"]
+  close $outfile
+  return $added
+}
+set budgeted [add_input_budget $views/rtr_slice_$corner.lib $input_budget_ps]
+puts "views: max_transition $input_budget_ps ps on $budgeted input pin and bus groups of rtr_slice_$corner.lib"
+
 # Write the abstract once
 # Obstructions follow the drawn shapes, so the free M6 tracks stay open to the top.
+# The floorplan's edge blockages only keep the slice's own wiring off the
+# outer part of its pins; they are removed first, so that the top may reach
+# the pins there.
 if {$corner eq "ss"} {
+  set blockages 0
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+    incr blockages
+  }
+  if {$blockages != 5} {
+    error "views: expected the floorplan's 5 edge blockages, found $blockages obstructions"
+  }
+  puts "views: removed $blockages edge blockages ahead of the abstract"
   write_abstract_lef $views/rtr_slice.lef
   puts "views: wrote $views/rtr_slice.lef"
 }
