@@ -62,7 +62,8 @@ puts "views: wrote $views/rtr_slice_$corner.lib"
 
 # State the input transition budget on every data input
 # The model's setup constraints are written for the slice constraints'
-# 100 ps input transition, so each data input pin gets that as its
+# 100 ps input transition (::slice_input_budget, set in the slice's
+# settings), so each data input pin gets that as its
 # max_transition: the top's repair and sign-off then hold the top's wiring
 # to it. The clock pin keeps none. A line that cannot be placed stops the
 # stage.
