@@ -318,3 +318,14 @@ stage that measures them.
      - 53,042 cells synthesised at the top, 78,028 placed at sign-off
      - 3343e9a (RTL 47dcba9)
      - ``rtr_top_route9.rst``
+   * - slice routing 10 (long pins with edge blockages, 100 ps input budget)
+     - slice
+     - GDS, views and whole sign-off; SIGNOFF FAIL (slack; open ir)
+     - -15.0 (sign-off, ``rst_n`` under the BUFx4 drive); flow -5.9 under the budget
+     - -712 (sign-off)
+     - -1.0 ps at FF (sign-off and flow)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 19,882 cells synthesised, 27,162 placed at sign-off
+     - 57e7a4f (RTL 47dcba9)
+     - ``rtr_slice_route10.rst``

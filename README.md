@@ -93,12 +93,12 @@ Figures name the run and the commit that made them. Runs are recorded in
 | Slice outline | fixed since 643845f | 67.392 x 125.280 um, 8,443 um2 | same |
 | Slice channels, top | ≤ 12 um | 11.88 um between slices, 11.60 and 11.62 um to the halo | own check on the final top, `runs/rtr_top_route8.rst`, ecd2b9c |
 | Slice SLVT share | ≤ 28% | 3.0% (top 3.5%, route 8) | own check on the final databases, `runs/rtr_slice_route8.rst`, flow 90530f7, and `runs/rtr_top_route8.rst`, ecd2b9c |
-| Slice setup / hold slack, sign-off | ≥ 0 | +5.8 ps (SS) / +5.6 ps (FF); routing 8: +5.4 / +5.6 ps | `make signoff`, `runs/rtr_top_route9.rst`, 3343e9a; `runs/rtr_slice_route8.rst`, flow 90530f7 |
-| Slice slew | ≤ 320 ps | pass | same |
-| Slice static drop | ≤ 0.5% | 0.61% (VDD), 0.58% (VSS), routings 8 and 9; routing 7: 0.84% (VDD), 0.70% (VSS) | same |
-| Slice DRC, LVS, routing | clean | clean, 0 router violations (routings 8 and 9) | same |
-| Slice power (TT, workload) | none | 48.9 mW (routings 8 and 9) | same |
-| Slice port skew, clock slew | port skew at most 5% of the period (44.4 ps), clock slew at most 60 ps | 18.1 ps, 28.4 ps at TT (routing 8: 18.0 ps, 28.4 ps) | same |
+| Slice setup / hold slack, sign-off | ≥ 0 | −15.0 ps (SS, 108 endpoints from `rst_n`) / −1.0 ps (FF), routing 10, whose flow timed the inputs at the 100 ps budget without sign-off's BUFx4 drive delay; routing 9: +5.8 / +5.6 ps | `runs/rtr_slice_route10.rst`, 57e7a4f; routing 9: `make signoff`, `runs/rtr_top_route9.rst`, 3343e9a |
+| Slice slew | ≤ 320 ps | pass (routings 9 and 10) | same |
+| Slice static drop | ≤ 0.5% | 0.61% (VDD), 0.58% (VSS), routings 8 to 10; routing 7: 0.84% (VDD), 0.70% (VSS) | same |
+| Slice DRC, LVS, routing | clean | clean, 0 router violations (routings 8 to 10) | same |
+| Slice power (TT, workload) | none | 49.0 mW (routing 10; 48.9 mW on routings 8 and 9) | same |
+| Slice port skew, clock slew | port skew at most 5% of the period (44.4 ps), clock slew at most 60 ps | 24.4 ps at SS, 22.8 ps at TT (routing 10); routing 9: 18.1 ps, 28.4 ps | same |
 | Top cells (synthesis) | at most 54,000 | 53,059 (sign-off counts 53,042) | `runs/rtr_top_route4.rst`, 74991b9 |
 | Top setup / hold at global route, overflow | ≥ 0, 0 | +1.6 ps (SS) / +11.3 ps (FF), 0; route 8: +1.0 / +11.7 ps | `make signoff`, `runs/rtr_top_route9.rst`, 3343e9a |
 | Top detailed route | 0 violations | 8 after the repair stage's reroute (7 before it), all at `u_slice_ym`'s east edge; route 8: 5 at the same edge | same |
