@@ -16,10 +16,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # Port drive and load
-# A BUFx4 drives every data input. The slice's flow and its timing views
-# (which set ::slice_input_budget) count a 100 ps transition at every data
-# input for setup instead, the budget that the views state as each input
-# pin's max_transition, so that the top is held to it; hold keeps the BUFx4
+# A BUFx4 drives every data input. The slice's timing views (which set
+# ::slice_input_budget) count a 100 ps transition at every data input for
+# setup instead, the budget that they state as each input pin's
+# max_transition, so that the top is held to it; hold keeps the BUFx4
 # drive, whose sharper edge gives the shorter path. The top's wiring
 # reached the slices' inputs at a median of 114 ps at SS on route 8.
 if {[info exists ::slice_input_budget]} {

@@ -7,9 +7,6 @@ set macro_count 4
 set clock_period_ps 888.8
 set sdc_func constraints/rtr_slice.func.sdc
 
-# The flow and the views count the constraints' 100 ps input transition
-# budget for setup at every data input (see the constraints' port drive).
-set ::slice_input_budget 1
 
 # Synthesis
 # The first threshold voltage gives the flip-flops. SLVT stays in the mix

@@ -37,6 +37,13 @@ foreach net [[ord::get_db_block] getNets] {
 # On the routed slice the tree is built, so the clock is propagated and
 # the port budgets count from its mean arrival.
 set ::views_sdc 1
+
+# Count the 100 ps input transition budget for setup at every data input
+# (see the constraints' port drive). Only the views take it: slice routing
+# 10's flow took it as well, which puts no drive delay on a port, and left
+# rst_n's 33.5 fF port net unbuffered against sign-off's BUFx4 drive
+# (-15.0 ps at SS).
+set ::slice_input_budget 1
 if {$routed} {
   set ::clock_tree_built 1
 }
@@ -62,8 +69,8 @@ puts "views: wrote $views/rtr_slice_$corner.lib"
 
 # State the input transition budget on every data input
 # The model's setup constraints are written for the slice constraints'
-# 100 ps input transition (::slice_input_budget, set in the slice's
-# settings), so each data input pin gets that as its
+# 100 ps input transition (::slice_input_budget, set above before the
+# constraints are read), so each data input pin gets that as its
 # max_transition: the top's repair and sign-off then hold the top's wiring
 # to it. The clock pin keeps none. A line that cannot be placed stops the
 # stage.
