@@ -329,3 +329,14 @@ stage that measures them.
      - 19,882 cells synthesised, 27,162 placed at sign-off
      - 57e7a4f (RTL 47dcba9)
      - ``rtr_slice_route10.rst``
+   * - top route 10 (slice routing 10's views: long pins, 100 ps input budget)
+     - top
+     - detailed route; the repair stage did not finish in the session
+     - -29.7 at global route (the grant loop)
+     - -52.1 at global route
+     - +10.5 ps at FF (global route)
+     - 0
+     - 46 router markers, all end-of-line keep-outs on M4 at the inner end of long slice pins; no short
+     - 53,059 cells synthesised, 90,118 after the tree
+     - 57e7a4f (slice routing 10, RTL 47dcba9)
+     - ``rtr_top_route10.rst``

@@ -21,6 +21,22 @@ runs. `make signoff` has run as one command on a clean clone of 3343e9a
 (`runs/rtr_top_route9.rst`), building slice routing 9 and top route 9 to
 GDS and running both sign-offs and the own checks in 6 h 49 min.
 
+Slice routing 10 and top route 10 (57e7a4f) tried two changes: slice
+pins of 0.384 um whose outer 0.24 um the slice's own wiring leaves free,
+against route 9's LVS short at a slice edge, and a 100 ps transition
+budget at the slice inputs, which the views state as the pins'
+`max_transition`, against the gap between the views and flat timing. The
+slice (`runs/rtr_slice_route10.rst`) routed with 0 markers and passes DRC
+and LVS, but its sign-off fails on setup (-15.0 ps from `rst_n`) and hold
+(-1.0 ps at FF): its flow counted the budget as well, which put no drive
+delay on `rst_n`'s heavy port net. 9f7c8c2 keeps the budget in the views
+alone; it has not been run. The top (`runs/rtr_top_route10.rst`) read
+-29.7 ps at global route on the grant loop, and its detailed route left
+46 markers, all end-of-line keep-outs on M4 at the inner end of the long
+pins on two slices' east edges, with no short; the session ended during
+its repair stage, so route 9 below stays the last whole top
+sign-off.
+
 The slice (routing 9) ends in SIGNOFF OPEN: every check passes except the
 static drop, 0.61% (VDD) and 0.58% (VSS) against 0.5%, missed after three
 grids at the buffer macros, whose current leaves along single-track M6
@@ -100,8 +116,8 @@ Figures name the run and the commit that made them. Runs are recorded in
 | Slice power (TT, workload) | none | 49.0 mW (routing 10; 48.9 mW on routings 8 and 9) | same |
 | Slice port skew, clock slew | port skew at most 5% of the period (44.4 ps), clock slew at most 60 ps | 24.4 ps at SS, 22.8 ps at TT (routing 10); routing 9: 18.1 ps, 28.4 ps | same |
 | Top cells (synthesis) | at most 54,000 | 53,059 (sign-off counts 53,042) | `runs/rtr_top_route4.rst`, 74991b9 |
-| Top setup / hold at global route, overflow | ≥ 0, 0 | +1.6 ps (SS) / +11.3 ps (FF), 0; route 8: +1.0 / +11.7 ps | `make signoff`, `runs/rtr_top_route9.rst`, 3343e9a |
-| Top detailed route | 0 violations | 8 after the repair stage's reroute (7 before it), all at `u_slice_ym`'s east edge; route 8: 5 at the same edge | same |
+| Top setup / hold at global route, overflow | ≥ 0, 0 | +1.6 ps (SS) / +11.3 ps (FF), 0; route 8: +1.0 / +11.7 ps; route 10: −29.7 / +10.5 ps, 0 (the grant loop, `runs/rtr_top_route10.rst`, 57e7a4f) | `make signoff`, `runs/rtr_top_route9.rst`, 3343e9a |
+| Top detailed route | 0 violations | 8 after the repair stage's reroute (7 before it), all at `u_slice_ym`'s east edge; route 8: 5 at the same edge; route 10: 46 end-of-line keep-outs on M4 at the inner end of 23 long slice pins, no short, after 30 passes (`runs/rtr_top_route10.rst`, 57e7a4f) | same |
 | Top setup / hold slack, sign-off | ≥ 0 | −8.0 ps (SS, 3 endpoints: a slice's request into the network port's credit counters) / +5.1 ps (FF); route 8: −3.7 / −0.5 ps without hold buffers | same |
 | Top slew | ≤ 320 ps | pass | same |
 | Top clock port skew, clock slew | at most 44.4 ps, at most 60 ps | 39.9 ps at SS (0 of 530 over), 54.9 ps at TT (0 of 12,063 over); route 8: 42.2 ps, 59.98 ps; route 7: 59.8 ps, 80.5 ps | same |
