@@ -331,7 +331,7 @@ stage that measures them.
      - ``rtr_slice_route10.rst``
    * - top route 10 (slice routing 10's views: long pins, 100 ps input budget)
      - top
-     - detailed route; the repair stage did not finish in the session
+     - detailed route; the repair stage was stopped before it finished
      - -29.7 at global route (the grant loop)
      - -52.1 at global route
      - +10.5 ps at FF (global route)

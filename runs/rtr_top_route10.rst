@@ -7,8 +7,8 @@ threads) on an empty top build folder. It was run to see two changes at
 the top: the slice's longer pins, whose outer 0.24 um the slice's own
 wiring leaves free on M3 to M5 at its west and east edges, and the
 views' 100 ps input transition budget, which each view states as its
-input pins' ``max_transition``. The session ended during the repair
-stage, so there is no final database, GDS or sign-off of this route.
+input pins' ``max_transition``. The repair stage was stopped before
+it finished, so there is no final database, GDS or sign-off of this route.
 
 The placed top (the placement stage's picture):
 
@@ -62,8 +62,9 @@ written.
 
 The marker list was read by a short script from the router's report
 (``build/rtr_top/5_route_drc.rpt``); the script is not part of the
-project. The repair stage started at the end of the session and did not
-finish.
+project. The repair stage started after it and was stopped before it
+finished, at the end of the session, so that the machine's memory was free
+for the CI run.
 
 A next step is to let the top's wire end nearer the edge, or to keep the
 slice's own wire farther in, so that the keep-out of the one clears the

@@ -33,8 +33,8 @@ delay on `rst_n`'s heavy port net. 9f7c8c2 keeps the budget in the views
 alone; it has not been run. The top (`runs/rtr_top_route10.rst`) read
 -29.7 ps at global route on the grant loop, and its detailed route left
 46 markers, all end-of-line keep-outs on M4 at the inner end of the long
-pins on two slices' east edges, with no short; the session ended during
-its repair stage, so route 9 below stays the last whole top
+pins on two slices' east edges, with no short; its repair stage was
+stopped before it finished, so route 9 below stays the last whole top
 sign-off.
 
 The slice (routing 9) ends in SIGNOFF OPEN: every check passes except the
