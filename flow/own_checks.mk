@@ -16,8 +16,8 @@ OWN_TOP_FINAL_DB ?= build/rtr_top/6_final.odb
 OWN_SLICE_LEF ?= build/rtr_slice/rtr_slice.lef
 
 # Every check and every bad input
-OWN_CHECKS := reset-xcheck scan-shift slvt-share utilization-channels phy-halo flat-timing top-ir
-OWN_CASES := reset-xcheck-case scan-shift-case slvt-share-case utilization-channels-case \
+OWN_CHECKS := reset-xcheck scan-shift scan-flops slvt-share utilization-channels phy-halo flat-timing top-ir
+OWN_CASES := reset-xcheck-case scan-shift-case scan-flops-case slvt-share-case utilization-channels-case \
   phy-halo-case flat-timing-case top-ir-case
 
 own-checks: $(OWN_CHECKS) $(OWN_CASES)
@@ -36,6 +36,10 @@ scan-shift-slice:
 
 scan-shift-top:
 	SCAN_BUILD=$(OWN_CHECKS_BUILD)/scan scripts/scan_shift_sim.sh rtr_top
+
+# Every top flop outside the synchronizer stages is a scan flop
+scan-flops:
+	env FLOORPLAN_DB=$(OWN_TOP_DB) FLOORPLAN_ITEMS="scan/*" $(OPENROAD_CHECK) scripts/check_floorplan_top.tcl
 
 # SLVT share of each level's logic cells
 slvt-share: slvt-share-slice slvt-share-top
@@ -108,6 +112,11 @@ slvt-share-case:
 	scripts/expect_failure.sh slvt_share_excess "FAIL slvt_share" \
 	  env CHECK_DB=$(OWN_SLICE_DB) CHECK_CASE=tests/cases/slvt_share_excess.tcl \
 	  $(OPENROAD_CHECK) scripts/check_slvt_share.tcl
+
+scan-flops-case:
+	scripts/expect_failure.sh scan_flop_plain "FAIL scan/flops" \
+	  env FLOORPLAN_DB=$(OWN_TOP_DB) FLOORPLAN_ITEMS="scan/*" \
+	  FLOORPLAN_CASE=tests/cases/scan_flop_plain.tcl $(OPENROAD_CHECK) scripts/check_floorplan_top.tcl
 
 utilization-channels-case: utilization-slice-case channels-top-case
 

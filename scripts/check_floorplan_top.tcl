@@ -7,6 +7,7 @@
 # and FLOORPLAN_ITEMS the glob patterns of the items to judge (default all).
 
 source flow/rtr_top/setup.tcl
+source flow/common/scan.tcl
 set database build/rtr_top/3_place.odb
 if {[info exists ::env(FLOORPLAN_DB)]} {
   set database $::env(FLOORPLAN_DB)
@@ -472,6 +473,27 @@ for {set chain 0} {$chain < 16} {incr chain} {
   }
 }
 result scan/chains [expr {[llength $mixed] == 0}] "$chains of 16 chains in one clock domain [some $mixed]"
+
+# Find plain flops outside the synchronizer stages
+set plain {}
+set scanned 0
+foreach inst [$block getInsts] {
+  if {[scan_is_flop $inst]} {
+    incr scanned
+  } elseif {[scan_twin [[$inst getMaster] getName]] ne ""} {
+    set synchronizer 0
+    foreach pattern $scan_skip_patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set synchronizer 1
+      }
+    }
+    if {!$synchronizer} {
+      lappend plain [$inst getName]
+    }
+  }
+}
+result scan/flops [expr {[llength $plain] == 0 && $scanned > 0}] \
+  "$scanned scan flops, [llength $plain] plain flops outside synchronizer stages [some $plain]"
 
 puts "check_floorplan_top: $failures failures"
 if {$failures > 0} {

@@ -55,7 +55,9 @@ set top_routing_layer M7
 
 # Scan
 set scan_chains {core_clk {8 9 10 11} zp_rx_clk {12} zm_rx_clk {13} z_tx_clk {14} apb_clk {15}}
-set scan_skip_patterns {*.stage*}
+# Keep the synchronizer stages plain: rtr_sync instances, whose names end
+# in sync, and the rtr_reset_sync instances.
+set scan_skip_patterns {*sync.stage* u_*_reset.stage* u_apb_regs.u_core_alive.stage*}
 set scan_band 5.0
 
 # Placement
