@@ -83,15 +83,17 @@ Links and the network port
 
 The X and Y ports connect to the chip's die-to-die link toward the neighbour's
 router. That link must deliver each flit whole and in order, without loss, and
-carry ``ready`` to the neighbour's ``peer_ready``. It may add latency. A lone
-VC keeps the full rate of one flit per cycle while the link adds at most 44
-cycles each way.
+carry ``ready`` to the neighbour's ``peer_ready``. It may add at most 14 cycles
+each way, which the ack guard covers, and a lone VC then keeps one flit per
+cycle.
 
 The die network on the network port must follow the same rules as a link
 partner:
 
 - It checks and generates the header's SECDED and CRC and follows the ready and
   ack handshake on ``net_ready`` and ``net_peer_ready``.
+- After ``net_ready`` rises, its last flit with ack reaches ``net_in_flit``
+  within 29 cycles.
 - It holds 8 credits for our ingress buffer, one per flit of any VC, which we
   return on ``net_credit_out_valid``.
 - It receives our egress flits in a 128-slot buffer under the admission rule

@@ -21,9 +21,10 @@ the sender's valid is high, and it is either a DATA flit or a NULL flit. Flow
 control is by credits, which return in the headers of flits going the other
 way (on the network port, on the sideband credit wires). A sender sends DATA
 only while the link is up, that is while its own receiver is open and the
-peer's ready is high. NULL flits with ack may be sent while the peer's ready is
-low. Because a flit is whole in one cycle, a change of ready does not cut
-a flit.
+peer's ready is high. A DATA flit may still leave in the cycle in which our
+ready falls. The partner, which sees the low ready in that cycle, counts it as
+flushed. NULL flits with ack may be sent while the peer's ready is low. Because
+a flit is whole in one cycle, a change of ready does not cut a flit.
 
 The X and Y links and the network port use the ``ready`` and ``peer_ready``
 ports. The ready bit in the header is a copy and is ignored by the receiver. On
@@ -256,7 +257,8 @@ APB domain in reset.
      - out
      - 32
      - 0
-     - read data in the cycle that completes a read without error, else 0
+     - read data in the cycle that completes a read without error, not defined
+       in other cycles
    * - ``apb_pready``
      - out
      - 1
@@ -556,7 +558,9 @@ that starts later completes normally. An access that ends with
 While ``apb_rst_n`` is low, the slave ignores the bus and keeps ``apb_pready``
 low. An access that is pending when the APB domain leaves reset is served
 normally once the reset synchronizer of ``apb_clk`` has released, two
-``apb_clk`` edges after ``apb_rst_n`` rises. An access that was in progress
+``apb_clk`` edges after ``apb_rst_n`` rises. When ``apb_rst_n`` and
+``core_rst_n`` rise in the same ``apb_clk`` cycle, a pending access either
+completes or ends with ``apb_pslverr``. An access that was in progress
 when ``apb_rst_n`` fell is abandoned, and a write in it may or may not have
 been applied.
 

@@ -157,8 +157,8 @@ SECDED code. The CRC covers everything else.
      - VC of the returned credit
    * - [9]
      - ready
-     - the sender's receiver is open (on X, Y and the network port a copy of
-       the ``ready`` port, which the partner uses instead)
+     - the sender's receiver is open (on X, Y and the network port the
+       ``ready`` port's value of the cycle before, which the partner ignores)
    * - [10]
      - ack
      - the sender has seen our ready low, has stopped sending data and has set
@@ -394,17 +394,20 @@ moment its credit frees the sender's counter, follows from the pipeline:
        link output register
    * - 5 to 8
      - receiving router: input register, route compute, buffer write, read and
-       grant, which frees the slot
-   * - 9 to 10
-     - credit queued, placed in the next outgoing header and registered
-   * - 11 to 13
-     - sending router: input register, credit registered toward the top,
-       occupancy − 1
+       grant
+   * - 9 to 13
+     - pop, which frees the slot, credit register in the link transmitter,
+       pending count, offer register, link output register with the credit in
+       its header
+   * - 14 to 17
+     - sending router: input register, credit registered toward the top, credit
+       held, occupancy − 1
 
-The loop inside the two routers is therefore 13 cycles. With L further cycles
+The loop inside the two routers is therefore 17 cycles. With L further cycles
 each way in the die-to-die link outside the block, a lone VC with its 100 slots
-keeps one flit per cycle while 13 + 2L ≤ 100, that is for L up to 43 cycles
-(38 ns). Traffic spread over all eight VCs may use all 128 slots.
+keeps one flit per cycle while 17 + 2L ≤ 100, that is for L up to 41 cycles
+(36 ns), which holds on every link that the ack guard allows (see Link bring-up
+and restart). Traffic spread over all eight VCs may use all 128 slots.
 
 A Z link sends one flit every 2 × 1.1428 ns = 2.286 ns, so the 64 flits that
 one VC may have in flight take 64 × 2.286 ns = 146 ns to send. The loop must
@@ -624,8 +627,9 @@ data and sets its send credits toward the peer to full. DATA flits that were
 granted toward the link and not yet sent are dropped and counted as flushed.
 From then on it sends ack = 1 while the peer's ready is 0, in a NULL flit each
 cycle on X, Y and the network port and in TRAIN flits on Z. DATA flits that
-arrive while the receiver is closed are dropped and counted as flushed. The
-control fields of NULL and TRAIN flits are still read.
+arrive while the receiver is closed are dropped and counted as flushed. On Z,
+DATA flits that arrive before the closed receiver has realigned are dropped and
+not counted. The control fields of NULL and TRAIN flits are still read.
 
 A closed receiver opens when its flush is done, its domains are out of reset,
 no fatal error is pending, and it has received a flit with ack = 1 after an
@@ -638,10 +642,10 @@ would take one of them for the answer to its new close, reopen while the peer
 never saw its ready low, and then take a credit for a flit sent before the
 close. The guard is loaded at every close and at reset release, and no ack
 counts until it has run out. It is 32 core cycles on X, Y and the network
-port, which covers a link round trip of up to 32 cycles, and on Z it must
-cover the Z round trip with up to 100 ns outside the block. A sender clears
-ack and may send data again once it sees the peer's ready at 1 and its own
-receiver is open.
+port, which covers a link that adds at most 14 cycles each way, and on Z it
+must cover the Z round trip with up to 100 ns outside the block. A sender
+clears ack and may send data again once it sees the peer's ready at 1 and its
+own receiver is open.
 
 The link message model found this case (see Protocol models); its sequence is
 kept as a testbench case.
@@ -761,8 +765,9 @@ it is in reset: its ready or ``pready`` stays low and its inputs are ignored.
      - traffic and register contents are kept. An access in flight is
        abandoned, and its write may or may not have been applied
 
-After any reset the affected links come up through the handshake above. The
-flits lost in a restart are counted as flushed, and none is delivered twice.
+After any reset the affected links come up through the handshake above. None
+of the flits lost in a restart is delivered twice, and all are counted as
+flushed except those on a Z link that arrive before its receiver has realigned.
 
 Modes and scan
 --------------
