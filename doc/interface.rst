@@ -510,7 +510,8 @@ Configuration bus
 -----------------
 
 The top writes all slices and its copies of the table in the same cycle. It
-reads the route table back from the X+ slice. A write to an address that is not
+reads the route table back from the X+ slice, and the fatal latch at 0x02 from
+each slice. A write to an address that is not
 listed is ignored, and a read of it returns 0.
 
 .. list-table::
@@ -523,6 +524,8 @@ listed is ignored, and a read of it returns 0.
      - coordinates, as ``COORD``
    * - 0x01
      - region, as ``REGION``
+   * - 0x02
+     - bit 0: this link's fatal error latch, read for ``LINK_STATUS``
    * - 0x40 + i
      - route table entry i, as ``ROUTE[i]``, for i below ``TABLE_ENTRIES``
 
@@ -675,7 +678,8 @@ All registers are 32 bits wide, sit in the core domain and are reset by
      - link p is up
    * -
      - [14:8]
-     - fatal error latched on link p, cleared by ``LINK_INIT``
+     - fatal error latched on link p, cleared by ``LINK_INIT`` and by a reset
+       of a domain of the link
    * - ``IRQ_STATUS``
      - [6:0]
      - set by a fatal error on link p, cleared by writing 1

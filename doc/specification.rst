@@ -648,7 +648,8 @@ kept as a testbench case.
 
 Once all domains have left reset, both ends of a link therefore see the other's
 ready low, send ack, open and come up without software. A fatal error keeps the
-link closed until software writes ``LINK_INIT``.
+link closed until software writes ``LINK_INIT`` or a domain of the link is
+reset.
 
 Errors
 ======

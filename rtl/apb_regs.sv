@@ -26,6 +26,7 @@ module apb_regs
   output logic [NUM_PORTS-1:0]         link_down,
   output logic [NUM_PORTS-1:0]         link_init,
   input  logic [NUM_PORTS-1:0]         link_up,
+  input  logic [NUM_PORTS-1:0]         link_fatal,
   input  logic [NUM_PORTS-1:0][4:0]    port_event,
   input  logic [NUM_PORTS-1:0]         drop_event
 );
@@ -74,7 +75,6 @@ module apb_regs
   logic [31:0]                                 read_data;
   logic [1:0]                                  wait_count;
   logic                                        slice_read;
-  logic [NUM_PORTS-1:0]                        fatal_latched;
   logic [NUM_PORTS-1:0]                        irq_status;
   logic [NUM_PORTS-1:0]                        irq_enable;
   logic                                        irq_pending;
@@ -189,7 +189,7 @@ module apb_regs
   assign is_count = word[13:6] == WORD_COUNT_PAGE;
   assign count_port = word[5:3];
   assign count_kind = word[2:0];
-  assign slice_read = is_route || (word == WORD_COORD) || (word == WORD_REGION);
+  assign slice_read = is_route || (word == WORD_COORD) || (word == WORD_REGION) || (word == WORD_LINK_STATUS);
 
   // Run one access at a time; a request still high after reset is ignored until it falls
   always_ff @(posedge core_clk) begin
@@ -262,6 +262,8 @@ module apb_regs
           cfg_addr <= CFG_TABLE + 8'(word - WORD_ROUTE);
         end else if (word == WORD_COORD) begin
           cfg_addr <= CFG_COORD;
+        end else if (word == WORD_LINK_STATUS) begin
+          cfg_addr <= CFG_LINK;
         end else begin
           cfg_addr <= CFG_REGION;
         end
@@ -280,21 +282,14 @@ module apb_regs
       link_init <= '0;
       irq_enable <= '0;
       irq_status <= '0;
-      fatal_latched <= '0;
       irq_pending <= 1'b0;
     end else begin
       link_init <= '0;
       for (int p = 0; p < NUM_PORTS; p++) begin
         if (fatal_event[p]) begin
           irq_status[p] <= 1'b1;
-          fatal_latched[p] <= 1'b1;
-        end else begin
-          if (core_state == CORE_EXECUTE && write && word == WORD_IRQ_STATUS && wdata[p]) begin
-            irq_status[p] <= 1'b0;
-          end
-          if (core_state == CORE_EXECUTE && write && word == WORD_LINK_INIT && wdata[p]) begin
-            fatal_latched[p] <= 1'b0;
-          end
+        end else if (core_state == CORE_EXECUTE && write && word == WORD_IRQ_STATUS && wdata[p]) begin
+          irq_status[p] <= 1'b0;
         end
       end
       if (core_state == CORE_EXECUTE && write) begin
@@ -371,7 +366,6 @@ module apb_regs
       case (word)
         WORD_ID: read_data <= ID_VALUE;
         WORD_LINK_DOWN: read_data <= 32'(link_down);
-        WORD_LINK_STATUS: read_data <= {17'd0, fatal_latched, 1'b0, link_up};
         WORD_IRQ_STATUS: read_data <= 32'(irq_status);
         WORD_IRQ_ENABLE: read_data <= 32'(irq_enable);
         default: begin
@@ -381,7 +375,12 @@ module apb_regs
         end
       endcase
     end else if (core_state == CORE_WAIT && wait_count == 2'd0) begin
-      read_data <= cfg_rd_data;
+      // Read LINK_STATUS after the slices have put their fatal latches on the configuration bus
+      if (word == WORD_LINK_STATUS) begin
+        read_data <= {17'd0, link_fatal, 1'b0, link_up};
+      end else begin
+        read_data <= cfg_rd_data;
+      end
     end
   end
 

@@ -27,6 +27,7 @@ module net_port
   input  logic [31:0]          cfg_wdata,
   input  logic                 cfg_link_init,
   output logic [4:0]           cfg_event,
+  output logic                 link_fatal,
 
   // Crossbar
   output logic                 xbar_req_valid,
@@ -57,6 +58,7 @@ module net_port
     .cfg_addr    (cfg_addr),
     .cfg_wdata   (cfg_wdata),
     .cfg_rd_data (),
+    .link_fatal  (link_fatal),
     .region_cfg  (region_cfg),
     .route_table (route_table)
   );
@@ -144,7 +146,7 @@ module net_port
     .flush         (flush),
     .send_ack      (send_ack),
     .link_up       (link_up),
-    .fatal_pending ()
+    .fatal_pending (link_fatal)
   );
 
   assign ready = receiver_open;

@@ -13,6 +13,7 @@ module route_config
   input  logic [7:0]                 cfg_addr,
   input  logic [31:0]                cfg_wdata,
   output logic [31:0]                cfg_rd_data,
+  input  logic                       link_fatal,
 
   output region_cfg_t                region_cfg,
   output logic [TABLE_ENTRIES*5-1:0] route_table
@@ -91,6 +92,8 @@ module route_config
     end else if (cfg_addr == CFG_REGION) begin
       cfg_rd_data <= {14'd0, region_cfg.wrap_y, region_cfg.wrap_x, 2'd0, region_cfg.y_hi, 2'd0,
                       region_cfg.y_lo, 2'd0, region_cfg.x_hi, 2'd0, region_cfg.x_lo};
+    end else if (cfg_addr == CFG_LINK) begin
+      cfg_rd_data <= {31'd0, link_fatal};
     end else if (table_hit) begin
       cfg_rd_data <= {27'd0, route_table[5*table_index +: 5]};
     end else begin

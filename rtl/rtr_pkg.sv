@@ -51,6 +51,7 @@ package rtr_pkg;
   // Configuration bus word addresses
   localparam logic [7:0] CFG_COORD = 8'h00;
   localparam logic [7:0] CFG_REGION = 8'h01;
+  localparam logic [7:0] CFG_LINK = 8'h02;
   localparam logic [7:0] CFG_TABLE = 8'h40;
 
   // Training flit patterns for Z alignment

@@ -46,6 +46,7 @@ module rtr_slice
 );
 
   // Hold the configuration
+  logic                       fatal_pending;
   region_cfg_t                region_cfg;
   logic [TABLE_ENTRIES*5-1:0] route_table;
 
@@ -59,6 +60,7 @@ module rtr_slice
     .cfg_addr    (cfg_addr),
     .cfg_wdata   (cfg_wdata),
     .cfg_rd_data (cfg_rd_data),
+    .link_fatal  (fatal_pending),
     .region_cfg  (region_cfg),
     .route_table (route_table)
   );
@@ -92,7 +94,7 @@ module rtr_slice
     .flush         (flush),
     .send_ack      (send_ack),
     .link_up       (link_up),
-    .fatal_pending ()
+    .fatal_pending (fatal_pending)
   );
 
   assign link_ready = receiver_open;

@@ -151,6 +151,8 @@ module rtr_top
   logic [7:0]                         cfg_addr;
   logic [31:0]                        cfg_wdata;
   logic [31:0]                        cfg_rd_data;
+  logic [3:1][31:0]                   slice_rd_data;
+  logic [NUM_PORTS-1:0]               link_fatal;
   logic [NUM_PORTS-1:0]               link_down;
   logic [NUM_PORTS-1:0]               link_init;
   logic [NUM_PORTS-1:0]               link_up;
@@ -226,7 +228,7 @@ module rtr_top
     .cfg_wr_en       (cfg_wr_en),
     .cfg_addr        (cfg_addr),
     .cfg_wdata       (cfg_wdata),
-    .cfg_rd_data     (),
+    .cfg_rd_data     (slice_rd_data[1]),
     .cfg_event       (port_event[1]),
     .cfg_link_init   (link_init[1]),
     .scan_en         (scan_en),
@@ -259,7 +261,7 @@ module rtr_top
     .cfg_wr_en       (cfg_wr_en),
     .cfg_addr        (cfg_addr),
     .cfg_wdata       (cfg_wdata),
-    .cfg_rd_data     (),
+    .cfg_rd_data     (slice_rd_data[2]),
     .cfg_event       (port_event[2]),
     .cfg_link_init   (link_init[2]),
     .scan_en         (scan_en),
@@ -292,7 +294,7 @@ module rtr_top
     .cfg_wr_en       (cfg_wr_en),
     .cfg_addr        (cfg_addr),
     .cfg_wdata       (cfg_wdata),
-    .cfg_rd_data     (),
+    .cfg_rd_data     (slice_rd_data[3]),
     .cfg_event       (port_event[3]),
     .cfg_link_init   (link_init[3]),
     .scan_en         (scan_en),
@@ -322,6 +324,7 @@ module rtr_top
     .cfg_wdata        (cfg_wdata),
     .cfg_link_init    (link_init[PORT_NET]),
     .cfg_event        (port_event[PORT_NET]),
+    .link_fatal       (link_fatal[PORT_NET]),
     .xbar_req_valid   (req_valid[4]),
     .xbar_req_port    (req_port[4]),
     .xbar_req_vc      (req_vc[4]),
@@ -496,6 +499,7 @@ module rtr_top
     .core_link_init       (link_init[PORT_ZP]),
     .core_receive_open    (zp_receive_open),
     .core_link_up         (link_up[PORT_ZP]),
+    .core_link_fatal      (link_fatal[PORT_ZP]),
     .core_head_new        (zp_head_new),
     .core_head_vc         (zp_head_vc),
     .core_head_crc_ok     (zp_head_crc_ok),
@@ -545,6 +549,7 @@ module rtr_top
     .core_link_init       (link_init[PORT_ZM]),
     .core_receive_open    (zm_receive_open),
     .core_link_up         (link_up[PORT_ZM]),
+    .core_link_fatal      (link_fatal[PORT_ZM]),
     .core_head_new        (zm_head_new),
     .core_head_vc         (zm_head_vc),
     .core_head_crc_ok     (zm_head_crc_ok),
@@ -596,6 +601,9 @@ module rtr_top
   );
 
   // Registers
+  // Each slice returns its fatal latch in bit 0 of the configuration read data.
+  assign link_fatal[3:0] = {slice_rd_data[3][0], slice_rd_data[2][0], slice_rd_data[1][0], cfg_rd_data[0]};
+
   apb_regs #(
     .TABLE_ENTRIES (TABLE_ENTRIES)
   ) u_apb_regs (
@@ -619,6 +627,7 @@ module rtr_top
     .link_down        (link_down),
     .link_init        (link_init),
     .link_up          (link_up),
+    .link_fatal       (link_fatal),
     .port_event       (port_event),
     .drop_event       (drop_event)
   );

@@ -13,6 +13,7 @@ module z_rx
   input  logic                 core_link_init,
   output logic                 core_receive_open,
   output logic                 core_link_up,
+  output logic                 core_link_fatal,
 
   output logic                 core_head_new,
   output logic                 core_head_vc,
@@ -142,6 +143,7 @@ module z_rx
   logic [1:0][6:0]             credit_count_core;
   logic                        rx_open_seen;
   logic                        peer_ready_seen;
+  logic                        fatal_seen;
   logic [1:0][6:0]             read_count;
   logic [1:0][6:0]             read_gray;
   logic [1:0]                  nonempty;
@@ -398,9 +400,10 @@ module z_rx
     .target_pulse (link_init_rx)
   );
 
-  // Hold a fatal error until software re-inits the link
+  // Hold a fatal error until software re-inits the link or a domain of the link resets
+  // A core reset reaches this side as the closed queue, and a transmit reset as the busy level.
   always_ff @(posedge rx_clk) begin
-    if (!rx_rst_n) begin
+    if (!rx_rst_n || !rx_queue_open || tx_busy_seen) begin
       fatal_pending <= 1'b0;
     end else if (fatal) begin
       fatal_pending <= 1'b1;
@@ -500,21 +503,25 @@ module z_rx
 
   rtr_sync #(
     .STAGES (3),
-    .WIDTH  (2)
+    .WIDTH  (3)
   ) u_core_level_sync (
     .clk (core_clk),
-    .d   ({peer_ready, rx_open}),
-    .q   ({peer_ready_seen, rx_open_seen})
+    .d   ({fatal_pending, peer_ready, rx_open}),
+    .q   ({fatal_seen, peer_ready_seen, rx_open_seen})
   );
 
   // Register the receiver and link state
+  // The fatal latch is shown only while the queue is open, because a latch that a core reset
+  // clears on the receive side takes that long to cross back.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       core_receive_open <= 1'b0;
       core_link_up <= 1'b0;
+      core_link_fatal <= 1'b0;
     end else begin
       core_receive_open <= core_queue_open && rx_open_seen;
       core_link_up <= core_queue_open && rx_open_seen && peer_ready_seen;
+      core_link_fatal <= core_queue_open && fatal_seen;
     end
   end
 

@@ -58,12 +58,12 @@ model = ["macros/fakeregfile_64x64.sv"]
 scheme = "synchroniser"
 from = ["u_apb_regs.acknowledge", "u_apb_regs.irq_pending", "u_apb_regs.request", "u_z_rx_m.core_flushed",
   "u_z_rx_m.core_freed_gray", "u_z_rx_m.core_queue_acknowledge", "u_z_rx_m.core_queue_request",
-  "u_z_rx_m.core_send_quiet", "u_z_rx_m.credit_count[6]", "u_z_rx_m.credit_count[13]", "u_z_rx_m.credit_gray",
+  "u_z_rx_m.core_send_quiet", "u_z_rx_m.fatal_pending", "u_z_rx_m.credit_count[6]", "u_z_rx_m.credit_count[13]", "u_z_rx_m.credit_gray",
   "u_z_rx_m.g_core_sync[*].u_write_sync.gray", "u_z_rx_m.peer_ready", "u_z_rx_m.rx_open",
   "u_z_rx_m.rx_queue_acknowledge", "u_z_rx_m.rx_queue_request", "u_z_rx_m.tx_busy", "u_z_rx_m.tx_quiet",
   "u_z_rx_m.u_event_sync.toggle", "u_z_rx_m.u_init_sync.toggle", "u_z_rx_p.core_flushed",
   "u_z_rx_p.core_freed_gray", "u_z_rx_p.core_queue_acknowledge", "u_z_rx_p.core_queue_request",
-  "u_z_rx_p.core_send_quiet", "u_z_rx_p.credit_count[6]", "u_z_rx_p.credit_count[13]", "u_z_rx_p.credit_gray",
+  "u_z_rx_p.core_send_quiet", "u_z_rx_p.fatal_pending", "u_z_rx_p.credit_count[6]", "u_z_rx_p.credit_count[13]", "u_z_rx_p.credit_gray",
   "u_z_rx_p.g_core_sync[*].u_write_sync.gray", "u_z_rx_p.peer_ready", "u_z_rx_p.rx_open",
   "u_z_rx_p.rx_queue_acknowledge", "u_z_rx_p.rx_queue_request", "u_z_rx_p.tx_busy", "u_z_rx_p.tx_quiet",
   "u_z_rx_p.u_event_sync.toggle", "u_z_rx_p.u_init_sync.toggle", "u_z_tx_m.core_queue_acknowledge",
@@ -72,7 +72,7 @@ from = ["u_apb_regs.acknowledge", "u_apb_regs.irq_pending", "u_apb_regs.request"
   "u_z_tx_p.core_queue_acknowledge", "u_z_tx_p.core_queue_request", "u_z_tx_p.read_count[5]",
   "u_z_tx_p.read_gray", "u_z_tx_p.tx_queue_acknowledge", "u_z_tx_p.tx_queue_request",
   "u_z_tx_p.u_write_sync.gray"]
-reason = "Gray queue pointers and credit counts, queue reset request and acknowledge levels, link state levels, event toggles and the APB request, acknowledge and interrupt levels, each into its own rtr_sync"
+reason = "Gray queue pointers and credit counts, queue reset request and acknowledge levels, link state levels and fatal latches, event toggles and the APB request, acknowledge and interrupt levels, each into its own rtr_sync"
 
 # Resets
 [[crossing]]
@@ -128,9 +128,9 @@ reason = "the core holds the read data while its acknowledge is up, and the APB 
 # trace the clock through the slice's timing view.
 [[crossing]]
 scheme = "other"
-from = ["u_slice_xp.cfg_rd_data"]
+from = ["u_slice_xp.cfg_rd_data", "u_slice_xm.cfg_rd_data", "u_slice_yp.cfg_rd_data", "u_slice_ym.cfg_rd_data"]
 to = ["u_apb_regs.read_data"]
-reason = "the X+ slice registers its configuration read data on core_clk, which also clocks read_data, so this is no crossing"
+reason = "each slice registers its configuration read data on core_clk, which also clocks read_data, so this is no crossing"
 
 # Scan chains are stitched by the flow after global placement
 [[inserted]]
