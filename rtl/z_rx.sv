@@ -83,6 +83,7 @@ module z_rx
   logic                        phase;
   logic                        locked;
   logic                        header_valid;
+  logic                        class_bad;
   logic                        control_good;
   logic                        fatal;
   logic                        slip;
@@ -99,7 +100,6 @@ module z_rx
   logic [1:0][6:0]             read_count_rx;
   logic [1:0]                  full;
   logic                        data_arrival;
-  logic                        class_ok;
   logic                        arrival_vc;
   logic                        receiving;
   logic                        store_first;
@@ -202,9 +202,11 @@ module z_rx
     .locked          (locked)
   );
 
+  // Treat a DATA flit outside VCs 4 and 5 like an uncorrectable control field, since it has no queue
   assign header_valid = locked && !phase;
-  assign control_good = header_valid && !control_bad;
-  assign fatal = header_valid && control_bad;
+  assign class_bad = (control.kind == TYPE_DATA) && (control.vc[2:1] != 2'd2);
+  assign control_good = header_valid && !control_bad && !class_bad;
+  assign fatal = header_valid && (control_bad || class_bad);
 
   // Realign without an error when a training first half arrives as a second half
   // A transmitter reset restarts its word phase, which shows up here as a slip of one word.
@@ -242,12 +244,11 @@ module z_rx
 
   // Sort a data flit into its queue
   assign data_arrival = control_good && (control.kind == TYPE_DATA);
-  assign class_ok = control.vc[2:1] == 2'd2;
   assign arrival_vc = control.vc[0];
   assign receiving = rx_open && rx_queue_open;
-  assign store_first = data_arrival && receiving && class_ok && !full[arrival_vc];
+  assign store_first = data_arrival && receiving && !full[arrival_vc];
   assign arrival_flushed = data_arrival && !receiving;
-  assign arrival_discard = data_arrival && receiving && (!class_ok || full[arrival_vc]);
+  assign arrival_discard = data_arrival && receiving && full[arrival_vc];
   assign arrival_count = 6'(write_count[arrival_vc]);
   assign first_address = {arrival_vc, arrival_count};
 
