@@ -19,6 +19,7 @@ module link_control #(
 );
 
   logic       ack_pending;
+  logic       peer_sampled;
   logic       ack_seen;
   logic [5:0] ack_guard;
   logic       peer_ready_last;
@@ -31,13 +32,18 @@ module link_control #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       receiver_open <= 1'b0;
-      ack_pending <= 1'b1;
+      ack_pending <= 1'b0;
+      peer_sampled <= 1'b0;
       ack_seen <= 1'b0;
       ack_guard <= 6'(ACK_GUARD_CYCLES);
       fatal_pending <= 1'b0;
       peer_ready_last <= 1'b0;
     end else begin
       peer_ready_last <= peer_ready;
+
+      // Start acking one cycle after reset, once the peer's ready has been sampled
+      // The peer_ready register holds its reset value in the first cycle, which is not the peer's.
+      peer_sampled <= 1'b1;
 
       // Latch a fatal error until software restarts the link
       if (fatal) begin
@@ -62,6 +68,9 @@ module link_control #(
         if (!receiver_open) begin
           ack_seen <= ack_seen | (ack_received && (ack_guard == 6'd0));
           receiver_open <= ack_seen & ~fatal_pending;
+        end
+        if (!peer_sampled) begin
+          ack_pending <= 1'b1;
         end
         if (receiver_open && peer_ready) begin
           ack_pending <= 1'b0;
