@@ -12,7 +12,8 @@ module z_queue_reset #(
   output logic acknowledge,
   output logic clear,
   output logic idle,
-  output logic open
+  output logic open,
+  output logic peer_reset
 );
 
   // Bit 0 is the request sent to the peer, so it leaves a flop without logic
@@ -80,5 +81,6 @@ module z_queue_reset #(
   assign request = state[0];
   assign idle = state == IDLE;
   assign open = (state == IDLE) && !acknowledge && !peer_request_seen;
+  assign peer_reset = peer_request_seen;
 
 endmodule

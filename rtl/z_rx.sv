@@ -92,6 +92,8 @@ module z_rx
   logic                        rx_queue_acknowledge;
   logic                        rx_queue_clear;
   logic                        rx_queue_open;
+  logic                        rx_core_reset;
+  logic                        core_rx_reset;
   logic                        core_queue_request;
   logic                        core_queue_acknowledge;
 
@@ -225,7 +227,8 @@ module z_rx
     .acknowledge      (rx_queue_acknowledge),
     .clear            (rx_queue_clear),
     .idle             (),
-    .open             (rx_queue_open)
+    .open             (rx_queue_open),
+    .peer_reset       (rx_core_reset)
   );
 
   // Bring the read counts over for the full test
@@ -389,16 +392,20 @@ module z_rx
   end
 
   // Take the software re-init into the receive clock
+  // Pulses are ignored while the core reset's queue request is seen here. That request leaves the
+  // same reset edge as the cleared toggle and crosses through as many flops, and the closed queue
+  // already does what a re-init would.
   pulse_sync #(
     .WIDTH  (1),
     .STAGES (2)
   ) u_init_sync (
-    .source_clk   (core_clk),
-    .source_rst_n (core_rst_n),
-    .source_pulse (core_link_init),
-    .target_clk   (rx_clk),
-    .target_rst_n (rx_rst_n),
-    .target_pulse (link_init_rx)
+    .source_clk    (core_clk),
+    .source_rst_n  (core_rst_n),
+    .source_pulse  (core_link_init),
+    .target_clk    (rx_clk),
+    .target_rst_n  (rx_rst_n),
+    .target_ignore (rx_core_reset),
+    .target_pulse  (link_init_rx)
   );
 
   // Hold a fatal error until software re-inits the link or a domain of the link resets
@@ -448,16 +455,20 @@ module z_rx
   end
 
   // Report receive events to the core clock
+  // Events are ignored while the receive reset's queue request is seen here, for the same reason
+  // as the re-init above. The receiver is unaligned after that reset and closed until the request
+  // ends, so only corrected and fatal TRAIN flits can fall in that window.
   pulse_sync #(
     .WIDTH  (4),
     .STAGES (3)
   ) u_event_sync (
-    .source_clk   (rx_clk),
-    .source_rst_n (rx_rst_n),
-    .source_pulse ({arrival_discard, arrival_flushed, fatal, header_valid && control_corrected && !control_bad}),
-    .target_clk   (core_clk),
-    .target_rst_n (core_rst_n),
-    .target_pulse ({core_event_discard, arrival_flushed_core, core_event_fatal, core_event_corrected})
+    .source_clk    (rx_clk),
+    .source_rst_n  (rx_rst_n),
+    .source_pulse  ({arrival_discard, arrival_flushed, fatal, header_valid && control_corrected && !control_bad}),
+    .target_clk    (core_clk),
+    .target_rst_n  (core_rst_n),
+    .target_ignore (core_rx_reset),
+    .target_pulse  ({core_event_discard, arrival_flushed_core, core_event_fatal, core_event_corrected})
   );
 
   // Reset the queue from the core side
@@ -475,7 +486,8 @@ module z_rx
     .acknowledge      (core_queue_acknowledge),
     .clear            (core_queue_clear),
     .idle             (core_queue_idle),
-    .open             (core_queue_open)
+    .open             (core_queue_open),
+    .peer_reset       (core_rx_reset)
   );
 
   // Bring the write and credit counts into the core clock

@@ -125,7 +125,8 @@ module z_tx
     .acknowledge      (core_queue_acknowledge),
     .clear            (core_queue_clear),
     .idle             (),
-    .open             (core_queue_open)
+    .open             (core_queue_open),
+    .peer_reset       ()
   );
 
   gray_counter_sync #(
@@ -224,7 +225,8 @@ module z_tx
     .acknowledge      (tx_queue_acknowledge),
     .clear            (tx_queue_clear),
     .idle             (),
-    .open             (tx_queue_open)
+    .open             (tx_queue_open),
+    .peer_reset       ()
   );
 
   gray_counter_sync #(

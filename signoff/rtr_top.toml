@@ -105,11 +105,6 @@ from = ["apb_rst_n"]
 to = ["apb_rst_sync_n", "u_apb_reset.stage"]
 reason = "the APB reset is released through its own synchronizer"
 
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_sync_n", "u_z_rx_m.rx_rst_n", "u_z_rx_p.rx_rst_n"]
-reason = "a synchronized reset that closes a two-clock queue reaches the far side only through that side's queue reset synchronizer"
-
 # Held APB words
 [[crossing]]
 scheme = "qualified"
