@@ -13,6 +13,7 @@ module z_rx
   input  logic                 core_link_init,
   output logic                 core_receive_open,
   output logic                 core_link_up,
+  output logic                 core_link_fatal,
 
   output logic                 core_head_new,
   output logic                 core_head_vc,
@@ -82,6 +83,7 @@ module z_rx
   logic                        phase;
   logic                        locked;
   logic                        header_valid;
+  logic                        class_bad;
   logic                        control_good;
   logic                        fatal;
   logic                        slip;
@@ -90,6 +92,8 @@ module z_rx
   logic                        rx_queue_acknowledge;
   logic                        rx_queue_clear;
   logic                        rx_queue_open;
+  logic                        rx_core_reset;
+  logic                        core_rx_reset;
   logic                        core_queue_request;
   logic                        core_queue_acknowledge;
 
@@ -98,7 +102,6 @@ module z_rx
   logic [1:0][6:0]             read_count_rx;
   logic [1:0]                  full;
   logic                        data_arrival;
-  logic                        class_ok;
   logic                        arrival_vc;
   logic                        receiving;
   logic                        store_first;
@@ -142,6 +145,7 @@ module z_rx
   logic [1:0][6:0]             credit_count_core;
   logic                        rx_open_seen;
   logic                        peer_ready_seen;
+  logic                        fatal_seen;
   logic [1:0][6:0]             read_count;
   logic [1:0][6:0]             read_gray;
   logic [1:0]                  nonempty;
@@ -200,9 +204,11 @@ module z_rx
     .locked          (locked)
   );
 
+  // Treat a DATA flit outside VCs 4 and 5 like an uncorrectable control field, since it has no queue
   assign header_valid = locked && !phase;
-  assign control_good = header_valid && !control_bad;
-  assign fatal = header_valid && control_bad;
+  assign class_bad = (control.kind == TYPE_DATA) && (control.vc[2:1] != 2'd2);
+  assign control_good = header_valid && !control_bad && !class_bad;
+  assign fatal = header_valid && (control_bad || class_bad);
 
   // Realign without an error when a training first half arrives as a second half
   // A transmitter reset restarts its word phase, which shows up here as a slip of one word.
@@ -221,7 +227,8 @@ module z_rx
     .acknowledge      (rx_queue_acknowledge),
     .clear            (rx_queue_clear),
     .idle             (),
-    .open             (rx_queue_open)
+    .open             (rx_queue_open),
+    .peer_reset       (rx_core_reset)
   );
 
   // Bring the read counts over for the full test
@@ -240,12 +247,11 @@ module z_rx
 
   // Sort a data flit into its queue
   assign data_arrival = control_good && (control.kind == TYPE_DATA);
-  assign class_ok = control.vc[2:1] == 2'd2;
   assign arrival_vc = control.vc[0];
   assign receiving = rx_open && rx_queue_open;
-  assign store_first = data_arrival && receiving && class_ok && !full[arrival_vc];
+  assign store_first = data_arrival && receiving && !full[arrival_vc];
   assign arrival_flushed = data_arrival && !receiving;
-  assign arrival_discard = data_arrival && receiving && (!class_ok || full[arrival_vc]);
+  assign arrival_discard = data_arrival && receiving && full[arrival_vc];
   assign arrival_count = 6'(write_count[arrival_vc]);
   assign first_address = {arrival_vc, arrival_count};
 
@@ -386,21 +392,26 @@ module z_rx
   end
 
   // Take the software re-init into the receive clock
+  // Pulses are ignored while the core reset's queue request is seen here. That request leaves the
+  // same reset edge as the cleared toggle and crosses through as many flops, and the closed queue
+  // already does what a re-init would.
   pulse_sync #(
     .WIDTH  (1),
     .STAGES (2)
   ) u_init_sync (
-    .source_clk   (core_clk),
-    .source_rst_n (core_rst_n),
-    .source_pulse (core_link_init),
-    .target_clk   (rx_clk),
-    .target_rst_n (rx_rst_n),
-    .target_pulse (link_init_rx)
+    .source_clk    (core_clk),
+    .source_rst_n  (core_rst_n),
+    .source_pulse  (core_link_init),
+    .target_clk    (rx_clk),
+    .target_rst_n  (rx_rst_n),
+    .target_ignore (rx_core_reset),
+    .target_pulse  (link_init_rx)
   );
 
-  // Hold a fatal error until software re-inits the link
+  // Hold a fatal error until software re-inits the link or a domain of the link resets
+  // A core reset reaches this side as the closed queue, and a transmit reset as the busy level.
   always_ff @(posedge rx_clk) begin
-    if (!rx_rst_n) begin
+    if (!rx_rst_n || !rx_queue_open || tx_busy_seen) begin
       fatal_pending <= 1'b0;
     end else if (fatal) begin
       fatal_pending <= 1'b1;
@@ -444,16 +455,20 @@ module z_rx
   end
 
   // Report receive events to the core clock
+  // Events are ignored while the receive reset's queue request is seen here, for the same reason
+  // as the re-init above. The receiver is unaligned after that reset and closed until the request
+  // ends, so only corrected and fatal TRAIN flits can fall in that window.
   pulse_sync #(
     .WIDTH  (4),
     .STAGES (3)
   ) u_event_sync (
-    .source_clk   (rx_clk),
-    .source_rst_n (rx_rst_n),
-    .source_pulse ({arrival_discard, arrival_flushed, fatal, header_valid && control_corrected && !control_bad}),
-    .target_clk   (core_clk),
-    .target_rst_n (core_rst_n),
-    .target_pulse ({core_event_discard, arrival_flushed_core, core_event_fatal, core_event_corrected})
+    .source_clk    (rx_clk),
+    .source_rst_n  (rx_rst_n),
+    .source_pulse  ({arrival_discard, arrival_flushed, fatal, header_valid && control_corrected && !control_bad}),
+    .target_clk    (core_clk),
+    .target_rst_n  (core_rst_n),
+    .target_ignore (core_rx_reset),
+    .target_pulse  ({core_event_discard, arrival_flushed_core, core_event_fatal, core_event_corrected})
   );
 
   // Reset the queue from the core side
@@ -471,7 +486,8 @@ module z_rx
     .acknowledge      (core_queue_acknowledge),
     .clear            (core_queue_clear),
     .idle             (core_queue_idle),
-    .open             (core_queue_open)
+    .open             (core_queue_open),
+    .peer_reset       (core_rx_reset)
   );
 
   // Bring the write and credit counts into the core clock
@@ -500,21 +516,25 @@ module z_rx
 
   rtr_sync #(
     .STAGES (3),
-    .WIDTH  (2)
+    .WIDTH  (3)
   ) u_core_level_sync (
     .clk (core_clk),
-    .d   ({peer_ready, rx_open}),
-    .q   ({peer_ready_seen, rx_open_seen})
+    .d   ({fatal_pending, peer_ready, rx_open}),
+    .q   ({fatal_seen, peer_ready_seen, rx_open_seen})
   );
 
   // Register the receiver and link state
+  // The fatal latch is shown only while the queue is open, because a latch that a core reset
+  // clears on the receive side takes that long to cross back.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       core_receive_open <= 1'b0;
       core_link_up <= 1'b0;
+      core_link_fatal <= 1'b0;
     end else begin
       core_receive_open <= core_queue_open && rx_open_seen;
       core_link_up <= core_queue_open && rx_open_seen && peer_ready_seen;
+      core_link_fatal <= core_queue_open && fatal_seen;
     end
   end
 
