@@ -47,6 +47,10 @@ package rtr_bench_pkg;
   bit credit_order_check [7];
   bit hold_ack [7];
 
+  // Cycles from a network credit to the die network's next flit on net_in_valid
+  int net_resend_cycles = 1;
+  longint net_credit_returns [$];
+
   // Wire cycles each way on an X or Y link, set before bring-up
   int wire_delay [7] = '{0, 0, 0, 0, 0, 0, 0};
   real core_period_ns = 0.8888;
@@ -106,6 +110,7 @@ package rtr_bench_pkg;
       credit_order_check[p] = 0;
       hold_ack[p] = 0;
     end
+    net_resend_cycles = 1;
   endfunction
 
   function automatic bit link_is_up(input int p);
@@ -177,6 +182,7 @@ package rtr_bench_pkg;
       ready_rise_ns[p] = 0.0;
       last_credit_ns[p] = -1.0e6;
       late_stale_acks[p] = 0;
+      net_credit_returns.delete();
       for (int v = 0; v < 8; v++) begin
         send_occupancy[p][v] = 0;
         receive_occupancy[p][v] = 0;
@@ -271,6 +277,7 @@ package rtr_bench_pkg;
       got_ack[p] = 0;
       ack_flag[p] = 1;
       send_total[p] = 0;
+      if (p == P_NET) net_credit_returns.delete();
       for (int v = 0; v < 8; v++) begin
         send_occupancy[p][v] = 0;
         receive_occupancy[p][v] = 0;

@@ -257,9 +257,18 @@ module rtr_link_partner #(
     if (seen.valid && watch_outputs) receive();
     if (NET && credit_out_valid && watch_outputs) begin
       if (link_is_up(PORT)) begin
-        if (send_total[PORT] == 0) error("net: ingress credit returned with no flit outstanding");
-        else send_total[PORT]--;
+        if (send_total[PORT] == net_credit_returns.size()) begin
+          error("net: ingress credit returned with no flit outstanding");
+        end else begin
+          net_credit_returns.push_back(cycle + longint'(net_resend_cycles) - 1);
+        end
       end
+    end
+
+    // Take returned credits into use, so that the next flit leaves net_resend_cycles after its credit
+    while (NET && net_credit_returns.size() > 0 && net_credit_returns[0] <= cycle) begin
+      void'(net_credit_returns.pop_front());
+      send_total[PORT]--;
     end
 
     // Open after the router's ack

@@ -147,6 +147,8 @@ package rtr_ref_model;
     longint sent_cycle;
     longint arrive_cycle;
     bit down_risk;
+    bit partner_drop;
+    bit cut;
   } entry_t;
 
   entry_t entries [int];
@@ -330,6 +332,8 @@ package rtr_ref_model;
       e.sent_cycle = cycle;
       e.arrive_cycle = -1;
       e.down_risk = 0;
+      e.partner_drop = 0;
+      e.cut = 0;
       e.port = 7;
       e.vc = 0;
       if (forced != R_OK) begin
@@ -432,9 +436,32 @@ package rtr_ref_model;
       end
       if (entries[tag].state == S_EXPECT || entries[tag].state == S_MAY_LOSE) begin
         entries[tag].state = S_SKIPPED;
+        entries[tag].partner_drop = 1;
         if (entries[tag].down_risk) down_risk_dropped++;
         outstanding.delete(tag);
         lost_allowed++;
+      end
+    endfunction
+
+    // A flit whose first half reached a Z partner, cut off by a transmit reset
+    static function automatic void partner_cut(input bit [255:0] f);
+      int tag;
+      tag = int'(tag_of(f));
+      if (tag_consistent(f) && entries.exists(tag)) entries[tag].cut = 1;
+    endfunction
+
+    // Flits for one output, among the tags first to last, that never left the router. Those
+    // the router counts as flushed at that output when no other link closed. A flit cut off
+    // on a Z link is counted apart, because it left the router only in part.
+    static function automatic void lost_toward(input int port, input int first, input int last, output int lost,
+                                               output int cut);
+      lost = 0;
+      cut = 0;
+      for (int tag = first; tag <= last; tag++) begin
+        if (!entries.exists(tag) || entries[tag].port != port) continue;
+        if (entries[tag].state == S_ARRIVED || entries[tag].state == S_DROP || entries[tag].partner_drop) continue;
+        if (entries[tag].cut) cut++;
+        else lost++;
       end
     endfunction
 
@@ -570,6 +597,15 @@ package rtr_ref_model;
 
   function automatic void partner_dropped(input int port, input bit [255:0] f);
     model::partner_dropped(port, f);
+  endfunction
+
+  function automatic void partner_cut(input bit [255:0] f);
+    model::partner_cut(f);
+  endfunction
+
+  function automatic void lost_toward(input int port, input int first, input int last, output int lost,
+                                      output int cut);
+    model::lost_toward(port, first, last, lost, cut);
   endfunction
 
   function automatic int mark_may_lose(input bit [6:0] sources, input bit [6:0] outputs, input bit down);

@@ -865,6 +865,7 @@ module rtr_top_tb;
     drain(6000, "workload");
     final_check();
     check_credits_home(7'h7F, "workload");
+    net_credit_case();
   endtask
 
   //--------------------------------------------------------------------------
@@ -1490,6 +1491,15 @@ module rtr_top_tb;
     check_router_credits(P_YP, P_YM, 40, "Y+ credits");
     check_router_credits(P_XP, P_XM, 40, "X+ credits");
     drain(8000, "credit fill");
+
+    // Close outputs under streams and check their flushed counts
+    program_place(1, 1, 0, 0, 3, 0, 3, 1, 1);
+    note("Y+ streaming to X+, X+ closed by LINK_INIT and then by its partner");
+    output_flush_case(P_YP, P_XP, 1);
+    output_flush_case(P_YP, P_XP, 0);
+    program_place(1, 1, 2, 0, 3, 0, 3, 1, 1);
+    z_flush_case();
+    check_credits_home(7'h7F, "flushed outputs");
   endtask
 
   //--------------------------------------------------------------------------
@@ -2245,6 +2255,251 @@ module rtr_top_tb;
     drain(4000, $sformatf("contention, Y- credits back after %0d cycles", release_cycles));
   endtask
 
+  //--------------------------------------------------------------------------
+  // Regression cases for a starved request, flushed counts and the network credit
+  //--------------------------------------------------------------------------
+
+  // Queue one flit from an input VC for an output, checking the VC it leaves on
+  function automatic int push_out_vc(input int src, input bit [2:0] vc, input int port, input bit [2:0] out_vc);
+    for (int tries = 0; tries < 50; tries++) begin
+      bit [31:0] header;
+      int reason;
+      int out_port;
+      bit [2:0] routed_vc;
+      if (!find_header(src, vc, port, R_OK, header)) break;
+      route(src, vc, header, reason, out_port, routed_vc);
+      if (routed_vc == out_vc) begin
+        push(src, vc, header, INJ_NONE, 0, 0);
+        return next_tag;
+      end
+    end
+    error($sformatf("bench: no header takes %s vc %0d to %s vc %0d", port_name(src), vc, port_name(port), out_vc));
+    return 0;
+  endfunction
+
+  // Wait until a partner holds no flit and owes no credit
+  task automatic wait_partner_empty(input int p);
+    int waited;
+    int held;
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      waited++;
+      held = 0;
+      for (int v = 0; v < 8; v++) held += receive_occupancy[p][v] + pending_credits[p][v];
+    end while (held > 0 && waited < 2000);
+    wait_core(40);
+  endtask
+
+  // The X+ partner is held with the counts below, so that of the VCs in use only VC 3 and
+  // VC 7 have a private slot. X+, Y+ and Y- then request X+ without credit, and two X- VC 7
+  // flits arrive. The first of them must leave within 200 cycles. Each trial lets the X- flits
+  // in one cycle later, to meet the lapses of the other requests at each phase.
+  task automatic starved_request_case(input int offset);
+    int fill [8];
+    int tag;
+    int waited;
+    bit full;
+    fill = '{44, 0, 37, 2, 0, 0, 27, 3};
+    note($sformatf("X+ credits held, only VC 3 and VC 7 with a private slot, X- VC 7 requests after %0d cycles",
+                   60 + offset));
+    wait_partner_empty(P_XP);
+    hold_drain[P_XP] = 1;
+
+    // Fill the X+ partner from several inputs
+    for (int n = 0; n < fill[0]; n++) void'(push_out_vc((n % 2 == 0) ? P_NET : P_YP, 3'd0, P_XP, 3'd0));
+    for (int n = 0; n < fill[2]; n++) void'(push_out_vc((n % 2 == 0) ? P_YP : P_YM, 3'd2, P_XP, 3'd2));
+    for (int n = 0; n < fill[3]; n++) void'(push_out_vc(P_XM, 3'd3, P_XP, 3'd3));
+    for (int n = 0; n < fill[6]; n++) void'(push_out_vc((n % 2 == 0) ? P_YM : P_XP, 3'd6, P_XP, 3'd6));
+    for (int n = 0; n < fill[7]; n++) void'(push_out_vc(P_XM, 3'd7, P_XP, 3'd7));
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      waited++;
+      full = 1;
+      for (int v = 0; v < 8; v++) if (receive_occupancy[P_XP][v] != fill[v]) full = 0;
+    end while (!full && waited < 1000);
+    if (!full) error("bench: the X+ partner did not fill to the counts of the starved request case");
+
+    // Request X+ without credit from three slices
+    for (int n = 0; n < 4; n++) begin
+      void'(push_out_vc(P_XP, 3'd6, P_XP, 3'd6));
+      void'(push_out_vc(P_YP, 3'd2, P_XP, 3'd2));
+      void'(push_out_vc(P_YM, 3'd6, P_XP, 3'd6));
+      void'(push_out_vc(P_YM, 3'd2, P_XP, 3'd2));
+    end
+    wait_core(60 + offset);
+
+    // Send two X- VC 7 flits, the first with a free slot
+    tag = push_out_vc(P_XM, 3'd7, P_XP, 3'd7);
+    void'(push_out_vc(P_XM, 3'd7, P_XP, 3'd7));
+    waited = 0;
+    while (tag != 0 && !entries.exists(tag) && waited < 100) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    while (tag != 0 && entries.exists(tag) && entries[tag].state != S_ARRIVED && cycle - entries[tag].sent_cycle < 200)
+      @(posedge core_clk);
+    if (tag == 0 || !entries.exists(tag) || entries[tag].state != S_ARRIVED) begin
+      error($sformatf("%s (trial %0d): X- VC 7 flit for X+ not granted within 200 cycles while X+ VC 7 has a free %s",
+                      "Buffers and credits, a VC can always advance", offset, "private slot"));
+    end else begin
+      note($sformatf("X- VC 7 flit left on X+ after %0d cycles", entries[tag].arrive_cycle - entries[tag].sent_cycle));
+    end
+    hold_drain[P_XP] = 0;
+    drain(4000, "starved request");
+    final_check();
+  endtask
+
+  // Stream flits from one input to one output, close that output's link and compare the
+  // flushed count of the output with the flits that never left the router
+  task automatic output_flush_case(input int src, input int out, input bit by_init);
+    int first;
+    int lost;
+    int cut;
+    int flushed_before;
+    int flushed_after;
+    read_count(out, 4, flushed_before);
+    first = next_tag + 1;
+    for (int n = 0; n < 400; n++) void'(push_to(src, 3'(2 * (n % 2)), out));
+    wait_core(100);
+    if (by_init) link_init(out);
+    else ready_drop(out, 30, 0);
+    drain(8000, $sformatf("%s closed under a stream from %s", port_name(out), port_name(src)));
+    final_check();
+    lost_toward(out, first, next_tag, lost, cut);
+    read_count(out, 4, flushed_after);
+    if (flushed_after - flushed_before != lost) begin
+      error($sformatf("%s: %s, flushed count COUNT[%0d][4] rose by %0d, %0d flits for it were lost in the router",
+                      "Link bring-up and restart", port_name(out), out, flushed_after - flushed_before, lost));
+    end else begin
+      note($sformatf("%s: flushed count rose by %0d, the flits lost at its close", port_name(out), lost));
+    end
+  endtask
+
+  // Stream X- to Z+ and Y- to Z- through four transmit resets, then compare each Z port's
+  // flushed count with the flits for it that never left the router. A flit whose first half
+  // left before the reset may be counted or not.
+  task automatic z_flush_case();
+    int first;
+    int holds [4];
+    int closes_before [7];
+    int waited;
+    int flushed_before [7];
+    int flushed_after [7];
+    holds = '{1, 8, 17, 33};
+    note("Z transmit resets under streams to Z+ and Z-");
+    for (int p = P_ZP; p <= P_ZM; p++) read_count(p, 4, flushed_before[p]);
+    first = next_tag + 1;
+    for (int i = loop_start; i < 4; i++) begin
+      for (int n = 0; n < 150; n++) begin
+        void'(push_to(P_XM, 3'(2 * (n % 2)), P_ZP));
+        void'(push_to(P_YM, 3'(2 * (n % 2)), P_ZM));
+      end
+      wait_core(300);
+
+      // Reset the transmit side, then wait for both partners to see the close and the links to return
+      closes_before[P_ZP] = closes[P_ZP];
+      closes_before[P_ZM] = closes[P_ZM];
+      disturb_ok[P_ZP] = 1;
+      disturb_ok[P_ZM] = 1;
+      @(posedge z_tx_clk);
+      #0.4;
+      z_tx_rst_n = 0;
+      void'(mark_may_lose(7'h60, 7'h60, 0));
+      repeat (holds[i]) @(posedge z_tx_clk);
+      @(posedge z_tx_clk);
+      z_tx_rst_n <= 1;
+      waited = 0;
+      while ((closes[P_ZP] == closes_before[P_ZP] || closes[P_ZM] == closes_before[P_ZM]) && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= 2000) error("transmit reset did not close both Z links");
+      wait_links_up(7'h60, 6000, $sformatf("Z links after a transmit reset of %0d cycles", holds[i] + 1));
+      disturb_ok[P_ZP] = 0;
+      disturb_ok[P_ZM] = 0;
+      wait_core(200);
+    end
+    drain(8000, "Z transmit resets under streams");
+    final_check();
+    for (int p = P_ZP; p <= P_ZM; p++) begin
+      int lost;
+      int cut;
+      read_count(p, 4, flushed_after[p]);
+      lost_toward(p, first, next_tag, lost, cut);
+      if (flushed_after[p] - flushed_before[p] < lost || flushed_after[p] - flushed_before[p] > lost + cut) begin
+        error($sformatf("%s: %s, flushed count COUNT[%0d][4] rose by %0d, %0d flits for it were lost in %s %0d",
+                        "reset table, flits lost in a restart", port_name(p), p, flushed_after[p] - flushed_before[p],
+                        lost, "the router and cut off", cut));
+      end else begin
+        note($sformatf("%s: flushed count rose by %0d, %0d flits lost and %0d cut off", port_name(p),
+                       flushed_after[p] - flushed_before[p], lost, cut));
+      end
+    end
+  endtask
+
+  // Data flits on net_in and credits on net_credit_out, by the cycle the router samples them
+  bit net_watch = 0;
+  longint net_in_first = -1;
+  longint net_credit_first = -1;
+  int net_in_flits = 0;
+
+  always @(posedge core_clk) begin
+    if (net_watch && net_in_valid && net_in_flit[1:0] == KIND_DATA) begin
+      if (net_in_first < 0) net_in_first = cycle;
+      net_in_flits++;
+    end
+    if (net_watch && net_credit_out_valid && net_credit_first < 0) net_credit_first = cycle;
+  end
+
+  // A lone network flit gets its credit four cycles after net_in_valid, and a die network that
+  // sends each flit four cycles after a credit keeps one flit per cycle
+  task automatic net_credit_case();
+    int waited;
+    int start;
+    int stop;
+    note("lone network flit for X+, then a stream resent four cycles after each credit");
+    net_in_first = -1;
+    net_credit_first = -1;
+    net_watch = 1;
+    void'(push_to(P_NET, 3'd0, P_XP));
+    waited = 0;
+    while (net_credit_first < 0 && waited < 200) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (net_in_first < 0 || net_credit_first < 0) begin
+      error("net: lone flit sent or credited not seen");
+    end else if (net_credit_first - net_in_first != 4) begin
+      error($sformatf("%s: net_credit_out_valid %0d cycles after net_in_valid of a lone flit, planned 4",
+                      "Credit loops", net_credit_first - net_in_first));
+    end else begin
+      note("net_credit_out_valid 4 cycles after net_in_valid");
+    end
+    drain(2000, "lone network flit");
+
+    // Stream with the die network's resend delay
+    net_resend_cycles = 4;
+    for (int n = 0; n < 1400; n++) void'(push_to(P_NET, 3'(2 * (n % 2)), P_XP));
+    wait_core(200);
+    @(negedge core_clk);
+    start = net_in_flits;
+    repeat (800) @(negedge core_clk);
+    stop = net_in_flits;
+    net_watch = 0;
+    if (stop - start < 800 - 2) begin
+      error($sformatf("%s: the network ingress took %0d flits in 800 cycles (%0.4f per cycle) %s", "Credit loops",
+                      stop - start, real'(stop - start) / 800.0, "with the next flit 4 cycles after each credit"));
+    end else begin
+      note($sformatf("network ingress took %0d flits in 800 cycles", stop - start));
+    end
+    drain(4000, "network stream");
+    net_resend_cycles = 1;
+    final_check();
+    check_credits_home(7'h7F, "network credits");
+  endtask
+
   task automatic test_lapse();
     int outputs [4];
     bring_up(8, 8);
@@ -2263,6 +2518,11 @@ module rtr_top_tb;
     for (int n = loop_start; n < 6; n++) lapse_contention_case(20 + 7 * n);
     final_check();
     check_credits_home(7'h7F, "lapse");
+
+    // Serve X- VC 7 among X+ requests without credit
+    program_place(1, 1, 0, 0, 3, 0, 3, 1, 1);
+    for (int offset = loop_start; offset < 4; offset++) starved_request_case(offset);
+    check_credits_home(7'h7F, "starved request");
   endtask
 
   //--------------------------------------------------------------------------

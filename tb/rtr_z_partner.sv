@@ -176,6 +176,7 @@ module rtr_z_partner #(
       return;
     end
     if (!crc_good(f)) begin
+      if (!d.uncorrectable && d.data[1:0] == KIND_DATA) partner_cut(f);
       unlock("router sent a bad CRC");
       return;
     end
