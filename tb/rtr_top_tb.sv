@@ -228,7 +228,8 @@ module rtr_top_tb;
 
   always @(posedge core_clk) cycle <= cycle + 1;
 
-  always @(posedge core_clk) begin
+  // Note the core reset, also a pulse that no clock edge samples
+  always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) core_reset_cycle <= cycle;
   end
 
@@ -1033,6 +1034,15 @@ module rtr_top_tb;
     check_router_credits(P_NET, P_YP, 40, "net credits");
     check_router_credits(P_ZP, P_XM, 30, "Z+ credits");
     drain(6000, "credit fill");
+
+    // LINK_INIT meeting a fatal error, and Z flits on VCs without a queue
+    init_fatal_sweep();
+    for (int v = loop_start; v < 8; v++) begin
+      if (v != 4 && v != 5) z_vc_case(P_ZP, 3'(v));
+    end
+    z_vc_case(P_ZM, 3'd1);
+    drain(6000, "fatal latch cases");
+    final_check();
   endtask
 
   //--------------------------------------------------------------------------
@@ -1121,6 +1131,7 @@ module rtr_top_tb;
     @(posedge core_clk);
     #0.1;
     rogue[P_XM] = 1;
+    repeat (wire_delay[P_XM]) @(posedge core_clk);
     @(posedge core_clk);
     core_rst_n <= 1;
     config_reset();
@@ -1230,7 +1241,247 @@ module rtr_top_tb;
     reg_expect(16'h004, old_coord, "COORD after the APB reset");
   endtask
 
+  //--------------------------------------------------------------------------
+  // Fatal latch, core reset and ack rules
+  //--------------------------------------------------------------------------
+
+  // Watch for acks that no low peer ready has earned since the last core reset
+  logic [4:0] peer_low_seen = '0;
+  bit [4:0] early_ack_reported = '0;
+
+  always @(negedge core_rst_n) begin
+    peer_low_seen = '0;
+    early_ack_reported = '0;
+  end
+
+  // Judge each flit against the peer ready sampled before it was launched
+  always @(posedge core_clk) begin
+    logic [4:0] valid;
+    logic [4:0] peer;
+    logic [15:0] control [5];
+    valid = {net_out_valid, ym_out_valid, yp_out_valid, xm_out_valid, xp_out_valid};
+    peer = {net_peer_ready, ym_peer_ready, yp_peer_ready, xm_peer_ready, xp_peer_ready};
+    control = '{xp_out_flit[15:0], xm_out_flit[15:0], yp_out_flit[15:0], ym_out_flit[15:0], net_out_flit[15:0]};
+    for (int p = 0; p < 5; p++) begin
+      decoded_t d;
+      d = secded_decode(control[p]);
+      if (watch_outputs && valid[p] === 1'b1 && !d.uncorrectable && d.data[10] && !peer_low_seen[p] &&
+          !early_ack_reported[p]) begin
+        error($sformatf("%s: ack sent %0d cycles after core_rst_n fell, %s %s", port_name(p),
+                        cycle - core_reset_cycle, "its peer_ready input not seen low since the reset",
+                        "(specification, flit layout: ack means the sender has seen our ready low)"));
+        early_ack_reported[p] = 1;
+      end
+      if (peer[p] === 1'b0) peer_low_seen[p] = 1;
+    end
+  end
+
+  // Reset the core domain alone for a given time and restore the configuration
+  task automatic pulse_core_reset(input real hold_ns);
+    @(posedge core_clk);
+    #(core_period * 0.4);
+    core_rst_n = 0;
+    #(hold_ns);
+    core_rst_n = 1;
+    void'(mark_may_lose(7'h7F, 7'h7F, 0));
+    config_reset();
+    clear_expected();
+    repeat (4) @(posedge apb_clk);
+    restore_place();
+  endtask
+
+  // A short core reset with the inner links and the network port up
+  task automatic short_core_reset_case(input real hold_ns);
+    int closes_before [5];
+    note($sformatf("core reset for %0.1f ns, %0d cycles of wire each way", hold_ns, wire_delay[P_XP]));
+    wait_links_up(7'h7F, 4000, "before the short core reset");
+    for (int p = 0; p < 5; p++) closes_before[p] = closes[p];
+    pulse_core_reset(hold_ns);
+    wait_links_up(7'h7F, 6000, $sformatf("after a %0.1f ns core reset", hold_ns));
+    for (int p = 0; p < 5; p++) begin
+      if (closes[p] == closes_before[p]) error($sformatf("bench: %s partner did not see the short core reset",
+                                                         port_name(p)));
+    end
+  endtask
+
+  // A fatal error latched on Z-, then the core domain alone in reset
+  task automatic z_fatal_core_reset_case(input real hold_ns);
+    bit [31:0] status;
+    int waited;
+    note($sformatf("Z- fatal error latched, then a %0.1f ns core reset", hold_ns));
+    null_inject[P_ZM].push_back(16'h0208);
+    waited = 0;
+    while (router_ready[P_ZM] && waited < 3000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    void'(mark_may_lose(7'h40, 7'h40, 0));
+    wait_core(200);
+    reg_read(16'h014, status);
+    if (status[P_ZM] || !status[8 + P_ZM]) begin
+      error($sformatf("bench: LINK_STATUS %h, Z- not latched fatal before the core reset", status));
+    end
+
+    // Expect Z- up through the handshake, as after any reset
+    pulse_core_reset(hold_ns);
+    wait_links_up(7'h3F, 6000, "other links after the core reset");
+    waited = 0;
+    while (!link_is_up(P_ZM) && waited < 6000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!link_is_up(P_ZM)) begin
+      error($sformatf("Z-: still down %0d cycles after a %0.1f ns core reset that followed its fatal error %s",
+                      waited, hold_ns,
+                      "(specification, A reset of one domain alone: links come up through the handshake)"));
+    end
+    reg_read(16'h014, status);
+    if (status != 32'h7F) error($sformatf("LINK_STATUS %h after the core reset, expected 0000007f", status));
+
+    // Restart Z- by software if it stayed down
+    if (!link_is_up(P_ZM)) begin
+      reg_write(16'h010, 32'(1 << P_ZM));
+      wait_links_up(7'(1 << P_ZM), 6000, "Z- after LINK_INIT");
+    end
+  endtask
+
+  // LINK_INIT on Y+ with an uncorrectable NULL flit that the Y+ partner drives
+  // a given number of core edges after the write's setup edge
+  task automatic init_fatal_case(input int offset, inout int early, inout int late);
+    bit [31:0] status;
+    bit [31:0] data;
+    bit err;
+    wait_links_up(7'(1 << P_YP), 4000, "Y+ before LINK_INIT");
+    void'(mark_may_lose(7'(1 << P_YP), 7'(1 << P_YP), 0));
+    @(posedge apb_clk);
+    fork
+      begin
+        apb_access(1, 16'h010, 32'(1 << P_YP), data, err, 1);
+        if (err) error("Y+: LINK_INIT write failed with pslverr");
+      end
+      begin
+        // Push at a falling edge, so that the partner drives the flit at the next rising edge
+        repeat (offset - 1) @(posedge core_clk);
+        @(negedge core_clk);
+        null_inject[P_YP].push_back(16'h0208);
+      end
+    join
+    wait_core(100);
+    reg_read(16'h014, status);
+    if (status[P_YP] && status[8 + P_YP]) begin
+      error($sformatf("Y+: LINK_STATUS %h, link up with its fatal bit set, after LINK_INIT with a fatal flit %0d %s",
+                      status, offset,
+                      "core edges after the setup edge (interface, LINK_STATUS and Where requests meet)"));
+    end else if (!status[P_YP] && !status[8 + P_YP]) begin
+      error($sformatf("Y+: LINK_STATUS %h, link closed with no fatal error latched, fatal flit %0d core edges %s",
+                      status, offset, "after the setup edge"));
+    end else if (status[P_YP]) begin
+      early++;
+    end else begin
+      late++;
+    end
+
+    // Clear the interrupt and restart the link
+    reg_write(16'h018, 32'(1 << P_YP));
+    if (!status[P_YP] || status[8 + P_YP]) begin
+      reg_write(16'h010, 32'(1 << P_YP));
+      wait_links_up(7'(1 << P_YP), 4000, "Y+ after the second LINK_INIT");
+    end
+  endtask
+
+  // Count the core edges from a LINK_INIT write's setup edge to the Y+ ready port falling
+  task automatic time_link_init(output int edges);
+    bit [31:0] data;
+    bit err;
+    wait_links_up(7'(1 << P_YP), 4000, "Y+ before the timed LINK_INIT");
+    void'(mark_may_lose(7'(1 << P_YP), 7'(1 << P_YP), 0));
+    edges = 0;
+    @(posedge apb_clk);
+    fork
+      apb_access(1, 16'h010, 32'(1 << P_YP), data, err, 1);
+      begin
+        do begin
+          @(posedge core_clk);
+          edges++;
+        end while (yp_ready !== 1'b0 && edges < 200);
+      end
+    join
+    wait_links_up(7'(1 << P_YP), 4000, "Y+ after the timed LINK_INIT");
+  endtask
+
+  task automatic init_fatal_sweep();
+    int early;
+    int late;
+    int edges;
+    early = 0;
+    late = 0;
+    time_link_init(edges);
+    note($sformatf("LINK_INIT on Y+ lowers its ready %0d core edges after the setup edge", edges));
+    note("LINK_INIT on Y+ with an uncorrectable NULL flit around the pulse");
+    for (int offset = loop_start + edges - 1; offset <= edges + 10; offset++) init_fatal_case(offset, early, late);
+    note($sformatf("Y+: %0d fatal flits before LINK_INIT took effect, %0d after", early, late));
+    if (early == 0 || late == 0) error("bench: the fatal flits did not straddle the LINK_INIT pulse");
+  endtask
+
+  // A clean Z DATA flit on a VC that has no queue must count as fatal and close the link
+  task automatic z_vc_case(input int p, input bit [2:0] vc);
+    bit [31:0] header;
+    bit [31:0] status;
+    int fatal_before;
+    int discard_before;
+    int fatal_after;
+    int discard_after;
+    int waited;
+    bit closed;
+    string rule;
+    rule = {"(specification, Receive and transmit: a Z DATA flit with a VC other than 4 or 5 ",
+            "is treated like an uncorrectable control field)"};
+    note($sformatf("%s: clean DATA flit on vc %0d", port_name(p), vc));
+    wait_links_up(7'(1 << p), 6000, $sformatf("%s before the vc %0d flit", port_name(p), vc));
+    read_count(p, 2, fatal_before);
+    read_count(p, 3, discard_before);
+    void'(find_header(p, 3'd4, -1, R_OK, header));
+    push_rogue(p, vc, header);
+    rogue_reason[p] = R_FATAL;
+    rogue[p] = 1;
+    waited = 0;
+    while ((rogue_queue[p].size() > 0 || router_ready[p]) && waited < 250) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    rogue[p] = 0;
+    rogue_reason[p] = R_CLOSED;
+    closed = !router_ready[p];
+    if (!closed) error($sformatf("%s: vc %0d DATA flit did not close the link %s", port_name(p), vc, rule));
+    void'(mark_may_lose(7'(1 << p), 7'(1 << p), 0));
+    wait_core(200);
+    if (closed && router_ready[p]) error($sformatf("%s: link reopened before LINK_INIT", port_name(p)));
+
+    // Expect one fatal count, no discard, the latch and the interrupt
+    read_count(p, 2, fatal_after);
+    read_count(p, 3, discard_after);
+    if (fatal_after - fatal_before != 1 || discard_after != discard_before) begin
+      error($sformatf("%s: vc %0d DATA flit moved the fatal count by %0d and the discard count by %0d, %s %s",
+                      port_name(p), vc, fatal_after - fatal_before, discard_after - discard_before,
+                      "expected 1 and 0", rule));
+    end
+    reg_read(16'h014, status);
+    if (status[p] || !status[8 + p]) begin
+      error($sformatf("%s: LINK_STATUS %h after a vc %0d DATA flit, expected the link down and its fatal bit set",
+                      port_name(p), status, vc));
+    end
+    reg_read(16'h018, status);
+    if (!status[p]) error($sformatf("%s: IRQ_STATUS %h after a vc %0d DATA flit, expected bit %0d set", port_name(p),
+                                    status, vc, p));
+
+    // Clear the interrupt and restart the link
+    reg_write(16'h018, 32'(1 << p));
+    reg_write(16'h010, 32'(1 << p));
+    wait_links_up(7'(1 << p), 6000, $sformatf("%s after LINK_INIT", port_name(p)));
+  endtask
+
   task automatic test_resets();
+    for (int p = 0; p < 5; p++) wire_delay[p] = 12;
     bring_up(10, 10);
     saved_x = 3;
     saved_y = 0;
@@ -1257,6 +1508,12 @@ module rtr_top_tb;
     final_check();
     check_credits_home(7'h7F, "resets");
     check_counts(7'h7F, 1);
+
+    // Short core resets with the links up
+    short_core_reset_case(0.1);
+    short_core_reset_case(1.3);
+    short_core_reset_case(3.0);
+    final_check();
   endtask
 
   //--------------------------------------------------------------------------
@@ -1995,6 +2252,11 @@ module rtr_top_tb;
     check_router_credits(P_ZP, P_XM, 25, "Z+ credits");
     check_router_credits(P_ZM, P_XP, 25, "Z- credits");
     drain(8000, "credit fill");
+
+    // Core reset after a fatal error on Z-
+    z_fatal_core_reset_case(5.5);
+    z_fatal_core_reset_case(48.0);
+    final_check();
   endtask
 
   //--------------------------------------------------------------------------

@@ -53,6 +53,7 @@ module rtr_z_partner #(
       f = seal(it.body, c);
       sent(f, int'(tag_of(it.body)), PORT, it.vc, rogue_reason[PORT]);
       if (rogue_reason[PORT] == R_OVERFLOW) expect_discard[PORT]++;
+      if (rogue_reason[PORT] == R_FATAL) expect_fatal[PORT]++;
       return f;
     end
     if (!up) begin
