@@ -750,10 +750,10 @@ address, or says that the order is free.
      - Outcome
    * - Several inputs request one output in one cycle, for one VC or for
        several
-     - At most one grant per output per cycle. The arbiter picks the first
-       request in round-robin order over the six inputs, starting after the
-       input it picked last, and grants it if it has credit or its output is
-       down. A pick without credit leaves the output idle in that cycle
+     - At most one grant per output per cycle. The arbiter picks the
+       requesting input that it picked least recently, and grants it if it
+       has credit or its output is down. A pick without credit leaves the
+       output idle in that cycle
    * - Several VCs of one input have flits
      - ``vc_select`` presents one VC per cycle in round-robin order and
        prefers VCs whose head flit has credit. The order between VCs is free,

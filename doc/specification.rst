@@ -496,25 +496,31 @@ their buffers to it. The testbench measures the real value.
 
 Allocation takes one cycle across the boundary between the levels. The slice's
 request register (valid, port, VC) reaches the top's arbiter for that output,
-which picks one of its six inputs in round-robin order and checks the credit of
-the requested VC. The grant returns into the slice in the same cycle. In the
-slice it only loads the request register, so the grant path is short. The
+which picks the requesting input that it picked least recently and checks the
+credit of the requested VC. The grant returns into the slice in the same cycle.
+In the slice it only loads the request register, so the grant path is short. The
 buffer macros read the next flit before the grant is known, on the assumption
 that the present request will be granted. Each VC keeps a register with its
 second flit, so that one VC can be granted in consecutive cycles. When the
 grant does not come and the flit read is the requested VC's second, the
 request lapses for one cycle and the head is read again. A denied request to
-any other VC's head goes out in the next cycle as usual. The top also sends
+any other VC's head goes out in the next cycle as usual. A request whose VC
+has the credit hint, when no other flit that could follow it has the hint,
+reads its own head again instead, stays out until it is granted, and leaves
+the cycle after its grant without a request. The top also sends
 each slice a registered hint of which output VCs have credit, and
 ``vc_select`` prefers VCs whose head flit has credit. A request to an output
 that is marked down is always presented.
 
-The VC arrives too late to pass through both the credit check and the round
-robin, so the arbiter picks among the requests alone and checks the credit of
-the winner in parallel. A winner without credit is not granted, and the
-output's priority still moves past it, so that the next request in turn is
+The VC arrives too late to pass through both the credit check and the
+arbiter, so the arbiter picks among the requests alone and checks the credit of
+the winner in parallel. A winner without credit is not granted, and it still
+goes to the back of the output's order, so that the next request in turn is
 served in the following cycle. The output then stays idle for that cycle even
-if another input had credit. A winner lacks credit when a grant took the last
+if another input had credit. An input that does not request keeps its place in
+the order, so a request that lapses after a denial still moves up with every
+pick ahead of it. A request with credit is granted after at most five picks of
+inputs that were ahead of it. A winner lacks credit when a grant took the last
 slot in the cycle before, or when its slice presents a VC without the credit
 hint, which ``vc_select`` does only when none of its VCs has the hint. An
 output's link state, which also leaves the slice late, likewise only gates the
@@ -921,7 +927,7 @@ uncertainty. The slice's budgets are derived from the top's. Its link pins lie
 a few um from the die edge, and 50 ps is kept for the top's port buffer and
 wire. The request-to-grant loop of 862 ps (the period less uncertainty) is
 split into 180 ps in the slice up to its request pins, 430 ps in the top for
-the wires both ways, the round-robin choice and the credit check, and 252 ps
+the wires both ways, the arbiter's choice and the credit check, and 252 ps
 from the grant pin to the slice's registers. The head flit leaves the macros
 about 240 ps after the clock (218 ps plus the 10% derate), and the top needs
 only wire and the setup of the crossbar's input register after the slice pin.

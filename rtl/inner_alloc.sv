@@ -30,6 +30,7 @@ module inner_alloc
 
   localparam int INNER_OUTPUTS = 5;
   localparam int Z_OUTPUT = 5;
+  localparam int PAIRS = NUM_XBAR * (NUM_XBAR - 1) / 2;
 
   // Credit state
   // Grants and credit returns of one cycle are held in the take and give registers and
@@ -57,7 +58,7 @@ module inner_alloc
   logic [NUM_XBAR-1:0][NUM_XBAR-1:0]          eligible;
   logic [NUM_XBAR-1:0][NUM_XBAR-1:0]          winner;
   logic [NUM_XBAR-1:0][NUM_XBAR-1:0]          keep;
-  logic [NUM_XBAR-1:0][NUM_XBAR-1:0]          priority_onehot;
+  logic [NUM_XBAR-1:0][PAIRS-1:0]             lower_first;
 
   logic [NUM_XBAR-1:0]                        z_direction;
   logic [NUM_XBAR-1:0]                        z_dateline;
@@ -145,33 +146,29 @@ module inner_alloc
     assign keep[Z_OUTPUT][i] = z_direction[i] ? !down[PORT_ZM] : !down[PORT_ZP];
   end
 
-  // List the inputs served ahead of a target when priority starts at another
-  function automatic logic [NUM_XBAR-1:0] ahead_of(input int start, input int target);
-    logic [NUM_XBAR-1:0] mask;
-    mask = '0;
-    for (int j = 0; j < NUM_XBAR - 1; j++) begin
-      if (j < (target - start + NUM_XBAR) % NUM_XBAR) begin
-        mask[(start + j) % NUM_XBAR] = 1'b1;
-      end
-    end
-    return mask;
+  // Number each pair of inputs a < b
+  function automatic int pair_of(input int a, input int b);
+    return a * (2 * NUM_XBAR - a - 1) / 2 + b - a - 1;
   endfunction
 
-  // Pick one request per output, round robin from the priority input
+  // Pick one request per output, the input picked least recently first
   // The pick runs on the requests alone and the credit check is applied to the winner, because
-  // the VC arrives too late to pass through both. A winner without credit is not granted, and
-  // the priority still moves past it, so that a request on another VC of that output is not
-  // starved. The inputs ahead of each input follow from the priority register alone.
+  // the VC arrives too late to pass through both. A winner without credit is not granted and
+  // still goes to the back of the order, so that a request on another VC of that output is not
+  // starved. The order is kept per pair of inputs, and an input keeps its place while it does not
+  // request, so a request that lapses for a cycle after a denial still moves up with each pick
+  // ahead of it. The inputs ahead of each input are read from registers alone.
   for (genvar o = 0; o < NUM_XBAR; o++) begin : g_arbiter
     for (genvar i = 0; i < NUM_XBAR; i++) begin : g_input
       logic [NUM_XBAR-1:0] ahead;
 
-      always_comb begin
-        ahead = '0;
-        for (int k = 0; k < NUM_XBAR; k++) begin
-          if (priority_onehot[o][k]) begin
-            ahead = ahead | ahead_of(k, i);
-          end
+      for (genvar j = 0; j < NUM_XBAR; j++) begin : g_other
+        if (j < i) begin : g_lower
+          assign ahead[j] = lower_first[o][pair_of(j, i)];
+        end else if (j > i) begin : g_higher
+          assign ahead[j] = !lower_first[o][pair_of(i, j)];
+        end else begin : g_self
+          assign ahead[j] = 1'b0;
         end
       end
 
@@ -181,12 +178,20 @@ module inner_alloc
 
     assign load[o] = |(select[o] & keep[o]);
 
-    // Move priority past the winner, granted or not
+    // Move the winner behind every other input, granted or not
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        priority_onehot[o] <= NUM_XBAR'(1);
-      end else if (|winner[o]) begin
-        priority_onehot[o] <= {winner[o][NUM_XBAR-2:0], winner[o][NUM_XBAR-1]};
+        lower_first[o] <= '1;
+      end else begin
+        for (int a = 0; a < NUM_XBAR; a++) begin
+          for (int b = a + 1; b < NUM_XBAR; b++) begin
+            if (winner[o][a]) begin
+              lower_first[o][pair_of(a, b)] <= 1'b0;
+            end else if (winner[o][b]) begin
+              lower_first[o][pair_of(a, b)] <= 1'b1;
+            end
+          end
+        end
       end
     end
   end

@@ -176,20 +176,24 @@ module vc_select
   // The grant arrives late in the cycle, so it steers only registers and never the macros'
   // read address. With a request out, the flit read next assumes the grant. When the grant
   // does not come and that flit is the requested VC's second entry, the request lapses for one
-  // cycle and the VC's head is read again.
+  // cycle and the VC's head is read again. A hinted request with no hinted flit to follow reads
+  // its own head again instead and stays out until granted, because a denial would otherwise
+  // hand its turn to a VC without credit for the same output.
   logic granted;
   logic self_next;
+  logic repeat_head;
 
   assign granted = grant & req_valid;
   assign self_next = |(move_onehot & request_onehot);
-  assign read_enable = req_valid ? move_valid : stay_valid;
-  assign read_slot = req_valid ? move_entry[12:6] : stay_entry[12:6];
+  assign repeat_head = req_valid && !(|(move_nonempty & head_hint)) && |(request_onehot & head_hint);
+  assign read_enable = (req_valid && !repeat_head) ? move_valid : stay_valid;
+  assign read_slot = (req_valid && !repeat_head) ? move_entry[12:6] : stay_entry[12:6];
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       req_valid <= 1'b0;
     end else if (req_valid) begin
-      req_valid <= move_valid & (grant | ~self_next);
+      req_valid <= repeat_head ? ~grant : move_valid & (grant | ~self_next);
     end else begin
       req_valid <= stay_valid;
     end
@@ -209,7 +213,7 @@ module vc_select
       request_vc <= '0;
       req_entry <= '0;
     end else if (req_valid) begin
-      if (grant || !self_next) begin
+      if (!repeat_head && (grant || !self_next)) begin
         request_onehot <= move_keep;
         request_upper <= at_or_above(move_keep);
         request_vc <= encode(move_keep);

@@ -59,7 +59,7 @@ module inner_alloc_tb;
   int staging_committed [2][2];
   int staging_take [2][2];
   int waits [NUM_XBAR][NUM_XBAR];
-  int first [NUM_XBAR];
+  int order [NUM_XBAR][NUM_XBAR];
   int round_winner [NUM_XBAR];
   logic [NUM_PORTS*NUM_VCS-1:0] expected_hint;
   logic [NUM_PORTS-1:0] expected_drop;
@@ -205,8 +205,8 @@ module inner_alloc_tb;
   endtask
 
   // Check the grants of this cycle against the reference
-  // Each output picks the first request in round-robin order from the input after its last
-  // pick, and grants it if it has credit or its output is down.
+  // Each output picks the request of the input it picked least recently, and grants it if it
+  // has credit or its output is down.
   task automatic check_grants();
     for (int o = 0; o < NUM_XBAR; o++) begin
       int count;
@@ -217,7 +217,7 @@ module inner_alloc_tb;
       round_winner[o] = -1;
       for (int k = 0; k < NUM_XBAR; k++) begin
         int i;
-        i = (first[o] + k) % NUM_XBAR;
+        i = order[o][k];
         if (round_winner[o] < 0 && req_valid[i] && target_output(req_port[i]) == o) begin
           round_winner[o] = i;
         end
@@ -243,7 +243,7 @@ module inner_alloc_tb;
         fail($sformatf("output %0d grants %0d inputs", o, count));
       end
       if (count <= 1 && winner != expected) begin
-        fail($sformatf("output %0d grants input %0d, expected %0d (round-robin pick %0d)", o, winner, expected,
+        fail($sformatf("output %0d grants input %0d, expected %0d (pick %0d)", o, winner, expected,
                        round_winner[o]));
       end
       if (winner >= 0) begin
@@ -290,7 +290,15 @@ module inner_alloc_tb;
     expected_drop = '0;
     for (int o = 0; o < NUM_XBAR; o++) begin
       if (round_winner[o] >= 0) begin
-        first[o] = (round_winner[o] + 1) % NUM_XBAR;
+        int place;
+        place = 0;
+        for (int k = 0; k < NUM_XBAR; k++) begin
+          if (order[o][k] != round_winner[o]) begin
+            order[o][place] = order[o][k];
+            place++;
+          end
+        end
+        order[o][NUM_XBAR-1] = round_winner[o];
       end
     end
     for (int p = 0; p < 5; p++) begin
@@ -468,9 +476,9 @@ module inner_alloc_tb;
       end
     end
     for (int o = 0; o < NUM_XBAR; o++) begin
-      first[o] = 0;
       round_winner[o] = -1;
       for (int i = 0; i < NUM_XBAR; i++) begin
+        order[o][i] = i;
         waits[o][i] = 0;
       end
     end
