@@ -271,6 +271,8 @@ module net_port
   // Return one credit per cycle for flits that left or were discarded
   logic [NUM_VCS-1:0][3:0] pending;
   logic [NUM_VCS-1:0]      has_credit;
+  logic                    any_credit;
+  logic [NUM_VCS-1:0]      queue_grant;
   logic [NUM_VCS-1:0]      upper;
   logic [2:0]              next_vc;
   logic                    discard_credit;
@@ -280,6 +282,17 @@ module net_port
   always_comb begin
     for (int v = 0; v < NUM_VCS; v++) begin
       has_credit[v] = pending[v] != 4'd0;
+    end
+  end
+
+  assign any_credit = |has_credit;
+
+  // Queue a granted head's credit only behind others
+  // With nothing pending, the grant sets the credit output directly, which keeps the ingress
+  // loop at four cycles. The late grant meets only the final gate of each path.
+  always_comb begin
+    for (int v = 0; v < NUM_VCS; v++) begin
+      queue_grant[v] = head_valid && any_credit && (head_in_vc == 3'(v));
     end
   end
 
@@ -307,19 +320,21 @@ module net_port
     end else begin
       for (int v = 0; v < NUM_VCS; v++) begin
         pending[v] <= pending[v]
-                      + 4'(granted && head_in_vc == 3'(v))
+                      + 4'(xbar_grant && queue_grant[v])
                       + 4'(discard_credit && in_vc == 3'(v))
                       - 4'(has_credit[v] && next_vc == 3'(v));
       end
-      credit_out_valid <= |has_credit;
+      credit_out_valid <= any_credit || granted;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_out_vc <= '0;
-    end else if (|has_credit) begin
+    end else if (any_credit) begin
       credit_out_vc <= next_vc;
+    end else if (head_valid) begin
+      credit_out_vc <= head_in_vc;
     end
   end
 
