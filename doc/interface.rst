@@ -731,8 +731,9 @@ network port and 5 and 6 for Z+ and Z−.
    * - 4
      - flushed
      - flit flushed from the input buffer of link p when it closed, DATA flit
-       that arrived at port p while its receiver was closed, and DATA flit
-       dropped at output p because the link was not up when it got there
+       that arrived at port p while its receiver was closed, DATA flit
+       dropped at output p because the link was not up when it got there, and
+       DATA flit lost from the transmit queue of Z link p in a ``z_tx_rst_n``
 
 A Z receiver that is not aligned decodes nothing and counts nothing.
 

@@ -86,9 +86,11 @@ module outer_stage_requests
     .zp_tx_write_valid      (),
     .zp_tx_write_flit       (),
     .zp_tx_write_ready      (tx_write_ready[0]),
+    .zp_tx_event_flushed    (rx_event[0]),
     .zm_tx_write_valid      (),
     .zm_tx_write_flit       (),
     .zm_tx_write_ready      (tx_write_ready[1]),
+    .zm_tx_event_flushed    (rx_event[1]),
     .zp_event               (),
     .zm_event               ()
   );

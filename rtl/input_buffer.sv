@@ -19,6 +19,7 @@ module input_buffer
   // Receiver state
   input  logic                          receiver_open,
   input  logic                          flush,
+  input  logic                          output_dropped,
 
   // Read port and request state from vc_select
   input  logic                          read_enable,
@@ -330,7 +331,8 @@ module input_buffer
   assign discard_credit_vc = arrival_vc;
 
   // Report flushed flits one per cycle
-  // A flit granted in the flush cycle has already left, so it is taken back out of the count.
+  // The count also takes the flits that the link output dropped while its link was not up. A flit
+  // granted in the flush cycle has already left, so it is taken back out of the count.
   logic       correction;
   logic       drain;
   logic [8:0] dump;
@@ -343,7 +345,7 @@ module input_buffer
     if (!rst_n) begin
       flush_backlog <= '0;
     end else begin
-      flush_backlog <= flush_backlog + dump + 9'(closed_drop) - 9'(drain);
+      flush_backlog <= flush_backlog + dump + 9'(closed_drop) + 9'(output_dropped) - 9'(drain);
     end
   end
 

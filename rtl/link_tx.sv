@@ -24,7 +24,10 @@ module link_tx
 
   // Link output
   output logic                 link_out_valid,
-  output logic [FLIT_BITS-1:0] link_out_flit
+  output logic [FLIT_BITS-1:0] link_out_flit,
+
+  // Crossbar flit dropped because the link is not up
+  output logic                 dropped
 );
 
   // Register the crossbar output
@@ -127,6 +130,7 @@ module link_tx
 
   // Send data while the link is up, else a null flit when there is news for the peer
   assign send_data = valid_s6 & link_up;
+  assign dropped = valid_s6 & ~link_up;
   assign sending = send_data | offer_valid | send_ack | (receiver_open != ready_sent);
 
   always_ff @(posedge clk) begin

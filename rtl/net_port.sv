@@ -352,19 +352,21 @@ module net_port
   end
 
   // Report flushed flits one per cycle
-  // A head granted in the flush cycle has left, so it is not counted.
-  logic [3:0] flush_backlog;
-  logic [3:0] dump;
+  // The count also takes the egress flits dropped while the link was not up. A head granted in
+  // the flush cycle has left, so it is not counted.
+  logic [4:0] flush_backlog;
+  logic [4:0] dump;
   logic       drain;
+  logic       output_dropped;
 
-  assign drain = flush_backlog != 4'd0;
-  assign dump = flush ? 4'(head_valid) + 4'(queue_count) - 4'(granted) : 4'd0;
+  assign drain = flush_backlog != 5'd0;
+  assign dump = flush ? 5'(head_valid) + 5'(queue_count) - 5'(granted) : 5'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_backlog <= '0;
     end else begin
-      flush_backlog <= flush_backlog + dump + 4'(closed_drop) - 4'(drain);
+      flush_backlog <= flush_backlog + dump + 5'(closed_drop) + 5'(output_dropped) - 5'(drain);
     end
   end
 
@@ -392,7 +394,8 @@ module net_port
     .discard_credit_valid (1'b0),
     .discard_credit_vc    (3'd0),
     .link_out_valid       (out_valid),
-    .link_out_flit        (out_flit)
+    .link_out_flit        (out_flit),
+    .dropped              (output_dropped)
   );
 
 endmodule

@@ -61,10 +61,12 @@ module outer_stage
   output logic                 zp_tx_write_valid,
   output logic [FLIT_BITS-1:0] zp_tx_write_flit,
   input  logic                 zp_tx_write_ready,
+  input  logic                 zp_tx_event_flushed,
 
   output logic                 zm_tx_write_valid,
   output logic [FLIT_BITS-1:0] zm_tx_write_flit,
   input  logic                 zm_tx_write_ready,
+  input  logic                 zm_tx_event_flushed,
 
   output logic [4:0]           zp_event,
   output logic [4:0]           zm_event
@@ -88,6 +90,7 @@ module outer_stage
   logic [1:0]                        rx_event_flushed;
   logic [1:0]                        rx_event_discard;
   logic [1:0]                        tx_write_ready;
+  logic [1:0]                        tx_event_flushed;
   logic [1:0]                        z_down;
 
   logic [1:0]                        new_to_z;
@@ -146,6 +149,7 @@ module outer_stage
   assign rx_event_flushed = {zm_rx_event_flushed, zp_rx_event_flushed};
   assign rx_event_discard = {zm_rx_event_discard, zp_rx_event_discard};
   assign tx_write_ready = {zm_tx_write_ready, zp_tx_write_ready};
+  assign tx_event_flushed = {zm_tx_event_flushed, zp_tx_event_flushed};
   assign z_down = link_down[PORT_ZM:PORT_ZP];
 
   // Take coordinates and region from configuration writes
@@ -385,20 +389,28 @@ module outer_stage
 
   // Count events per Z port
   // Up to three discards can meet in one cycle, so they queue in a small counter. Route and CRC
-  // discards count at the receiving port, drops for a down output at that output.
+  // discards count at the receiving port, drops for a down output at that output. Flushes from
+  // the receive and the transmit side queue likewise.
   for (genvar p = 0; p < 2; p++) begin : g_event
     logic [2:0] discard_sources;
     logic [3:0] discard_pending;
     logic [4:0] discard_total;
+    logic [6:0] flushed_pending;
+    logic [7:0] flushed_total;
 
     assign discard_sources = {down_drop[p], rx_event_discard[p], route_discard[p] && !route_crc_bad[p]};
     assign discard_total = 5'(discard_pending) + 5'(discard_sources[0]) + 5'(discard_sources[1]) + 5'(discard_sources[2]);
+    assign flushed_total = 8'(flushed_pending) + 8'(rx_event_flushed[p]) + 8'(tx_event_flushed[p]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         discard_pending <= '0;
+        flushed_pending <= '0;
         event_out[p] <= '0;
       end else begin
+        if (flushed_total != 8'd0) begin
+          flushed_pending <= 7'(flushed_total - 8'd1);
+        end
         if (discard_total == 5'd0) begin
           discard_pending <= '0;
         end else if (discard_total > 5'(PENDING_MAX)) begin
@@ -410,7 +422,7 @@ module outer_stage
         event_out[p][1] <= rx_event_corrected[p];
         event_out[p][2] <= rx_event_fatal[p];
         event_out[p][3] <= discard_total != 5'd0;
-        event_out[p][4] <= rx_event_flushed[p];
+        event_out[p][4] <= flushed_total != 8'd0;
       end
     end
   end

@@ -186,6 +186,7 @@ module rtr_slice
   logic                          crc_discard;
   logic                          buffer_discard;
   logic                          flushed;
+  logic                          output_dropped;
 
   input_buffer u_buffer (
     .clk                  (core_clk),
@@ -200,6 +201,7 @@ module rtr_slice
     .arrival_flit         (rx_flit),
     .receiver_open        (receiver_open),
     .flush                (flush),
+    .output_dropped       (output_dropped),
     .read_enable          (read_enable),
     .read_slot            (read_slot),
     .read_flit            (xbar_req_flit),
@@ -255,7 +257,8 @@ module rtr_slice
     .discard_credit_valid (discard_credit_valid),
     .discard_credit_vc    (discard_credit_vc),
     .link_out_valid       (link_out_valid),
-    .link_out_flit        (link_out_flit)
+    .link_out_flit        (link_out_flit),
+    .dropped              (output_dropped)
   );
 
   // Register the event pulses for the counters

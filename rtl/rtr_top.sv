@@ -396,6 +396,7 @@ module rtr_top
   logic                 zp_write_valid;
   logic [FLIT_BITS-1:0] zp_write_flit;
   logic                 zp_write_ready;
+  logic                 zp_tx_flushed;
   logic [127:0]         zp_phy_rx_data;
   logic [127:0]         zp_phy_tx_data;
 
@@ -422,6 +423,7 @@ module rtr_top
   logic                 zm_write_valid;
   logic [FLIT_BITS-1:0] zm_write_flit;
   logic                 zm_write_ready;
+  logic                 zm_tx_flushed;
   logic [127:0]         zm_phy_rx_data;
   logic [127:0]         zm_phy_tx_data;
 
@@ -479,9 +481,11 @@ module rtr_top
     .zp_tx_write_valid      (zp_write_valid),
     .zp_tx_write_flit       (zp_write_flit),
     .zp_tx_write_ready      (zp_write_ready),
+    .zp_tx_event_flushed    (zp_tx_flushed),
     .zm_tx_write_valid      (zm_write_valid),
     .zm_tx_write_flit       (zm_write_flit),
     .zm_tx_write_ready      (zm_write_ready),
+    .zm_tx_event_flushed    (zm_tx_flushed),
     .zp_event               (port_event[PORT_ZP]),
     .zm_event               (port_event[PORT_ZM])
   );
@@ -532,6 +536,7 @@ module rtr_top
     .rx_peer_ready    (zp_rx_peer_ready),
     .tx_quiet         (zp_tx_quiet),
     .tx_busy          (zp_tx_busy),
+    .core_flushed     (zp_tx_flushed),
     .phy_tx_data      (zp_phy_tx_data)
   );
 
@@ -581,6 +586,7 @@ module rtr_top
     .rx_peer_ready    (zm_rx_peer_ready),
     .tx_quiet         (zm_tx_quiet),
     .tx_busy          (zm_tx_busy),
+    .core_flushed     (zm_tx_flushed),
     .phy_tx_data      (zm_phy_tx_data)
   );
 

@@ -18,6 +18,7 @@ module z_tx
   input  logic                 rx_peer_ready,
   output logic                 tx_quiet,
   output logic                 tx_busy,
+  output logic                 core_flushed,
 
   output logic [127:0]         phy_tx_data
 );
@@ -26,6 +27,7 @@ module z_tx
   localparam logic [31:0] NULL_CRC = crc32_224('0);
   localparam logic [31:0] TRAIN_CRC = crc32_224({TRAIN_PATTERN_B, TRAIN_PATTERN_A, 32'd0});
   localparam logic [3:0] QUIET_DONE = 4'd8;
+  localparam logic [1:0] SETTLE_CYCLES = 2'd3;
   localparam int HALF_BITS = 112;
 
   typedef enum logic [1:0] {
@@ -64,7 +66,9 @@ module z_tx
   logic                 core_queue_request;
   logic                 core_queue_acknowledge;
   logic                 core_queue_clear;
+  logic                 core_queue_idle;
   logic                 core_queue_open;
+  logic                 core_queue_hold;
   logic                 tx_queue_request;
   logic                 tx_queue_acknowledge;
   logic                 tx_queue_clear;
@@ -82,10 +86,20 @@ module z_tx
   logic [31:0]          crc_next;
   logic [5:0]           write_count_next;
   logic [5:0]           occupied;
+  logic [1:0]           settle_count;
+  logic [5:0]           drop_count_core;
+  logic [5:0]           drop_counted;
+  logic                 drop_step;
+  logic                 write_lost;
+  logic [5:0]           queue_lost;
+  logic [6:0]           flushed_backlog;
 
   logic [5:0]           read_count;
   logic [5:0]           read_gray;
   logic [5:0]           write_count_tx;
+  logic                 drop;
+  logic [5:0]           drop_count;
+  logic [5:0]           drop_gray;
   logic                 rx_open_seen;
   logic                 peer_ready_seen;
   logic                 send_quiet_seen;
@@ -120,11 +134,11 @@ module z_tx
     .rst_n            (core_rst_n),
     .peer_request     (tx_queue_request),
     .peer_acknowledge (tx_queue_acknowledge),
-    .hold_acknowledge (1'b0),
+    .hold_acknowledge (core_queue_hold),
     .request          (core_queue_request),
     .acknowledge      (core_queue_acknowledge),
     .clear            (core_queue_clear),
-    .idle             (),
+    .idle             (core_queue_idle),
     .open             (core_queue_open)
   );
 
@@ -135,6 +149,15 @@ module z_tx
     .clk   (core_clk),
     .gray  (read_gray),
     .count (read_count_core)
+  );
+
+  gray_counter_sync #(
+    .WIDTH  (6),
+    .STAGES (3)
+  ) u_drop_sync (
+    .clk   (core_clk),
+    .gray  (drop_gray),
+    .count (drop_count_core)
   );
 
   // Write the first half at once and the second half in the next cycle
@@ -186,6 +209,50 @@ module z_tx
       core_write_ready <= 1'b0;
     end else begin
       core_write_ready <= core_queue_open && (occupied < 6'(Z_TX_FLITS));
+    end
+  end
+
+  // Hold our answer to a transmit-side reset until its counts have crossed
+  // The read and drop counts stop before the transmit side asks, and it clears them only after
+  // our answer, so they are settled in the cycle that we clear.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      settle_count <= '0;
+    end else if (core_queue_open || core_queue_acknowledge) begin
+      settle_count <= SETTLE_CYCLES;
+    end else if (settle_count != 2'd0) begin
+      settle_count <= settle_count - 2'd1;
+    end
+  end
+
+  assign core_queue_hold = settle_count != 2'd0;
+
+  // Count the flits lost from the queue as flushed
+  // A clear while we are idle answers a transmit-side reset, and it loses the flits not yet read
+  // and the drops not yet counted. A flit whose first or second half meets a closed queue is
+  // lost as well. A clear that our own reset starts loses nothing to count, because the reset
+  // also clears the counters.
+  assign drop_step = core_queue_open && (drop_count_core != drop_counted);
+  assign write_lost = (core_write_valid || second_half) && !core_queue_open;
+  assign queue_lost = (core_queue_clear && core_queue_idle)
+                      ? (write_count - read_count_core) + (drop_count_core - drop_counted) : 6'd0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_queue_clear) begin
+      drop_counted <= '0;
+    end else if (drop_step) begin
+      drop_counted <= drop_counted + 6'd1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      flushed_backlog <= '0;
+      core_flushed <= 1'b0;
+    end else begin
+      flushed_backlog <= flushed_backlog + 7'(queue_lost) + 7'(drop_step) + 7'(write_lost)
+                         - 7'(flushed_backlog != 7'd0);
+      core_flushed <= flushed_backlog != 7'd0;
     end
   end
 
@@ -318,14 +385,26 @@ module z_tx
   // Read both halves of a data flit, and drop flits while the link is down
   assign read_enable = phase ? (link_up && nonempty) : (send_kind == SEND_DATA);
   assign read_address = {read_count[4:0], !phase};
+  assign drop = phase && !link_up && nonempty && tx_queue_open;
 
   always_ff @(posedge tx_clk) begin
     if (tx_queue_clear) begin
       read_count <= '0;
       read_gray <= '0;
-    end else if ((!phase && (send_kind == SEND_DATA)) || (phase && !link_up && nonempty && tx_queue_open)) begin
+    end else if ((!phase && (send_kind == SEND_DATA)) || drop) begin
       read_count <= read_count + 6'd1;
       read_gray <= to_gray(read_count + 6'd1);
+    end
+  end
+
+  // Count the dropped flits for the core's flushed count
+  always_ff @(posedge tx_clk) begin
+    if (tx_queue_clear) begin
+      drop_count <= '0;
+      drop_gray <= '0;
+    end else if (drop) begin
+      drop_count <= drop_count + 6'd1;
+      drop_gray <= to_gray(drop_count + 6'd1);
     end
   end
 

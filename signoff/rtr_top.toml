@@ -67,12 +67,12 @@ from = ["u_apb_regs.acknowledge", "u_apb_regs.irq_pending", "u_apb_regs.request"
   "u_z_rx_p.g_core_sync[*].u_write_sync.gray", "u_z_rx_p.peer_ready", "u_z_rx_p.rx_open",
   "u_z_rx_p.rx_queue_acknowledge", "u_z_rx_p.rx_queue_request", "u_z_rx_p.tx_busy", "u_z_rx_p.tx_quiet",
   "u_z_rx_p.u_event_sync.toggle", "u_z_rx_p.u_init_sync.toggle", "u_z_tx_m.core_queue_acknowledge",
-  "u_z_tx_m.core_queue_request", "u_z_tx_m.read_count[5]", "u_z_tx_m.read_gray",
-  "u_z_tx_m.tx_queue_acknowledge", "u_z_tx_m.tx_queue_request", "u_z_tx_m.u_write_sync.gray",
-  "u_z_tx_p.core_queue_acknowledge", "u_z_tx_p.core_queue_request", "u_z_tx_p.read_count[5]",
-  "u_z_tx_p.read_gray", "u_z_tx_p.tx_queue_acknowledge", "u_z_tx_p.tx_queue_request",
+  "u_z_tx_m.core_queue_request", "u_z_tx_m.drop_count[5]", "u_z_tx_m.drop_gray", "u_z_tx_m.read_count[5]",
+  "u_z_tx_m.read_gray", "u_z_tx_m.tx_queue_acknowledge", "u_z_tx_m.tx_queue_request", "u_z_tx_m.u_write_sync.gray",
+  "u_z_tx_p.core_queue_acknowledge", "u_z_tx_p.core_queue_request", "u_z_tx_p.drop_count[5]", "u_z_tx_p.drop_gray",
+  "u_z_tx_p.read_count[5]", "u_z_tx_p.read_gray", "u_z_tx_p.tx_queue_acknowledge", "u_z_tx_p.tx_queue_request",
   "u_z_tx_p.u_write_sync.gray"]
-reason = "Gray queue pointers and credit counts, queue reset request and acknowledge levels, link state levels, event toggles and the APB request, acknowledge and interrupt levels, each into its own rtr_sync"
+reason = "Gray queue pointers, drop counts and credit counts, queue reset request and acknowledge levels, link state levels, event toggles and the APB request, acknowledge and interrupt levels, each into its own rtr_sync"
 
 # Resets
 [[crossing]]

@@ -65,6 +65,7 @@ module input_buffer_tb;
     .arrival_flit         (arrival_flit),
     .receiver_open        (receiver_open),
     .flush                (flush),
+    .output_dropped       (1'b0),
     .read_enable          (read_enable),
     .read_slot            (read_slot),
     .read_flit            (read_flit),

@@ -75,6 +75,7 @@ module outer_stage_tb;
   logic [1:0]                 rx_peer_ready;
   logic [1:0]                 tx_quiet;
   logic [1:0]                 tx_busy;
+  logic [1:0]                 tx_flushed;
   logic [1:0]                 write_valid;
   logic [1:0][FLIT_BITS-1:0]  write_flit;
   logic [1:0]                 write_ready;
@@ -189,9 +190,11 @@ module outer_stage_tb;
     .zp_tx_write_valid      (write_valid[0]),
     .zp_tx_write_flit       (write_flit[0]),
     .zp_tx_write_ready      (write_ready[0]),
+    .zp_tx_event_flushed    (tx_flushed[0]),
     .zm_tx_write_valid      (write_valid[1]),
     .zm_tx_write_flit       (write_flit[1]),
     .zm_tx_write_ready      (write_ready[1]),
+    .zm_tx_event_flushed    (tx_flushed[1]),
     .zp_event               (port_event[0]),
     .zm_event               (port_event[1])
   );
@@ -217,7 +220,7 @@ module outer_stage_tb;
       .core_write_valid (write_valid[d]), .core_write_flit (write_flit[d]), .core_write_ready (write_ready[d]),
       .core_freed_gray (freed_gray[d]), .core_send_quiet (send_quiet[d]),
       .rx_open (rx_open[d]), .rx_peer_ready (rx_peer_ready[d]), .tx_quiet (tx_quiet[d]), .tx_busy (tx_busy[d]),
-      .phy_tx_data (phy_tx[d])
+      .core_flushed (tx_flushed[d]), .phy_tx_data (phy_tx[d])
     );
 
     z_rx u_far_rx (

@@ -193,6 +193,7 @@ module z_link_tb;
       .rx_peer_ready    (rx_peer_ready[e]),
       .tx_quiet         (tx_quiet[e]),
       .tx_busy          (tx_busy[e]),
+      .core_flushed     (),
       .phy_tx_data      (phy_tx_data[e])
     );
 
