@@ -273,6 +273,8 @@ module net_port
   // Return one credit per cycle for flits that left or were discarded
   logic [NUM_VCS-1:0][3:0] pending;
   logic [NUM_VCS-1:0]      has_credit;
+  logic                    any_credit;
+  logic [NUM_VCS-1:0]      queue_grant;
   logic [NUM_VCS-1:0]      upper;
   logic [2:0]              next_vc;
   logic                    discard_credit;
@@ -282,6 +284,17 @@ module net_port
   always_comb begin
     for (int v = 0; v < NUM_VCS; v++) begin
       has_credit[v] = pending[v] != 4'd0;
+    end
+  end
+
+  assign any_credit = |has_credit;
+
+  // Queue a granted head's credit only behind others
+  // With nothing pending, the grant sets the credit output directly, which keeps the ingress
+  // loop at four cycles. The late grant meets only the final gate of each path.
+  always_comb begin
+    for (int v = 0; v < NUM_VCS; v++) begin
+      queue_grant[v] = head_valid && any_credit && (head_in_vc == 3'(v));
     end
   end
 
@@ -309,19 +322,21 @@ module net_port
     end else begin
       for (int v = 0; v < NUM_VCS; v++) begin
         pending[v] <= pending[v]
-                      + 4'(granted && head_in_vc == 3'(v))
+                      + 4'(xbar_grant && queue_grant[v])
                       + 4'(discard_credit && in_vc == 3'(v))
                       - 4'(has_credit[v] && next_vc == 3'(v));
       end
-      credit_out_valid <= |has_credit;
+      credit_out_valid <= any_credit || granted;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_out_vc <= '0;
-    end else if (|has_credit) begin
+    end else if (any_credit) begin
       credit_out_vc <= next_vc;
+    end else if (head_valid) begin
+      credit_out_vc <= head_in_vc;
     end
   end
 
@@ -339,19 +354,21 @@ module net_port
   end
 
   // Report flushed flits one per cycle
-  // A head granted in the flush cycle has left, so it is not counted.
-  logic [3:0] flush_backlog;
-  logic [3:0] dump;
+  // The count also takes the egress flits dropped while the link was not up. A head granted in
+  // the flush cycle has left, so it is not counted.
+  logic [4:0] flush_backlog;
+  logic [4:0] dump;
   logic       drain;
+  logic       output_dropped;
 
-  assign drain = flush_backlog != 4'd0;
-  assign dump = flush ? 4'(head_valid) + 4'(queue_count) - 4'(granted) : 4'd0;
+  assign drain = flush_backlog != 5'd0;
+  assign dump = flush ? 5'(head_valid) + 5'(queue_count) - 5'(granted) : 5'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_backlog <= '0;
     end else begin
-      flush_backlog <= flush_backlog + dump + 4'(closed_drop) - 4'(drain);
+      flush_backlog <= flush_backlog + dump + 5'(closed_drop) + 5'(output_dropped) - 5'(drain);
     end
   end
 
@@ -379,7 +396,8 @@ module net_port
     .discard_credit_valid (1'b0),
     .discard_credit_vc    (3'd0),
     .link_out_valid       (out_valid),
-    .link_out_flit        (out_flit)
+    .link_out_flit        (out_flit),
+    .dropped              (output_dropped)
   );
 
 endmodule
