@@ -9,7 +9,7 @@ export THREADS
 # content stamp holds its count, so each level keeps the count that its
 # recorded run was built at. THREADS sets the sign-off runs' jobs and the
 # own checks.
-SLICE_THREADS ?= 7
+SLICE_THREADS ?= 12
 TOP_THREADS ?= 12
 
 .PHONY: all model slice-place slice-placed-views slice-final top-synth top-place top-final handoff signoff \

@@ -1877,8 +1877,9 @@ module rtr_top_tb;
 
   // Flits from a Z input for an output that is down, with its link closed, compete with three
   // inner inputs for that output, while the Z input's other VC waits for a stalled output.
-  // Round robin over the inputs gives the Z input turns like theirs, which it shares with the
-  // blocked head of its other VC, so its flits must leave at a quarter of their rate or more.
+  // The arbiter serves the input it picked least recently, which gives the Z input turns like
+  // theirs. It shares them with the blocked head of its other VC, so its flits must leave at a
+  // quarter of their rate or more.
   task automatic z_down_share_case(input int out, input int z, input int stalled);
     int inner [3];
     int start [7];
