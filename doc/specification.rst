@@ -1065,7 +1065,8 @@ transmit flits (2,307), the six crossbar output registers (1,707), the Z links
 the die outline is kept, because the top's logic fits the space between the
 slices, the PHY halo and the Z macro row at 58.9% utilization (see the run
 records). The sign-off size limit of the top (36,000 cells, so at most
-54,000 synthesized) is met by synthesis with about 5,500 cells to spare.
+54,000 synthesized, buffers and ties aside) is met by synthesis with about
+3,400 cells to spare.
 
 Performance targets
 ===================

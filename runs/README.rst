@@ -340,3 +340,14 @@ stage that measures them.
      - 53,059 cells synthesised, 90,118 after the tree
      - 57e7a4f (slice routing 10, RTL 47dcba9)
      - ``rtr_top_route10.rst``
+   * - slice routing 11 (mended RTL: request order, fatal latch, acks, flush counts)
+     - slice
+     - GDS, views and whole sign-off; SIGNOFF OPEN (slack, ir)
+     - -6.7 (sign-off, macro read data to ``xbar_req_flit[176]``); flow -8.0
+     - -18.5 (sign-off, register endpoints)
+     - +2.2 ps at FF (sign-off and flow)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 19,952 cells synthesised, 27,139 placed at sign-off
+     - d612c43 (flow 9f7c8c2 at 12 threads)
+     - ``rtr_slice_route11.rst``
