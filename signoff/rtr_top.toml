@@ -123,9 +123,9 @@ reason = "the core holds the read data while its acknowledge is up, and the APB 
 # trace the clock through the slice's timing view.
 [[crossing]]
 scheme = "other"
-from = ["u_slice_xp.cfg_rd_data", "u_slice_xm.cfg_rd_data", "u_slice_yp.cfg_rd_data", "u_slice_ym.cfg_rd_data"]
+from = ["u_slice_xp.cfg_rd_data"]
 to = ["u_apb_regs.read_data"]
-reason = "each slice registers its configuration read data on core_clk, which also clocks read_data, so this is no crossing"
+reason = "the X+ slice registers its configuration read data on core_clk, which also clocks read_data, so this is no crossing"
 
 # Scan chains are stitched by the flow after global placement
 [[inserted]]
