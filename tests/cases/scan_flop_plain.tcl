@@ -5,7 +5,7 @@
 # scripts/check_floorplan_top.tcl must fail on scan/flops.
 set plain_count 0
 foreach inst [$block getInsts] {
-  if {$plain_count == 0 && [string match u_outer_stage.stage_release_valid* [$inst getName]] && [scan_is_flop $inst]} {
+  if {$plain_count == 0 && [string match *stage_release_valid* [$inst getName]] && [scan_is_flop $inst]} {
     set name [$inst getName]
     set master [regsub {^SDFHx([123])_} [[$inst getMaster] getName] {DFFHQNx\1_}]
     set nets {}
@@ -24,5 +24,5 @@ foreach inst [$block getInsts] {
   }
 }
 if {$plain_count == 0} {
-  error "scan_flop_plain: no scan flop of u_outer_stage.stage_release_valid found"
+  error "scan_flop_plain: no scan flop of the slot release found"
 }
