@@ -17,7 +17,7 @@ module z_rx_miter
   input  logic         tx_busy
 );
 
-  localparam int OUTPUT_BITS = 2 + 3 + FLIT_BITS + 1 + 2 + 4 + 14 + 1 + 2;
+  localparam int OUTPUT_BITS = 2 + 3 + FLIT_BITS + 1 + 2 + 4 + 14 + 1 + 2 + 1;
 
   logic [OUTPUT_BITS-1:0] original_outputs;
   logic [OUTPUT_BITS-1:0] mutant_outputs;
@@ -50,6 +50,7 @@ module z_rx_miter
     .core_send_quiet      (original_outputs[FLIT_BITS+26]),
     .rx_open              (original_outputs[FLIT_BITS+27]),
     .rx_peer_ready        (original_outputs[FLIT_BITS+28]),
+    .core_link_fatal      (original_outputs[FLIT_BITS+29]),
     .tx_quiet             (tx_quiet),
     .tx_busy              (tx_busy)
   );
@@ -81,6 +82,7 @@ module z_rx_miter
     .core_send_quiet      (mutant_outputs[FLIT_BITS+26]),
     .rx_open              (mutant_outputs[FLIT_BITS+27]),
     .rx_peer_ready        (mutant_outputs[FLIT_BITS+28]),
+    .core_link_fatal      (mutant_outputs[FLIT_BITS+29]),
     .tx_quiet             (tx_quiet),
     .tx_busy              (tx_busy)
   );
