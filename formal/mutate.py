@@ -117,6 +117,20 @@ def link_empty(text, args):
     return replace_once(text, old, new)
 
 
+# Invert the synchronizer output where it is taken into the edge detector
+def seen_invert(text, args):
+    old = "toggle_delay <= toggle_seen;"
+    new = f"toggle_delay <= {{WIDTH{{1'b{args.value}}}}} ^ toggle_seen;"
+    return replace_once(text, old, new)
+
+
+# Invert the older copy of the synchronized toggle alone
+def last_invert(text, args):
+    old = "toggle_last <= toggle_delay;"
+    new = f"toggle_last <= {{WIDTH{{1'b{args.value}}}}} ^ toggle_delay;"
+    return replace_once(text, old, new)
+
+
 MUTATIONS = {
     "pool_up": ("inner_alloc", pool_up),
     "flip_phase": ("z_rx", flip_phase),
@@ -129,6 +143,8 @@ MUTATIONS = {
     "tail_write": ("input_buffer", tail_write),
     "link_empty": ("input_buffer", link_empty),
     "second_valid": ("vc_select", second_valid),
+    "seen_invert": ("pulse_sync", seen_invert),
+    "last_invert": ("pulse_sync", last_invert),
 }
 
 parser = argparse.ArgumentParser()

@@ -18,6 +18,8 @@ python3 formal/mutate.py pool_up rtl/inner_alloc.sv "$FORMAL_WORK/src/inner_allo
   --output 4 --vc 0 --value 0 || failed=1
 python3 formal/mutate.py flip_phase rtl/z_rx.sv "$FORMAL_WORK/src/z_rx_control_flip.sv" --value 0 || failed=1
 python3 formal/mutate.py header_phase rtl/z_rx.sv "$FORMAL_WORK/src/z_rx_expected_fail.sv" --value 0 || failed=1
+python3 formal/mutate.py seen_invert rtl/pulse_sync.sv "$FORMAL_WORK/src/pulse_sync_seen_invert.sv" --value 1 || failed=1
+python3 formal/mutate.py last_invert rtl/pulse_sync.sv "$FORMAL_WORK/src/pulse_sync_expected_fail.sv" --value 1 || failed=1
 
 # Write the bad copies for the request checks, each under its module's own name
 python3 formal/mutate.py class_two rtl/route_compute.sv "$FORMAL_WORK/src/route_compute_expected_fail.sv" \
@@ -73,6 +75,9 @@ run_task inner_alloc pool_up PASS
 run_task inner_alloc expected_fail FAIL
 run_task z_rx control_flip PASS
 run_task z_rx expected_fail FAIL
+run_task init_sync seen_invert PASS
+run_task init_sync no_reset FAIL
+run_task init_sync expected_fail FAIL
 
 # Check that no request asks for the network port on VC 4
 for task in slice_route slice_select slice_pool slice_free slice_shape slice_link slice_good net_port outer_stage; do
@@ -84,4 +89,4 @@ if [ $failed -ne 0 ]; then
   echo "formal: FAIL"
   exit 1
 fi
-echo "formal: PASS, both mutants proven equivalent, the request checks proven, and every bad copy caught"
+echo "formal: PASS, the three mutants proven equivalent, the request checks proven, and every bad copy caught"
