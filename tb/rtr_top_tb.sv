@@ -1861,6 +1861,7 @@ module rtr_top_tb;
     z_down_share_case(P_XM, P_ZM, P_YM);
     z_down_turns_case(P_ZM, 6);
     z_down_turns_case(P_ZP, 6);
+    z_down_pair_case(3);
     check_router_credits(P_XM, P_XP, 40, "X- credits");
     check_router_credits(P_YM, P_YP, 40, "Y- credits");
     drain(6000, "credit fill");
@@ -2046,6 +2047,88 @@ module rtr_top_tb;
     end
     drain(4000, what);
     final_check();
+  endtask
+
+  // Both Z inputs and three slices send to X-, down with its link closed, while VC 5 of each Z input
+  // waits for a stalled Y-. The outer stage presents one Z input's head at a time. The other input's
+  // head for the down output must wait for its turn there, not give it away to its blocked VC 5,
+  // so each Z input must free its VC 4 flits at a quarter of the slices' mean rate or more.
+  task automatic z_down_pair_case(input int episodes);
+    int inner [3];
+    int start [7];
+    int stop [7];
+    int z_start [2];
+    int z_stop [2];
+    int inner_total;
+    int out;
+    int stalled;
+    inner = '{P_XP, P_YP, P_YM};
+    out = P_XM;
+    stalled = P_YM;
+    note($sformatf("%s down with its link closed, both Z inputs on vc 4 and three slices sending to it, vc 5 held by %s",
+                   port_name(out), port_name(stalled)));
+
+    // Stall Y- on VC 6, close X- and mark it down
+    hold_drain[stalled] = 1;
+    for (int n = 0; n < 110; n++) void'(push_to(P_YP, 3'd6, stalled));
+    wait_core(300);
+    hold_closed[out] = 1;
+    request_close[out] = 1;
+    wait_core(60);
+    reg_write(16'h00C, 32'(1 << out));
+    for (int n = 0; n < 70; n++) begin
+      void'(push_to(P_ZP, 3'd5, stalled));
+      void'(push_to(P_ZM, 3'd5, stalled));
+    end
+
+    for (int e = loop_start; e < episodes; e++) begin
+      // Load the slices and both Z inputs
+      for (int n = 0; n < 200; n++) begin
+        foreach (inner[i]) void'(push_to(inner[i], 3'(e % 2), out));
+      end
+      for (int n = 0; n < 100; n++) begin
+        void'(push_to(P_ZP, 3'd4, out));
+        void'(push_to(P_ZM, 3'd4, out));
+      end
+      wait_core(100 + 7 * e);
+
+      // Count the flits each input had taken over 200 cycles
+      @(negedge core_clk);
+      for (int p = 0; p < 7; p++) start[p] = credited(p);
+      for (int z = 0; z < 2; z++) z_start[z] = sent_by_vc[P_ZP + z][4] - send_occupancy[P_ZP + z][4];
+      repeat (200) @(negedge core_clk);
+      for (int p = 0; p < 7; p++) stop[p] = credited(p);
+      for (int z = 0; z < 2; z++) z_stop[z] = sent_by_vc[P_ZP + z][4] - send_occupancy[P_ZP + z][4];
+      inner_total = 0;
+      foreach (inner[i]) inner_total += stop[inner[i]] - start[inner[i]];
+      note($sformatf("episode %0d: in 200 cycles Z+ freed %0d and Z- %0d flits of vc 4, the slices %0d in all", e,
+                     z_stop[0] - z_start[0], z_stop[1] - z_start[1], inner_total));
+      for (int z = 0; z < 2; z++) begin
+        if (4 * $size(inner) * (z_stop[z] - z_start[z]) < inner_total) begin
+          error($sformatf("%s flits for down %s left at %0d in 200 cycles, below a quarter of the slices' mean of %0d/%0d",
+                          port_name(P_ZP + z), port_name(out), z_stop[z] - z_start[z], inner_total, $size(inner)));
+        end
+      end
+
+      // Drop what is still queued before the next offset
+      foreach (inner[i]) begin
+        for (int v = 0; v < 8; v++) send_queue[inner[i]][v].delete();
+      end
+      send_queue[P_ZP][4].delete();
+      send_queue[P_ZM][4].delete();
+      wait_core(400);
+    end
+
+    // Release Y-, then X-
+    for (int p = 0; p < 7; p++) begin
+      for (int v = 0; v < 8; v++) send_queue[p][v].delete();
+    end
+    hold_drain[stalled] = 0;
+    drain(4000, "output down and closed");
+    check_credits_home(7'h7F & ~7'(1 << out), "output down and closed");
+    reg_write(16'h00C, 32'h0);
+    hold_closed[out] = 0;
+    wait_links_up(7'(1 << out), 4000, $sformatf("%s reopened", port_name(out)));
   endtask
 
   task automatic test_apb();
