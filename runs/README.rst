@@ -351,3 +351,14 @@ stage that measures them.
      - 19,952 cells synthesised, 27,139 placed at sign-off
      - d612c43 (flow 9f7c8c2 at 12 threads)
      - ``rtr_slice_route11.rst``
+   * - top route 11 (mended RTL on slice routing 11's views)
+     - top
+     - global route; stopped in its second repair
+     - -80.2 after the first repair (the grant loop; east slices' clock 65 to 100 ps late on one far leaf)
+     - -519.7 after the first repair
+     - -16.4 ps at FF (clock tree)
+     - 0
+     - not run
+     - 54,103 cells synthesised, 72,356 placed, 89,855 after the tree
+     - d612c43 (slice routing 11, RTL 5e328d5)
+     - ``rtr_top_route11.rst``

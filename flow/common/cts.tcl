@@ -292,6 +292,58 @@ if {[info exists cts_leaf_span_um]} {
   puts "cts: $split_buffers wide leaves split"
 }
 
+# Hang far block clock pins on a copy of their leaf buffer
+# The tree builder can place the leaf of a hardened block's clock pin at the
+# centre of its other loads, and on top route 11 the leaf of both east
+# slices stood 70 um from their pins, whose clock then came 65 ps after the
+# west slices' with 247 ps of slew. A block that sets cts_block_pin_reach_um
+# gives the block pins of each net whose driver lies farther than that from
+# one of them a copy of the driver at the pins' centre, fed from the same
+# branch.
+if {[info exists cts_block_pin_reach_um]} {
+  set block_copies 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {[[$driver getMaster] isBlock] || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set block_pins {}
+    set far 0
+    lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        lappend block_pins $iterm
+        lassign [$iterm getAvgXY] found x y
+        if {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu > $cts_block_pin_reach_um} {
+          set far 1
+        }
+      }
+    }
+    if {!$far} {
+      continue
+    }
+    set name clkbuf_block_[incr block_copies]
+    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    $copy_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $copy_net
+    foreach iterm $block_pins {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    lassign [pins_centre $block_pins] x y
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s clocked by %s, a copy of %s placed at their centre" \
+      [join [lmap iterm $block_pins {[$iterm getInst] getName}] ", "] $name [$driver getName]]
+  }
+  puts "cts: $block_copies block clock pin groups moved to copies of their leaf"
+}
+
 # Read the constraints again on the built tree
 # Port budgets then count from the registers' mean clock arrival.
 set ::clock_tree_built 1

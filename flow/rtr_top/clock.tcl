@@ -25,6 +25,11 @@ set cts_macro_cluster_diameter 50
 # clock tree path and reaches the pin that much earlier, so that the
 # slices' registers line up with the top's.
 
+# Far slice clock pins
+# A slice's clock pin more than 20 um from its leaf gets a copy of that
+# leaf beside it.
+set cts_block_pin_reach_um 20
+
 # SRAM clock pins
 # The Z macros' wclk and rclk are taken off the clock before the tree is
 # built and joined to a leaf of the register tree after it, because the
