@@ -362,3 +362,14 @@ stage that measures them.
      - 54,103 cells synthesised, 72,356 placed, 89,855 after the tree
      - d612c43 (slice routing 11, RTL 5e328d5)
      - ``rtr_top_route11.rst``
+   * - top route 12 (route 11's placement, a leaf copy beside far slice clock pins)
+     - top
+     - global route; stopped in the hold repair after the first setup repair
+     - -22.8 after the first setup repair (the grant loop); clock tree -8.4
+     - -50.5 after the first setup repair (endpoints)
+     - -19.0 ps at SS (clock tree)
+     - 0
+     - not run
+     - 89,901 cells after the tree
+     - 1655b32 (slice routing 11, RTL 5e328d5)
+     - ``rtr_top_route12.rst``

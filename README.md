@@ -10,7 +10,7 @@ slice `rtr_slice`, hardened once and placed four times at the corners, and the
 top `rtr_top` with the crossbars, the Z links, the PHY black box and the APB
 registers.
 
-![Routed slice](runs/rtr_slice_route9.png)
+![Routed slice](runs/rtr_slice_route11.png)
 
 ![Routed top](runs/rtr_top_route9.png)
 
@@ -21,26 +21,23 @@ runs. `make signoff` has run as one command on a clean clone of 3343e9a
 (`runs/rtr_top_route9.rst`), building slice routing 9 and top route 9 to
 GDS and running both sign-offs and the own checks in 6 h 49 min.
 
-Slice routing 10 and top route 10 (57e7a4f) tried two changes: slice
-pins of 0.384 um whose outer 0.24 um the slice's own wiring leaves free,
-against route 9's LVS short at a slice edge, and a 100 ps transition
-budget at the slice inputs, which the views state as the pins'
-`max_transition`, against the gap between the views and flat timing. The
-slice (`runs/rtr_slice_route10.rst`) routed with 0 markers and passes DRC
-and LVS, but its sign-off fails on setup (-15.0 ps from `rst_n`) and hold
-(-1.0 ps at FF): its flow counted the budget as well, which put no drive
-delay on `rst_n`'s heavy port net. 9f7c8c2 keeps the budget in the views
-alone; it has not been run. The top (`runs/rtr_top_route10.rst`) read
--29.7 ps at global route on the grant loop, and its detailed route left
-46 markers, all end-of-line keep-outs on M4 at the inner end of the long
-pins on two slices' east edges, with no short; its repair stage was
-stopped before it finished, so route 9 below stays the last whole top
-sign-off.
-
-The slice (routing 9) ends in SIGNOFF OPEN: every check passes except the
-static drop, 0.61% (VDD) and 0.58% (VSS) against 0.5%, missed after three
-grids at the buffer macros, whose current leaves along single-track M6
-pins (`runs/rtr_slice_route8.rst`). Setup is +5.8 ps and hold +5.6 ps.
+The RTL as it stands (see RTL freeze) is laid out as slice routing 11 and
+top route 11. The slice (`runs/rtr_slice_route11.rst`) ends in SIGNOFF
+OPEN: 25 checks pass, DRC, LVS, clocks (port skew 38.5 ps), power, bench
+and gate simulation among them, and hold passes (+2.2 ps at FF). Two are
+open: setup, -6.7 ps at SS on 6 endpoints (a buffer macro's read data to
+`xbar_req_flit[176]`, and the grant into the request register), and the
+static drop, 0.60% (VDD) and 0.57% (VSS) against 0.5%, at the buffer
+macros, whose current leaves along single-track M6 pins
+(`runs/rtr_slice_route8.rst`). Top route 11 (`runs/rtr_top_route11.rst`)
+reached global route with no overflow and -80.2 ps of setup on the grant
+loop, since one far clock leaf made the east slices' clock 65 to 100 ps
+late, and was stopped. Route 12 (`runs/rtr_top_route12.rst`) rebuilds the
+tree with a copy of that leaf beside the slice pins. Its slice clock pins
+lie within 2.0 ps, and global route read -22.8 ps on the grant loop after
+its first setup repair, with no overflow, when it was stopped.
+The top has no sign-off on this RTL, so the top's figures below, and flat
+timing's, are those of route 9, on the RTL before the repairs.
 
 The top (route 9) ends in SIGNOFF FAIL: 23 checks pass, DRC, clocks (port
 skew 39.9 ps against 44.4 ps, clock slew 54.9 ps against 60 ps), power,
@@ -81,16 +78,15 @@ Every open item is listed in `signoff/pending`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 47dcba9. Its last change took the late grant
-off the slice's buffer read address, whose window no layout could close.
-Any later RTL change is made as an ECO on the frozen design.
+The RTL is frozen at commit 5e328d5, which slice routing 11 and top routes
+11 and 12 lay out as a new run of both levels. No ECO script or patch is kept.
 
 | Figure | Value |
 |---|---|
-| Slice outline | 67.392 x 125.280 um, 8,443 um2 (54.1% utilization after placement) |
+| Slice outline | 67.392 x 125.280 um, 8,443 um2 (53.9% utilization after placement) |
 | Die outline | 366.624 x 271.080 um, 99,384 um2, channels of 11.88 um between slices and 11.60 and 11.62 um to the PHY halo |
-| Slice cells (synthesis) | 19,878 |
-| Top cells (synthesis, slices and PHY as blocks) | 53,059 |
+| Slice cells (synthesis) | 19,952 |
+| Top cells (synthesis, slices and PHY as blocks) | 54,103 (50,594 logic cells, buffers and ties aside) |
 
 ## Targets
 
@@ -99,24 +95,24 @@ Figures name the run and the commit that made them. Runs are recorded in
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Inner port throughput, sustained | ≥ 1.0 flit per cycle | 1.00 | slice sign-off bench, `runs/rtr_slice_route8.rst`, flow 90530f7 |
+| Inner port throughput, sustained | ≥ 1.0 flit per cycle | 1.00 | slice routing 11 sign-off, `runs/rtr_slice_route11.rst`, d612c43 |
 | Z link throughput, 64 ns outside round trip | ≥ 0.5 flit per `z_tx_clk` cycle | 0.50 | same |
 | Inner port to port, uncontended | ≤ 10 cycles | 8 | same |
-| Mutants caught at the top, all modules / control | ≥ 85% / ≥ 70% | 100% / 90% (30 of 30, 18 of 20); the two control survivors, in `inner_alloc` and `z_rx`, are proved equivalent by k-induction (`make formal`), the first under the assumption that no input requests the network port on VC 4. `make formal` proves that assumption for the network port, the outer stage and the four slices. The input buffer's list shape is proved for a free slot, a free pair of slots and a free VC (`slice_shape` 464 s, `slice_link` 26 s, time-out 1,200 s) | `signoff run signoff/rtr_top.toml --only mutants` with the bench of 4bb9e5a; proofs `make formal`, 4a43a1b; request checks `make formal` (about 13 minutes at `sby -j 2`), the commit that adds the list-shape tasks to `formal/run.sh` |
-| Slice coverage, lines / branches | ≥ 90% | 100% / 100% | recorded sign-off of routing 8, `runs/rtr_slice_route8.rst`, flow 90530f7 |
-| Slice cells (synthesis) | planned 20,000; at most 60,000 | 19,878 | same |
-| Slice utilization after placement | 54% | 54.1% (61.4% at sign-off); own check passes | same |
+| Mutants caught at the top, all modules / control | ≥ 85% / ≥ 70% | 100% / 85% (30 of 30, 17 of 20); the three control survivors, in `inner_alloc`, `z_rx` and the Z− re-init pulse synchronizer, are proved equivalent by k-induction (`make formal`), the first under the assumption that no input requests the network port on VC 4, the third after the power-up reset. `make formal` proves that assumption for the network port, the outer stage and the four slices. The input buffer's list shape is proved for a free slot, a free pair of slots and a free VC (`slice_shape` 411 s, time-out 1,200 s) | `signoff run signoff/rtr_top.toml --only mutants` in CI on a clean clone of cc29471; `make formal` (about 13 minutes at `sby -j 2`), same commit |
+| Slice coverage, lines / branches | ≥ 90% | 100% / 100% | slice routing 11 sign-off, `runs/rtr_slice_route11.rst`, d612c43 |
+| Slice cells (synthesis) | planned 20,000; at most 60,000 | 19,948 (sign-off count) | same |
+| Slice utilization after placement | 54% | 53.9% (61.7% at sign-off); own check passes | same; own check on routing 11 |
 | Slice outline | fixed since 643845f | 67.392 x 125.280 um, 8,443 um2 | same |
 | Slice channels, top | ≤ 12 um | 11.88 um between slices, 11.60 and 11.62 um to the halo | own check on the final top, `runs/rtr_top_route8.rst`, ecd2b9c |
-| Slice SLVT share | ≤ 28% | 3.0% (top 3.5%, route 8) | own check on the final databases, `runs/rtr_slice_route8.rst`, flow 90530f7, and `runs/rtr_top_route8.rst`, ecd2b9c |
-| Slice setup / hold slack, sign-off | ≥ 0 | −15.0 ps (SS, 108 endpoints from `rst_n`) / −1.0 ps (FF), routing 10, whose flow timed the inputs at the 100 ps budget without sign-off's BUFx4 drive delay; routing 9: +5.8 / +5.6 ps | `runs/rtr_slice_route10.rst`, 57e7a4f; routing 9: `make signoff`, `runs/rtr_top_route9.rst`, 3343e9a |
-| Slice slew | ≤ 320 ps | pass (routings 9 and 10) | same |
-| Slice static drop | ≤ 0.5% | 0.61% (VDD), 0.58% (VSS), routings 8 to 10; routing 7: 0.84% (VDD), 0.70% (VSS) | same |
-| Slice DRC, LVS, routing | clean | clean, 0 router violations (routings 8 to 10) | same |
-| Slice power (TT, workload) | none | 49.0 mW (routing 10; 48.9 mW on routings 8 and 9) | same |
-| Slice port skew, clock slew | port skew at most 5% of the period (44.4 ps), clock slew at most 60 ps | 24.4 ps at SS, 22.8 ps at TT (routing 10); routing 9: 18.1 ps, 28.4 ps | same |
-| Top cells (synthesis) | at most 54,000 | 53,059 (sign-off counts 53,042) | `runs/rtr_top_route4.rst`, 74991b9 |
-| Top setup / hold at global route, overflow | ≥ 0, 0 | +1.6 ps (SS) / +11.3 ps (FF), 0; route 8: +1.0 / +11.7 ps; route 10: −29.7 / +10.5 ps, 0 (the grant loop, `runs/rtr_top_route10.rst`, 57e7a4f) | `make signoff`, `runs/rtr_top_route9.rst`, 3343e9a |
+| Slice SLVT share | ≤ 28% | 2.8% on routing 11 (top 3.5%, route 8) | own check on the final databases, `runs/rtr_slice_route11.rst`, d612c43, and `runs/rtr_top_route8.rst`, ecd2b9c |
+| Slice setup / hold slack, sign-off | ≥ 0 | −6.7 ps (SS, 6 endpoints: a buffer macro's read data to `xbar_req_flit[176]`, and `xbar_grant` into the request register) / +2.2 ps (FF), routing 11; routing 9: +5.8 / +5.6 ps | slice routing 11 sign-off, `runs/rtr_slice_route11.rst`, d612c43; routing 9: `make signoff`, `runs/rtr_top_route9.rst`, 3343e9a |
+| Slice slew | ≤ 320 ps | pass (routings 9 to 11) | slice routing 11 sign-off, `runs/rtr_slice_route11.rst`, d612c43 |
+| Slice static drop | ≤ 0.5% | 0.60% (VDD), 0.57% (VSS) on routing 11; 0.61% and 0.58% on routings 8 to 10 | same |
+| Slice DRC, LVS, routing | clean | clean, 0 router violations (routings 8 to 11) | same |
+| Slice power (TT, workload) | none | 47.7 mW (routing 11; 49.0 mW on routing 10) | same |
+| Slice port skew, clock slew | port skew at most 5% of the period (44.4 ps), clock slew at most 60 ps | 38.5 ps at SS, 25.6 ps (routing 11); routing 10: 24.4 ps, 22.8 ps | same |
+| Top cells (synthesis) | at most 54,000 | 50,594 logic cells, buffers and ties aside (54,103 in all) | `signoff run signoff/rtr_top.toml --only lock,design,size` on route 11's synthesis, `runs/rtr_top_route11.rst`, d612c43 |
+| Top setup / hold at global route, overflow | ≥ 0, 0 | +1.6 ps (SS) / +11.3 ps (FF), 0; route 8: +1.0 / +11.7 ps; route 10: −29.7 / +10.5 ps, 0 (the grant loop, `runs/rtr_top_route10.rst`, 57e7a4f); route 12 (mended RTL): −22.8 ps after the first setup repair, 0 overflow, stopped in the hold repair (`runs/rtr_top_route12.rst`, 1655b32) | `make signoff`, `runs/rtr_top_route9.rst`, 3343e9a |
 | Top detailed route | 0 violations | 8 after the repair stage's reroute (7 before it), all at `u_slice_ym`'s east edge; route 8: 5 at the same edge; route 10: 46 end-of-line keep-outs on M4 at the inner end of 23 long slice pins, no short, after 30 passes (`runs/rtr_top_route10.rst`, 57e7a4f) | same |
 | Top setup / hold slack, sign-off | ≥ 0 | −8.0 ps (SS, 3 endpoints: a slice's request into the network port's credit counters) / +5.1 ps (FF); route 8: −3.7 / −0.5 ps without hold buffers | same |
 | Top slew | ≤ 320 ps | pass | same |
