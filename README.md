@@ -170,7 +170,7 @@ Other targets:
 | `make model` | the Murphi models of the link protocol and the input buffer |
 
 `make signoff` has run as one command on a clean clone of 3343e9a, with
-`THREADS=8` (the levels' flows keep their pinned 7 and 12 threads), in
+`THREADS=8` (the levels' flows then kept their pinned 7 and 12 threads; both are pinned at 12 now), in
 6 h 49 min (`runs/rtr_top_route9.rst`), and exits with an error while any part fails. It does not build the
 hand-off views; `make handoff` does, and was last run on route 8.
 
