@@ -563,15 +563,15 @@ first half. Whenever the word at phase 0 is not a first half, the receiver
 slips its phase by one PHY cycle. It locks after four consecutive TRAIN first
 halves at the same phase. Until it is locked, it decodes nothing and its ready
 stays low. A receiver is unaligned after its reset, after a fatal error and
-whenever it closes. A locked receiver treats a word at phase 0 with an
+after a slip, which is a first half seen at phase 1. A locked receiver treats a word at phase 0 with an
 uncorrectable control field as a fatal error. The second half of a TRAIN flit
 starts with 0x5A5A, which decodes as uncorrectable, so a phase error is found
 on the first TRAIN flit.
 
 While the transmit side is in reset, it sends the first half of a TRAIN flit
-with ready low in every PHY cycle, so the peer closes. Because the transmit
-phase restarts after the reset, the peer realigns, and it can do so without a
-fatal error because it is unaligned once it has closed.
+with ready low in every PHY cycle, so the peer closes. Every word is then a
+first half, so the peer slips within two PHY cycles and realigns to the
+transmit phase that restarts after the reset, without a fatal error.
 
 Receive and transmit
 --------------------
@@ -757,9 +757,9 @@ it is in reset: its ready or ``pready`` stays low and its inputs are ignored.
      - Z+ receive registers, alignment, queue write side and received-credit
        counters
      - the Z+ link closes: its input queue is flushed, its send credits return
-       to full, and Z+ data in staging and in the transmit queue is dropped and
-       counted as flushed. Flits for Z+ wait in their buffers. Other links and
-       APB continue
+       to full, and Z+ data in the transmit queue is dropped and counted as
+       flushed. Flits for Z+ wait in staging and in their buffers until the
+       link is up again. Other links and APB continue
    * - ``zm_rx_rst_n``
      - the same for Z−
      - the same for Z−
