@@ -16,14 +16,16 @@ leaf stood 70 um from both east slices' pins (``runs/rtr_top_route11.rst``).
 Flow
 ----
 
-=====================================  ==========  ==========
-Stage                                  Setup SS    Hold FF
-=====================================  ==========  ==========
-placement (route 11's)                 -0.4        n/a
-clock tree (89,901 cells, 60.3%)       -8.4        -19.0
-global route, before repair            -98.6       n/a
-global route, first setup repair       -22.8       n/a
-=====================================  ==========  ==========
+======================================  ==========  ==========
+Stage                                   Setup SS    Hold FF
+======================================  ==========  ==========
+placement (route 11's)                  -0.4        n/a
+clock tree (89,901 cells, 60.3%)        -8.4        -19.0
+global route, before repair             -98.6       n/a
+global route, first setup repair        -22.8       n/a
+global route, before the second repair  -29.0       n/a
+global route, after both repairs        -17.3       +11.8
+======================================  ==========  ==========
 
 The four slices' clock pins now lie within 2.0 ps of each other at SS
 (238.1 to 240.2 ps) on the tree's estimate, against 65 ps between the
@@ -48,12 +50,81 @@ there, route 10 -45.8 ps), with 1,067 resized cells and 77 buffers:
        0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -67.615 |   -11318.3 |    -4031.1 |    491 | u_slice_ym/xbar_grant
     final |       1 |    1067 |       77 |      1 |    77 |    +0.0% |  -22.773 |    -5361.2 |      -50.5 |      5 | u_slice_ym/xbar_grant
 
-The run was stopped at the end of the session in the hold repair that
-follows (1,781 endpoints), before the second setup repair, so this global
-route has no final figures and no database was written.
+The first attempt was stopped at the end of a session in the hold repair
+that follows. The stage was run again from the same tree database, with
+``make -f flow/rtr_top.mk rtr_top_grt THREADS=12`` (50 minutes), and
+repeated the first repair to the figure. Its hold repair inserted 1,406
+hold buffers (hold -24.5 ps before it, on scan inputs of the inner
+crossbar's flit registers), and the second pass took setup from -29.0 ps
+back to -12.1 ps (17 buffers, 250 resized cells) and inserted 221 more
+hold buffers. After the last legalization the stage reads:
 
-What was not checked
---------------------
+.. code-block:: text
 
-No detailed route, repair stage, final stage, GDS, sign-off, flat timing
-or own check on a routed top ran on this route.
+   worst setup slack at ss: -17.3 ps   (5 endpoints, -61.8 ps in all)
+   worst hold slack at ff:  +11.8 ps
+
+The five setup misses are the grant loop into ``u_slice_xm``,
+``u_slice_yp`` and ``u_slice_ym`` at ``xbar_grant`` (-17.3, -15.2 and
+-9.0 ps), one Z transmit queue write (-7.7 ps) and ``u_slice_yp``'s
+``rst_n`` (-6.2 ps). The worst starts at the inner allocator's credit
+state ``below_private[14]``, clocked at 562 ps at SS on the registers'
+tree, and spends 539 ps in 13 gates and the wire to the slice's pin, the
+last 108 ps in an OR3x4 and a wire buffer that drive 15.7 fF toward the
+slice. The slices' clock pins lie 14.9 ps apart at SS (242.1 to 257.0
+ps) after the repairs, against 7.3 ps after the tree.
+
+Detailed route
+--------------
+
+The detailed route (``make -f flow/rtr_top.mk rtr_top_final THREADS=12``,
+from this global route) ran its 30 passes in 2 h 30 min at a peak of
+37.7 GB and left 30 markers, down from 32,621 after the first pass
+(7,199, 5,959, 322 and 56 after the next four, 35 from the eighth on).
+All 30 are end-of-line keep-out markers (``Lef58EolKeepOut``) on M4, two
+for each of 15 nets, at x = 71.328 to 71.345 um: at the inner end of the
+long pins on the east edges of ``u_slice_xm`` (8 nets) and
+``u_slice_ym`` (7 nets), where the slice's abstract obstruction on M4
+reaches 12 nm past the pin's inner end (slice x = 67.008 to 67.020 um).
+Route 10 left 46 of the same kind at the same edges. There is no short,
+and no marker on another layer or at another edge. The obstruction there
+stands for the slice's own wire of the same net, which leaves the pin at
+its inner end, so in the merged layout the top's wire end lies on that
+net's metal; whether the kit's deck finds anything there is read from
+the sign-off run's drc check below.
+
+The make run was stopped once the detailed route was under way, and the
+stage's database was kept, so that the repair stage could run apart from
+it (below).
+
+Repair stage
+------------
+
+The repair stage ran apart, with the router's markers left in place:
+
+.. code-block:: text
+
+   ECO_SWAPS_ONLY=1 make -f flow/rtr_top.mk rtr_top_final THREADS=12
+
+``ECO_SWAPS_ONLY`` makes the stage's apply session apply the threshold
+swaps alone, without the reroute of the markers' nets that the top's
+setup asks for (``eco_reroute_markers``). That reroute sends the router
+over the whole top for up to ten passes (route 8's first took 15
+minutes), and the 30 keep-out markers, which stood through the detailed
+route's last 22 passes, would have held it there to the end. The stamp
+of the stage does not hold the variable, so a plain ``make`` on this
+build folder takes the stage as done.
+
+On the extracted route, setup read -25.1 ps at SS and hold -0.6 ps at FF
+(2 endpoints, ``u_apb_regs.request_wdata`` to itself on ``apb_clk``). The
+stage chose 13 threshold swaps, which took setup to -22.7 ps on 4
+endpoints, the grant loop into each slice's ``xbar_grant``: -22.7 ps into
+``u_slice_yp``, -17.6 ps into ``u_slice_xm``, -14.2 ps into
+``u_slice_xp`` and -4.6 ps into ``u_slice_ym``. The worst leaves
+``u_slice_ym``'s ``xbar_req_port[1]`` 371.5 ps after its clock pin (the
+view's arc) and spends 482 ps in the top: 138 ps in the four buffers
+that carry the request to the allocator (73 ps in the one that drives its
+long wire), 207 ps in six gates and a buffer of the allocator, and 138 ps
+in the OR4x2 and two wire buffers that carry the grant across to
+``u_slice_yp``.
+
