@@ -17,7 +17,7 @@ OWN_SLICE_LEF ?= build/rtr_slice/rtr_slice.lef
 
 # Every check and every bad input
 OWN_CHECKS := reset-xcheck scan-shift scan-flops slvt-share utilization-channels phy-halo flat-timing top-ir
-OWN_CASES := reset-xcheck-case scan-shift-case scan-flops-case slvt-share-case utilization-channels-case \
+OWN_CASES := reset-xcheck-case scan-shift-case scan-flops-case scan-chains-case slvt-share-case utilization-channels-case \
   phy-halo-case flat-timing-case top-ir-case
 
 own-checks: $(OWN_CHECKS) $(OWN_CASES)
@@ -118,6 +118,11 @@ scan-flops-case:
 	  env FLOORPLAN_DB=$(OWN_TOP_DB) FLOORPLAN_ITEMS="scan/*" \
 	  FLOORPLAN_CASE=tests/cases/scan_flop_plain.tcl $(OPENROAD_CHECK) scripts/check_floorplan_top.tcl
 
+scan-chains-case:
+	scripts/expect_failure.sh scan_chain_cut "FAIL scan/chains" \
+	  env FLOORPLAN_DB=$(OWN_TOP_DB) FLOORPLAN_ITEMS="scan/*" \
+	  FLOORPLAN_CASE=tests/cases/scan_chain_cut.tcl $(OPENROAD_CHECK) scripts/check_floorplan_top.tcl
+
 utilization-channels-case: utilization-slice-case channels-top-case
 
 utilization-slice-case:
@@ -163,4 +168,4 @@ top-ir-case:
   scan-shift-case slvt-share slvt-share-slice slvt-share-top utilization-channels \
   utilization-slice channels-top phy-halo flat-timing flat-timing-dry slvt-share-case \
   utilization-channels-case utilization-slice-case channels-top-case phy-halo-case flat-timing-case \
-  top-ir top-ir-case
+  top-ir top-ir-case scan-flops scan-flops-case scan-chains-case

@@ -397,6 +397,45 @@ proc clock_root {iterm} {
   return "none"
 }
 
+# Find the next scan input behind a net
+# Repair and hold buffers can hang the scan path on any branch of a
+# buffer tree that also feeds functional logic, so every branch through
+# buffers and inverters is searched, nearest first. Returns whether the
+# net reaches the chain's scan_out port, and the next scan input pin.
+proc next_scan_pin {net chain} {
+  set queue [list $net]
+  set seen [dict create [$net getName] 1]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_out\[$chain\]"} {
+        return [list 1 ""]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI" || ([[$inst getMaster] isBlock] && [string match scan_in* $pin])} {
+        return [list 0 $iterm]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && ![dict exists $seen [[$output getNet] getName]]} {
+          dict set seen [[$output getNet] getName] 1
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return [list 0 ""]
+}
+
 set chains 0
 set mixed {}
 for {set chain 0} {$chain < 16} {incr chain} {
@@ -411,30 +450,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set blocks 0
   set ended 0
   while {$length < 100000} {
-    set next ""
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq "scan_out\[$chain\]"} {
-        set ended 1
-      }
-    }
+    lassign [next_scan_pin $net $chain] ended next
     if {$ended} {
       break
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SI" || ([[$inst getMaster] isBlock] && [string match scan_in* $pin])} {
-        set next $iterm
-        break
-      }
-    }
-    if {$next eq ""} {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
-          set next $iterm
-          break
-        }
-      }
     }
     if {$next eq ""} {
       break
