@@ -364,12 +364,12 @@ stage that measures them.
      - ``rtr_top_route11.rst``
    * - top route 12 (route 11's placement, a leaf copy beside far slice clock pins)
      - top
-     - global route; stopped in the hold repair after the first setup repair
-     - -22.8 after the first setup repair (the grant loop); clock tree -8.4
-     - -50.5 after the first setup repair (endpoints)
-     - -19.0 ps at SS (clock tree)
+     - GDS and whole sign-off; SIGNOFF FAIL (clocks, electrical; open: slack, routing, ir, levels)
+     - -22.7 (sign-off, the grant loop); global route -17.3
+     - -59.0 (sign-off, endpoints)
+     - -0.6 ps at FF (sign-off, the PHY's transmit data)
      - 0
-     - not run
+     - 30 router markers, end-of-line keep-outs on M4 at the inner end of long slice pins; no short; DRC and LVS pass
      - 89,901 cells after the tree
-     - 1655b32 (slice routing 11, RTL 5e328d5)
+     - a3ab771 (flow 1655b32, slice routing 11, RTL 5e328d5)
      - ``rtr_top_route12.rst``

@@ -128,3 +128,93 @@ long wire), 207 ps in six gates and a buffer of the allocator, and 138 ps
 in the OR4x2 and two wire buffers that carry the grant across to
 ``u_slice_yp``.
 
+The routed top (the final stage's picture):
+
+.. image:: rtr_top_route12.png
+
+Final stage and sign-off
+------------------------
+
+The final stage read setup -22.7 ps at SS and hold -0.6 ps at FF on its
+own extraction, 90.5% of the core in cells and macros. Sign-off,
+``signoff run signoff/rtr_top.toml -j 8 --record`` on this database and
+slice routing 11's sign-off folder (56 minutes), ended in SIGNOFF FAIL:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rtr_top (not signed off): 22 passed; failed: lvs, clocks, electrical;
+     open: routing, ir, slack, levels; not applicable: frozen, antenna, rebuilt, faults, record
+   FAIL  lvs          7 of 8 items passed
+         fail pending/*: nothing fails under the pending row rtr_top:lvs: remove the row
+   FAIL  clocks       port_skew/func/SS/core_clk: 0.045348 ns (at most 0.04444),
+                      u_net_port.u_rx.flit_s1[137]$_DFF_P_/CLK at 0.4551, mean 0.5005; 10 of 530 over
+   FAIL  electrical   slew/func/SS: 10 pins over; worst _75392_/A 0.384 ns (at most 0.32)
+   OPEN  slack        setup/func/SS: -0.022674 ns, u_slice_ym/xbar_req_port[1] to u_slice_yp/xbar_grant;
+                      4 of 27653 endpoints; hold/func/FF: -0.000607 ns,
+                      u_z_tx_m.phy_tx_data[8]$_DFF_P_/QN to u_phy/tx_data_m[8]; 2 of 27458
+   OPEN  routing      rules/Lef58EolKeepOut/M4: 30
+   OPEN  ir           drop/VDD: 2.0314 % at u_slice_xp; drop/VSS: 2.5564 % at u_slice_ym
+   OPEN  levels       rtr_slice: build/signoff/rtr_slice/report.json says OPEN
+
+LVS passes on its own items: the short of route 9 is gone, and the check
+fails only because the pending row for that short had nothing left to
+cover, so the row is removed. DRC passes (the deck on 208 of 1,036
+windows), as do bench (19 of 19), coverage (99.7% of lines, 99.7% of
+branches), mutants (100% / 85%), gate simulation (24 of 24), equivalence,
+rtl, structure, crossings (11 of 11), placement, grid, macros, power
+(419.3 mW at TT on the workload), corners, parasitics, sdc, constrained
+and exceptions. The same bench, coverage and mutant figures came from an
+earlier run of those checks alone on this RTL
+(``--only lock,design,bench,coverage,mutants,goals``, SIGNOFF PARTIAL).
+
+Three checks are new misses against route 9. Port skew reads 45.3 ps at
+SS against 44.4 ps: the network port's receive registers are clocked
+45 ps before the mean of the 530 port registers (32.9 ps at FF and 37.4
+ps at TT pass). The slew limit fails on 10 pins: a placement buffer at x
+= 292 um drives one net 190 um west to two gates (384 ps at SS), and 8
+more pins read 321 to 371 ps; the global route's repair met them on its
+estimate, and the repair stage swaps thresholds only. The 30 end-of-line
+markers of the detailed route stand as the routing check's findings,
+with no short, and the kit's deck finds nothing there in the merged GDS.
+
+Own checks
+----------
+
+``make -k -f flow/own_checks.mk`` with each check named, on the final
+databases and the two sign-off folders:
+
+=====================  ==============================================
+reset-xcheck           pass at both levels
+scan-shift             pass, 2 chains in the slice and 16 in the top
+                       (traced on the placed databases)
+scan-flops             pass on the final top after 4785a8c: 16 of 16
+                       chains in one clock domain, 11,925 scan flops,
+                       no plain flop outside the synchronizer stages;
+                       before 4785a8c the trace stopped 6 chains early
+                       on the routed top's buffer trees
+slvt-share             pass, 2.8% in the slice, 4.1% in the top
+utilization-channels   pass, slice 53.9%, channels 11.88 um
+phy-halo               pass
+top-ir                 fails on VSS, 2.20% at the Z transmit queue
+                       register file ``u_z_tx_p.u_queue_1``; VDD
+                       passes at 1.36%; the slices read 0.36 to 0.66%
+flat-timing            fails: func setup -27.7 ps at SS (the grant
+                       loop into ``u_slice_yp``'s request register),
+                       hold -15.2 ps at SS and -10.0 ps at FF from
+                       ``scan_in[10]`` into a crossbar register's scan
+                       input
+=====================  ==============================================
+
+Flat timing reads the grant loop 5 ps worse than the views do, at the
+register behind ``xbar_grant`` rather than at the pin. Its hold misses
+start at the top's ``scan_in`` ports, whose input budget the flat run
+measures from a register inside a slice (``u_slice_yp``'s
+``u_buffer.window_entry[168]``, clocked at 425 ps at SS), while the
+sign-off run with the views passes those paths; which reference is right
+was not settled. The PHY's transmit data misses hold by 0.6 ps in both.
+
+What was not checked
+--------------------
+
+No hand-off views were written for this route, and no ECO round for the
+setup, hold, slew and skew misses was run.

@@ -12,7 +12,7 @@ registers.
 
 ![Routed slice](runs/rtr_slice_route11.png)
 
-![Routed top](runs/rtr_top_route9.png)
+![Routed top](runs/rtr_top_route12.png)
 
 The design is **not signed off**. Both levels have full-size RTL, testbench,
 constraints and a make-driven flow through clock tree, routing and GDS, and
@@ -22,59 +22,36 @@ runs. `make signoff` has run as one command on a clean clone of 3343e9a
 GDS and running both sign-offs and the own checks in 6 h 49 min.
 
 The RTL as it stands (see RTL freeze) is laid out as slice routing 11 and
-top route 11. The slice (`runs/rtr_slice_route11.rst`) ends in SIGNOFF
+top route 12. The slice (`runs/rtr_slice_route11.rst`) ends in SIGNOFF
 OPEN: 25 checks pass, DRC, LVS, clocks (port skew 38.5 ps), power, bench
 and gate simulation among them, and hold passes (+2.2 ps at FF). Two are
 open: setup, -6.7 ps at SS on 6 endpoints (a buffer macro's read data to
 `xbar_req_flit[176]`, and the grant into the request register), and the
 static drop, 0.60% (VDD) and 0.57% (VSS) against 0.5%, at the buffer
 macros, whose current leaves along single-track M6 pins
-(`runs/rtr_slice_route8.rst`). Top route 11 (`runs/rtr_top_route11.rst`)
-reached global route with no overflow and -80.2 ps of setup on the grant
-loop, since one far clock leaf made the east slices' clock 65 to 100 ps
-late, and was stopped. Route 12 (`runs/rtr_top_route12.rst`) rebuilds the
-tree with a copy of that leaf beside the slice pins. Its slice clock pins
-lie within 2.0 ps, and global route read -22.8 ps on the grant loop after
-its first setup repair, with no overflow, when it was stopped.
-The top has no sign-off on this RTL, so the top's figures below, and flat
-timing's, are those of route 9, on the RTL before the repairs.
+(`runs/rtr_slice_route8.rst`).
 
-The top (route 9) ends in SIGNOFF FAIL: 23 checks pass, DRC, clocks (port
-skew 39.9 ps against 44.4 ps, clock slew 54.9 ps against 60 ps), power,
-bench and gate simulation among them. Hold passes (+5.1 ps at FF), since
-the repair stage's 22 hold buffers were routed this time. LVS fails on one
-short, `out_flit[395]` to `req_flit[929]`, most likely where the router
-left that net's wires inside `u_slice_ym`'s outline at its east edge, on 4
-of its 8 markers. Open: setup -8.0 ps at SS (3 endpoints, a slice's
-request into the network port's credit counters), the 8 markers, the
-static drop (a `tool:` row) and the slice's open drop. The record check
-fails because the clone's `runs/signoff.csv` held route 7's setup figure.
+The top (route 12, `runs/rtr_top_route12.rst`) ends in SIGNOFF FAIL: 22
+checks pass, DRC, bench, coverage, mutants, gate simulation, equivalence,
+crossings and power among them, and LVS passes on its own items (it fails
+only on the pending row of route 9's short, which is removed). Two checks
+fail: port skew, 45.3 ps at SS against 44.4 ps (the network port's
+receive registers come early), and slew, on 10 pins up to 384 ps against
+320 ps (one placement buffer drives a net 190 um). Open: setup -22.7 ps
+at SS on the grant loop into each slice's `xbar_grant` (4 endpoints),
+hold -0.6 ps at FF on the PHY's transmit data (2 endpoints), 30
+end-of-line keep-out markers at the inner end of long pins on two slices'
+east edges (no short), the static drop (a `tool:` row) and the slice's
+open items. Clocks and electrical have pending rows since that run. Its
+repair stage applied threshold swaps only, with
+`ECO_SWAPS_ONLY=1` set by hand, since the reroute of the markers' nets
+would have sent the router over the whole top again.
 
-Route 8, the recorded run before it (flow of ecd2b9c, slice routing 8's
-views), ended in SIGNOFF OPEN: 25 checks pass, DRC,
-LVS, clocks, power, bench and gate simulation among them, and four are
-open: setup -3.7 ps at SS (2 endpoints, a slice's request into the
-network port's credit counters), hold -0.5 ps at FF (2 endpoints, the
-input `xm_in_valid` into a slice), 5 router markers at one slice corner,
-the static drop (a `tool:` row), and the slice's own open drop
-(`runs/rtr_top_route8.rst`). Port skew (42.2 ps against 44.4 ps) and
-clock slew (59.98 ps against 60 ps) pass since the tree stage splits wide
-leaves and delays early clock gates (8f11ea5); route 7 had missed both,
-and setup by -34.6 ps at the network port's head clock gate. Route 8's
-repair stage was stopped by hand during its detailed route after 86 hold
-buffers, and its swaps were applied alone, so the hold buffers and the
-markers' reroute are not in it.
-
-Flat timing across both levels reads -37.2 ps setup at SS on route 9 on
-the grant loop between slices, and passes hold (+3.2 ps at FF). On route 8
-it read -35.5 ps on the same loop, where the west slices' shared clock leaf
-comes 41 ps after the east slices' on the path (late against early with
-the constraints' ±5% derate; 12 ps apart at the pins without it), and
--6.8 ps hold on `xm_in_valid`. The slice's views read paths into a slice
-at `xbar_grant` up to 39 ps better than flat timing, since they hold
-each input's setup constraint as one number for a strong driver, while
-the top drives those pins at about 100 to 160 ps of slew at SS.
-Every open item is listed in `signoff/pending`.
+Flat timing across both levels reads -27.7 ps setup at SS on route 12,
+on the same grant loop, 5 ps worse than the views, and misses hold by
+15.2 ps at SS and 10.0 ps at FF on paths from the top's `scan_in` ports,
+which the flat run measures from a register inside a slice while the
+sign-off run with the views passes them. Every open item is listed in `signoff/pending`.
 
 ## RTL freeze
 
@@ -104,7 +81,7 @@ Figures name the run and the commit that made them. Runs are recorded in
 | Slice utilization after placement | 54% | 53.9% (61.7% at sign-off); own check passes | same; own check on routing 11 |
 | Slice outline | fixed since 643845f | 67.392 x 125.280 um, 8,443 um2 | same |
 | Slice channels, top | ≤ 12 um | 11.88 um between slices, 11.60 and 11.62 um to the halo | own check on the final top, `runs/rtr_top_route8.rst`, ecd2b9c |
-| Slice SLVT share | ≤ 28% | 2.8% on routing 11 (top 3.5%, route 8) | own check on the final databases, `runs/rtr_slice_route11.rst`, d612c43, and `runs/rtr_top_route8.rst`, ecd2b9c |
+| Slice SLVT share | ≤ 28% | 2.8% on routing 11 (top 4.1%, route 12) | own check on the final databases, `runs/rtr_slice_route11.rst`, d612c43, and `runs/rtr_top_route12.rst`, a3ab771 (flow of 1655b32) |
 | Slice setup / hold slack, sign-off | ≥ 0 | −6.7 ps (SS, 6 endpoints: a buffer macro's read data to `xbar_req_flit[176]`, and `xbar_grant` into the request register) / +2.2 ps (FF), routing 11; routing 9: +5.8 / +5.6 ps | slice routing 11 sign-off, `runs/rtr_slice_route11.rst`, d612c43; routing 9: `make signoff`, `runs/rtr_top_route9.rst`, 3343e9a |
 | Slice slew | ≤ 320 ps | pass (routings 9 to 11) | slice routing 11 sign-off, `runs/rtr_slice_route11.rst`, d612c43 |
 | Slice static drop | ≤ 0.5% | 0.60% (VDD), 0.57% (VSS) on routing 11; 0.61% and 0.58% on routings 8 to 10 | same |
@@ -112,17 +89,17 @@ Figures name the run and the commit that made them. Runs are recorded in
 | Slice power (TT, workload) | none | 47.7 mW (routing 11; 49.0 mW on routing 10) | same |
 | Slice port skew, clock slew | port skew at most 5% of the period (44.4 ps), clock slew at most 60 ps | 38.5 ps at SS, 25.6 ps (routing 11); routing 10: 24.4 ps, 22.8 ps | same |
 | Top cells (synthesis) | at most 54,000 | 50,594 logic cells, buffers and ties aside (54,103 in all) | `signoff run signoff/rtr_top.toml --only lock,design,size` on route 11's synthesis, `runs/rtr_top_route11.rst`, d612c43 |
-| Top setup / hold at global route, overflow | ≥ 0, 0 | +1.6 ps (SS) / +11.3 ps (FF), 0; route 8: +1.0 / +11.7 ps; route 10: −29.7 / +10.5 ps, 0 (the grant loop, `runs/rtr_top_route10.rst`, 57e7a4f); route 12 (mended RTL): −22.8 ps after the first setup repair, 0 overflow, stopped in the hold repair (`runs/rtr_top_route12.rst`, 1655b32) | `make signoff`, `runs/rtr_top_route9.rst`, 3343e9a |
-| Top detailed route | 0 violations | 8 after the repair stage's reroute (7 before it), all at `u_slice_ym`'s east edge; route 8: 5 at the same edge; route 10: 46 end-of-line keep-outs on M4 at the inner end of 23 long slice pins, no short, after 30 passes (`runs/rtr_top_route10.rst`, 57e7a4f) | same |
-| Top setup / hold slack, sign-off | ≥ 0 | −8.0 ps (SS, 3 endpoints: a slice's request into the network port's credit counters) / +5.1 ps (FF); route 8: −3.7 / −0.5 ps without hold buffers | same |
-| Top slew | ≤ 320 ps | pass | same |
-| Top clock port skew, clock slew | at most 44.4 ps, at most 60 ps | 39.9 ps at SS (0 of 530 over), 54.9 ps at TT (0 of 12,063 over); route 8: 42.2 ps, 59.98 ps; route 7: 59.8 ps, 80.5 ps | same |
-| Top static drop | ≤ 2% | 2.62% (VSS), 2.08% (VDD) by sign-off (a `tool:` row), routes 7 to 9; own check `top-ir`: 2.23% (VSS) at a Z transmit queue register file, 1.41% (VDD), as on routes 7 and 8 | same |
-| Top DRC, LVS | clean | DRC passes; LVS fails on 1 short, `out_flit[395]` to `req_flit[929]` (routes 7 and 8 passed) | same |
-| Top bench, coverage, mutants, equivalence, rtl, crossings | pass | pass; coverage 99.7% of lines and 99.5% of branches, mutants 100% / 90% | same |
+| Top setup / hold at global route, overflow | ≥ 0, 0 | −17.3 ps (SS) / +11.8 ps (FF), 0 overflow, on route 12 (the grant loop); route 9 on the RTL before the repairs: +1.6 / +11.3 ps | `runs/rtr_top_route12.rst`, a3ab771 (flow of 1655b32) |
+| Top detailed route | 0 violations | 30 end-of-line keep-out markers on M4 at the inner end of 15 long pins on the east edges of `u_slice_xm` and `u_slice_ym`, no short (route 10: 46 of the same kind) | `runs/rtr_top_route12.rst`, a3ab771 (flow of 1655b32) |
+| Top setup / hold slack, sign-off | ≥ 0 | −22.7 ps (SS, 4 endpoints, the grant loop into each slice's `xbar_grant`) / −0.6 ps (FF, 2 endpoints, the PHY's transmit data); route 9 on the RTL before the repairs: −8.0 / +5.1 ps | route 12 sign-off, `runs/rtr_top_route12.rst`, a3ab771 (flow of 1655b32) |
+| Top slew | ≤ 320 ps | fails: 10 pins over, worst 384 ps at SS (one placement buffer drives a net 190 um); routes 8 and 9 passed | same |
+| Top clock port skew, clock slew | at most 44.4 ps, at most 60 ps | 45.3 ps at SS (10 of 530 over, the network port's receive registers early), fails; clock slew 53.6 ps at TT (0 of 12,236 over); route 9: 39.9 ps, 54.9 ps | same |
+| Top static drop | ≤ 2% | 2.56% (VSS), 2.03% (VDD) by sign-off (a `tool:` row); own check `top-ir`: 2.20% (VSS) at a Z transmit queue register file, fails, 1.36% (VDD) | same; own check on route 12 |
+| Top DRC, LVS | clean | DRC passes; LVS passes on its own items (route 9's short is gone) | same |
+| Top bench, coverage, mutants, equivalence, rtl, crossings | pass | pass; coverage 99.7% of lines and 99.7% of branches, mutants 100% / 85% | same |
 | Top gate simulation | pass | pass, 24 of 24 | same |
-| Top power (TT, workload) | none | 428.4 mW | same |
-| Flat timing, both levels | ≥ 0 | −37.2 ps setup (func, SS, the grant loop between slices), hold passes (+3.2 ps at FF); route 8: −35.5 ps setup (the grant loop between slices), −6.8 ps hold (`xm_in_valid` into a slice) | own check, `make signoff`, `runs/rtr_top_route9.rst`, 3343e9a; `runs/rtr_top_route8.rst`, ecd2b9c |
+| Top power (TT, workload) | none | 419.3 mW | same |
+| Flat timing, both levels | ≥ 0 | −27.7 ps setup (func, SS, the grant loop into `u_slice_yp`'s request register); hold −15.2 ps at SS and −10.0 ps at FF from `scan_in[10]` into a crossbar register's scan input, which sign-off with the views passes | own check on route 12 and slice routing 11, `runs/rtr_top_route12.rst`, a3ab771 (flow of 1655b32) |
 
 Open items stand in `signoff/pending`. Every figure through the register
 files rests on their typical-only view, so it is an estimate.
