@@ -571,7 +571,10 @@ on the first TRAIN flit.
 While the transmit side is in reset, it sends the first half of a TRAIN flit
 with ready low in every PHY cycle, so the peer closes. Every word is then a
 first half, so the peer slips within two PHY cycles and realigns to the
-transmit phase that restarts after the reset, without a fatal error.
+transmit phase that restarts after the reset, without a fatal error. A DATA
+flit whose second half has not left when the reset comes stays in the
+transmit queue, and it is dropped and counted as flushed with the queued
+flits. Its first half may have left, and the peer's slip discards it.
 
 Receive and transmit
 --------------------

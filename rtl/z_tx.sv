@@ -385,6 +385,9 @@ module z_tx
   end
 
   // Read both halves of a data flit, and drop flits while the link is down
+  // A flit leaves the queue's count with the read of its second half, unless the reset stops
+  // that half from being registered for the PHY: the flit then stays queued, and the clear
+  // that answers the reset counts it as flushed.
   assign read_enable = phase ? (link_up && nonempty) : (send_kind == SEND_DATA);
   assign read_address = {read_count[4:0], !phase};
   assign drop = phase && !link_up && nonempty && tx_queue_open;
@@ -393,7 +396,7 @@ module z_tx
     if (tx_queue_clear) begin
       read_count <= '0;
       read_gray <= '0;
-    end else if ((!phase && (send_kind == SEND_DATA)) || drop) begin
+    end else if ((!phase && (send_kind == SEND_DATA) && tx_rst_n) || drop) begin
       read_count <= read_count + 6'd1;
       read_gray <= to_gray(read_count + 6'd1);
     end
