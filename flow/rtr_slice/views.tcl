@@ -117,21 +117,115 @@ proc add_input_budget {path budget_ps} {
 set budgeted [add_input_budget $views/rtr_slice_$corner.lib $input_budget_ps]
 puts "views: max_transition $input_budget_ps ps on $budgeted input pin and bus groups of rtr_slice_$corner.lib"
 
+# Cut each edge pin in the abstract to its outer part
+# write_abstract_lef merges the slice's wires at the pins' inner ends into
+# one obstruction that overlaps every pin by 12 nm. Where the top's wire ran
+# to a pin's inner end, its router read the obstruction inside the pin's
+# end-of-line keep-out and left a marker it could not clear (route 12: 30
+# on M4 at two slices' east edges). In the abstract each signal pin keeps
+# only the outer part that the edge blockages held free, and the rest of it
+# becomes obstruction, ending a spacing short of the cut pin.
+set pin_gap 0.048
+
+proc trim_edge_pins {path reach width height} {
+  global pin_layer_horizontal pin_layer_vertical pin_gap
+  set infile [open $path r]
+  set lines [split [read -nonewline $infile] "\n"]
+  close $infile
+  set out {}
+  set blocked {}
+  set pin ""
+  set use ""
+  set layer ""
+  set signal_pins 0
+  set trimmed 0
+  foreach line $lines {
+    if {[regexp {^  PIN (\S+)} $line -> pin]} {
+      set use ""
+    } elseif {$pin ne "" && [string trim $line] eq "END $pin"} {
+      if {$use ni {POWER GROUND}} {
+        incr signal_pins
+      }
+      set pin ""
+    } elseif {$pin ne "" && [regexp {^\s*USE (\S+)} $line -> use]} {
+    } elseif {[regexp {^\s*LAYER (\S+)} $line -> layer]} {
+    } elseif {$pin ne "" && $use ni {POWER GROUND} && [regexp {^(\s*)RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> indent x1 y1 x2 y2]} {
+      set cut {}
+      if {$layer eq $pin_layer_horizontal && abs($x2 - $width) < 0.001} {
+        set edge [expr {$width - $reach}]
+        set x1 [expr {min($x1, $edge)}]
+        set cut [list $x1 $y1 [expr {$edge - $pin_gap}] $y2]
+        set x1 $edge
+      } elseif {$layer eq $pin_layer_horizontal && abs($x1) < 0.001} {
+        set cut [list [expr {$reach + $pin_gap}] $y1 $x2 $y2]
+        set x2 $reach
+      } elseif {$layer eq $pin_layer_vertical && abs($y1) < 0.001} {
+        set cut [list $x1 [expr {$reach + $pin_gap}] $x2 $y2]
+        set y2 $reach
+      } elseif {$layer eq $pin_layer_vertical && abs($y2 - $height) < 0.001} {
+        set edge [expr {$height - $reach}]
+        set cut [list $x1 $y1 $x2 [expr {$edge - $pin_gap}]]
+        set y1 $edge
+      } else {
+        error "views: pin $pin has a $layer shape $x1 $y1 $x2 $y2 off the die edge"
+      }
+      lassign $cut cx1 cy1 cx2 cy2
+      if {$cx2 - $cx1 < 0.0235 || $cy2 - $cy1 < 0.0235} {
+        error "views: pin $pin is too short to leave [format %.3f $reach] um to the top and an obstruction behind"
+      }
+      lappend blocked $layer $cut
+      incr trimmed
+      set line [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent $x1 $y1 $x2 $y2]
+    }
+    lappend out $line
+    if {$line eq "  OBS"} {
+      set obs_index [llength $out]
+    }
+  }
+  if {![info exists obs_index]} {
+    error "views: no OBS section in $path"
+  }
+  if {$trimmed == 0 || $trimmed != $signal_pins} {
+    error "views: cut $trimmed pin shapes for $signal_pins signal pins in $path"
+  }
+  set added {}
+  foreach {layer cut} $blocked {
+    lappend added "    LAYER $layer ;" [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}$cut]
+  }
+  set out [linsert $out $obs_index {*}$added]
+  set outfile [open $path w]
+  puts $outfile [join $out "\n"]
+  close $outfile
+  return $trimmed
+}
+
 # Write the abstract once
 # Obstructions follow the drawn shapes, so the free M6 tracks stay open to the top.
 # The floorplan's edge blockages only keep the slice's own wiring off the
 # outer part of its pins; they are removed first, so that the top may reach
-# the pins there.
+# the pins there. Their width is the part of each pin that the top reaches.
 if {$corner eq "ss"} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
   set blockages 0
-  foreach obstruction [[ord::get_db_block] getObstructions] {
+  set reaches {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    lappend reaches [expr {min([$box getDX], [$box getDY]) / double($dbu)}]
     odb::dbObstruction_destroy $obstruction
     incr blockages
   }
   if {$blockages != 5} {
     error "views: expected the floorplan's 5 edge blockages, found $blockages obstructions"
   }
-  puts "views: removed $blockages edge blockages ahead of the abstract"
+  set reaches [lsort -unique -real $reaches]
+  if {[llength $reaches] != 1} {
+    error "views: edge blockages of different widths: $reaches"
+  }
+  puts "views: removed $blockages edge blockages of [format %.3f $reaches] um ahead of the abstract"
   write_abstract_lef $views/rtr_slice.lef
-  puts "views: wrote $views/rtr_slice.lef"
+  set trimmed [trim_edge_pins $views/rtr_slice.lef $reaches [expr {[$die dx] / double($dbu)}] \
+    [expr {[$die dy] / double($dbu)}]]
+  puts "views: wrote $views/rtr_slice.lef, $trimmed edge pins cut to their outer [format %.3f $reaches] um"
 }

@@ -57,9 +57,11 @@ set cts_port_clock_pins {tx_clk rx_clk_p rx_clk_m}
 # Early port registers
 # On route 5 the last flop of scan chain 11, on a gated leaf, reached sign-off
 # 62 ps ahead of the core clock's mean over its 529 port registers, against
-# a limit of 44.4 ps. Port registers more than 30 ps early at the tree get
-# tree buffers on their clock pins.
-set cts_port_early_ps 30
+# a limit of 44.4 ps. Port registers more than 20 ps early at the tree get
+# tree buffers on their clock pins. With 30 ps, the network port's receive
+# registers stayed unbuffered on route 12 and read 45.3 ps early at sign-off
+# at SS, so the routed wires add at least 15 ps to the tree's estimate.
+set cts_port_early_ps 20
 
 # Hold margin
 # Hold across the slice boundary can read a few ps worse in flat timing

@@ -19,7 +19,7 @@ report_check_constraints $build/3_place.constraints
 # Buffer ports and repair drive strength
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+repair_design -max_wire_length $repair_max_wire_length_um
 
 # Buffer the slices' request pins
 # A request leaves a slice and its grant returns to every slice in the same

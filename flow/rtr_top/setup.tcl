@@ -76,6 +76,11 @@ set repair_slew_margin 45
 # passing at global route.
 set repair_max_fanout 32
 
+# Placement also breaks long wires. On route 12 one placement buffer drove a
+# net of 190 um that passed global route and read 384 ps of slew at SS on the
+# extracted route, nearly the same at every corner, so the wire set it.
+set repair_max_wire_length_um 120
+
 # Routing
 # Global routing stops after this many extra passes, so that a placement
 # that cannot route fails within minutes and keeps its congestion report.
