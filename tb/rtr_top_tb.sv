@@ -2723,9 +2723,57 @@ module rtr_top_tb;
     end
   endtask
 
+  // Decode the newest Z+ transmit words
+  // A word pushed at a transmit clock edge was registered one edge earlier, so while the
+  // router forms a word the newest one seen is two words older.
+  function automatic bit z_data_first_half(input bit [127:0] w);
+    decoded_t d;
+    d = secded_decode(w[15:0]);
+    return !d.uncorrectable && !d.corrected && d.data[1:0] == KIND_DATA && tag_consistent({128'd0, w});
+  endfunction
+
+  function automatic bit z_data_flit_sent();
+    if (tx_words_p.size() < 2) return 0;
+    return z_data_first_half(tx_words_p[$ - 1]) && crc_good({tx_words_p[$], tx_words_p[$ - 1]});
+  endfunction
+
+  // Wait for the transmit cycle that forms a half of a DATA flit on Z+
+  // A second half is aimed at just after a whole DATA flit, and a first half one cycle later,
+  // once the first half of a second DATA flit in a row shows that the queue is busy. Both
+  // transmitters run on one clock and reset, so Z- is then in the same half.
+  task automatic wait_z_data_half(input bit first_half, output bit found);
+    found = 0;
+    for (int edges = loop_start; edges < 2000 && !found; edges++) begin
+      @(posedge z_tx_clk);
+      #0.4;
+      if (!z_data_flit_sent()) continue;
+      if (!first_half) begin
+        found = 1;
+      end else begin
+        @(posedge z_tx_clk);
+        #0.4;
+        found = z_data_first_half(tx_words_p[$]);
+      end
+    end
+  endtask
+
+  // Sum the flits toward Z+ and Z- cut off by transmit resets so far
+  function automatic int z_cut_total(input int first);
+    int total;
+    total = 0;
+    for (int p = P_ZP; p <= P_ZM; p++) begin
+      int lost;
+      int cut;
+      lost_toward(p, first, next_tag, lost, cut);
+      total += cut;
+    end
+    return total;
+  endfunction
+
   // Stream X- to Z+ and Y- to Z- through four transmit resets, then compare each Z port's
-  // flushed count with the flits for it that never left the router. A flit whose first half
-  // left before the reset may be counted or not.
+  // flushed count with the flits for it that never left the router whole. The resets fall in
+  // turn on the first and the second half of a DATA flit. One on a first half sends that half
+  // alone, and the flit counts as flushed like those still queued.
   task automatic z_flush_case();
     int first;
     int holds [4];
@@ -2733,6 +2781,11 @@ module rtr_top_tb;
     int waited;
     int flushed_before [7];
     int flushed_after [7];
+    int cut_before;
+    int cut_total;
+    bit first_half;
+    bit found;
+    string half;
     holds = '{1, 8, 17, 33};
     note("Z transmit resets under streams to Z+ and Z-");
     for (int p = P_ZP; p <= P_ZM; p++) read_count(p, 4, flushed_before[p]);
@@ -2744,13 +2797,16 @@ module rtr_top_tb;
       end
       wait_core(300);
 
-      // Reset the transmit side, then wait for both partners to see the close and the links to return
+      // Reset the transmit side in the cycle that forms a DATA half, then wait for both partners
+      // to see the close and the links to return
       closes_before[P_ZP] = closes[P_ZP];
       closes_before[P_ZM] = closes[P_ZM];
+      cut_before = z_cut_total(first);
+      first_half = i % 2 == 0;
       disturb_ok[P_ZP] = 1;
       disturb_ok[P_ZM] = 1;
-      @(posedge z_tx_clk);
-      #0.4;
+      wait_z_data_half(first_half, found);
+      if (!found) error($sformatf("bench: no DATA flit on Z+ within 2000 cycles to time transmit reset %0d", i));
       z_tx_rst_n = 0;
       void'(mark_may_lose(7'h60, 7'h60, 0));
       repeat (holds[i]) @(posedge z_tx_clk);
@@ -2765,24 +2821,31 @@ module rtr_top_tb;
       wait_links_up(7'h60, 6000, $sformatf("Z links after a transmit reset of %0d cycles", holds[i] + 1));
       disturb_ok[P_ZP] = 0;
       disturb_ok[P_ZM] = 0;
+      half = first_half ? "first" : "second";
+      note($sformatf("transmit reset %0d on a %s half cut off %0d flits", i, half, z_cut_total(first) - cut_before));
       wait_core(200);
     end
     drain(8000, "Z transmit resets under streams");
     final_check();
+
+    // Check the flushed counts, and that some reset cut a flit
+    cut_total = 0;
     for (int p = P_ZP; p <= P_ZM; p++) begin
       int lost;
       int cut;
       read_count(p, 4, flushed_after[p]);
       lost_toward(p, first, next_tag, lost, cut);
-      if (flushed_after[p] - flushed_before[p] < lost || flushed_after[p] - flushed_before[p] > lost + cut) begin
-        error($sformatf("%s: %s, flushed count COUNT[%0d][4] rose by %0d, %0d flits for it were lost in %s %0d",
-                        "reset table, flits lost in a restart", port_name(p), p, flushed_after[p] - flushed_before[p],
-                        lost, "the router and cut off", cut));
+      cut_total += cut;
+      if (flushed_after[p] - flushed_before[p] != lost + cut) begin
+        error($sformatf("%s: %s, flushed count COUNT[%0d][4] rose by %0d, expected %0d: %0d flits for it %s, %0d %s",
+                        "A reset of one domain alone", port_name(p), p, flushed_after[p] - flushed_before[p],
+                        lost + cut, lost, "never left the router", cut, "cut off"));
       end else begin
         note($sformatf("%s: flushed count rose by %0d, %0d flits lost and %0d cut off", port_name(p),
                        flushed_after[p] - flushed_before[p], lost, cut));
       end
     end
+    if (cut_total == 0) error("bench: no transmit reset cut off a DATA flit on Z+ or Z-");
   endtask
 
   // Data flits on net_in and credits on net_credit_out, by the cycle the router samples them
