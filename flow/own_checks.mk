@@ -147,12 +147,17 @@ phy-halo-case:
 	  env FLOORPLAN_DB=$(OWN_TOP_DB) FLOORPLAN_ITEMS="$(PHY_ITEMS)" \
 	  FLOORPLAN_CASE=tests/cases/phy_outline_wire.tcl $(OPENROAD_CHECK) scripts/check_floorplan_top.tcl
 
-# A top folder without parasitics, then constraints that no layout meets
+# A top folder without parasitics, one whose constraints lost their reference
+# pins, then constraints that no layout meets
 flat-timing-case:
 	tests/cases/flat_timing_no_parasitics.sh $(OWN_TOP_SIGNOFF) $(OWN_CHECKS_BUILD)/flat-case/rtr_top
 	scripts/expect_failure.sh flat_timing_no_parasitics "FAIL missing: .*flat-case/rtr_top/parasitics/SS.spef" \
 	  env FLAT_BUILD=$(OWN_CHECKS_BUILD)/flat-case/missing FLAT_RUNS=func:SS \
 	  scripts/flat_timing.sh $(OWN_SLICE_SIGNOFF) $(OWN_CHECKS_BUILD)/flat-case/rtr_top
+	tests/cases/flat_timing_no_reference.sh $(OWN_TOP_SIGNOFF) $(OWN_CHECKS_BUILD)/flat-case/no-reference
+	scripts/expect_failure.sh flat_timing_no_reference "FAIL no reference pin for core_clk" \
+	  env FLAT_BUILD=$(OWN_CHECKS_BUILD)/flat-case/reference FLAT_RUNS=func:SS \
+	  scripts/flat_timing.sh $(OWN_SLICE_SIGNOFF) $(OWN_CHECKS_BUILD)/flat-case/no-reference
 	scripts/expect_failure.sh flat_timing_tight "FAIL: negative slack" \
 	  env FLAT_BUILD=$(OWN_CHECKS_BUILD)/flat-case/tight FLAT_RUNS=func:SS \
 	  FLAT_CASE_SDC=tests/cases/flat_timing_tight.sdc \

@@ -18,14 +18,50 @@ proc stop {message} {
 set sdc constraints/rtr_top.$mode.sdc
 set slice_spef $slice_out/parasitics/$corner.spef
 set top_spef $top_out/parasitics/$corner.spef
+set effective $top_out/timing/$mode/$corner/effective.sdc
 set inputs [list $slice_out/layout/final.v $top_out/layout/final.v $sdc]
 if {!$dry} {
-  lappend inputs $slice_spef $top_spef
+  lappend inputs $slice_spef $top_spef $effective
 }
 foreach file $inputs {
   if {![file exists $file]} {
     stop "missing: $file"
   }
+}
+
+# Measure the port budgets from the top's own registers
+# The SDC measures each port budget from the register whose clock arrival
+# lies nearest its clock's mean. In the flat netlist that mean takes in the
+# slices' registers too, and on route 12 a slice register clocked at 425 ps
+# at SS became the reference for the top's ports. The budgets belong to the
+# top's registers, so the reference pins are those of the constraints that
+# the top's sign-off applied at this mode and corner.
+if {!$dry} {
+  set channel [open $effective]
+  set references [dict create]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {\-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+      if {[dict exists $references $clock] && [dict get $references $clock] ne $pin} {
+        stop "two reference pins for $clock in $effective"
+      }
+      dict set references $clock $pin
+    }
+  }
+  close $channel
+  set channel [open $sdc]
+  set text [read $channel]
+  close $channel
+  dict for {clock pin} $references {
+    regsub -all "\\\[at_mean_arrival $clock\\\]" $text "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]" text
+    puts "flat_timing: $clock budgets measured from $pin"
+  }
+  if {[regexp {at_mean_arrival (\S+)\]} $text -> clock]} {
+    stop "no reference pin for $clock in $effective"
+  }
+  set sdc $work/rtr_top.$mode.$corner.sdc
+  set channel [open $sdc w]
+  puts -nonewline $channel $text
+  close $channel
 }
 
 # Read Liberty at the corner
@@ -92,6 +128,7 @@ if {$annotated} {
 # With the tree built the SDC takes port budgets from the mean register
 # arrival; a dry run on placed netlists keeps clocks ideal.
 set ::clock_tree_built [expr {!$dry}]
+
 source $sdc
 if {[info exists ::env(FLAT_CASE_SDC)]} {
   puts "flat_timing: applying $::env(FLAT_CASE_SDC)"
