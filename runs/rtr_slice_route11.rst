@@ -80,3 +80,18 @@ What was not checked
 
 No repair by a repeater on the read data wire or by resizing on the
 grant path was tried; the top's route was started on these views at once.
+
+Sign-off again at 28c1aae
+-------------------------
+
+The slice was signed off again on the same database and GDS with
+``signoff run signoff/rtr_slice.toml -j 3 --record`` (signoff 1.6d, 29
+min), once the bench's Z transmit reset case counted cut flits exactly
+(0800581) and the top's RTL held a cut flit in its transmit queue
+(cdad3fe). Only the abstract changed in the slice's views: each edge pin
+shows its outer 0.24 um, with the rest as obstruction (359fc27). The
+result is that of the first run: SIGNOFF OPEN, 25 checks pass, slack
+(-6.7 ps at SS) and ir (0.60% on VDD, 0.57% on VSS) open. Bench 15 of
+15, coverage 100% of lines and branches, mutants 100% / 95%, gate
+simulation 24 of 24, power 47.7 mW.
+
