@@ -373,3 +373,14 @@ stage that measures them.
      - 89,901 cells after the tree
      - a3ab771 (flow 1655b32, slice routing 11, RTL 5e328d5)
      - ``rtr_top_route12.rst``
+   * - top route 13 (RTL of cdad3fe from synthesis; cut slice pins, long wires broken, port registers from 20 ps)
+     - top
+     - GDS and whole sign-off; SIGNOFF FAIL (routing and electrical on route 12's pending rows only; open: slack, clocks, ir, levels)
+     - -32.4 (sign-off, the grant loop); global route -11.7
+     - -58.1 (sign-off, endpoints)
+     - -15.3 ps at FF (sign-off, the crossbar's scan inputs; repair stage swaps only)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 54,266 cells synthesised, 72,852 placed, 91,533 after the tree
+     - 359fc27 flow, slice routing 11, RTL cdad3fe
+     - ``rtr_top_route13.rst``

@@ -17,16 +17,16 @@ rtr_slice,wire_length_um,179554
 rtr_top,bench_inner_flits_per_cycle,1
 rtr_top,bench_inner_latency_cycles,8
 rtr_top,bench_z_flits_per_cycle,0.5
-rtr_top,cell_area_um2,11779.8
+rtr_top,cell_area_um2,11881.1
 rtr_top,core_area_um2,98692
 rtr_top,die_area_um2,99384.4
 rtr_top,excepted_endpoints,1156
 rtr_top,exceptions,70
-rtr_top,hold_slack_ns,-0.000607
+rtr_top,hold_slack_ns,-0.015316
 rtr_top,max_delays_ns,12.0316
 rtr_top,period_ns,0.8888
-rtr_top,power_mw,419.268
-rtr_top,setup_slack_ns,-0.022674
-rtr_top,synth_cells,54086
+rtr_top,power_mw,419.871
+rtr_top,setup_slack_ns,-0.03243
+rtr_top,synth_cells,54266
 rtr_top,timed_endpoints,58002
-rtr_top,wire_length_um,898060
+rtr_top,wire_length_um,900410

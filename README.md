@@ -12,7 +12,7 @@ registers.
 
 ![Routed slice](runs/rtr_slice_route11.png)
 
-![Routed top](runs/rtr_top_route12.png)
+![Routed top](runs/rtr_top_route13.png)
 
 The design is **not signed off**. Both levels have full-size RTL, testbench,
 constraints and a make-driven flow through clock tree, routing and GDS, and
@@ -22,48 +22,48 @@ runs. `make signoff` has run as one command on a clean clone of 3343e9a
 GDS and running both sign-offs and the own checks in 6 h 49 min.
 
 The RTL as it stands (see RTL freeze) is laid out as slice routing 11 and
-top route 12. The slice (`runs/rtr_slice_route11.rst`) ends in SIGNOFF
-OPEN: 25 checks pass, DRC, LVS, clocks (port skew 38.5 ps), power, bench
-and gate simulation among them, and hold passes (+2.2 ps at FF). Two are
-open: setup, -6.7 ps at SS on 6 endpoints (a buffer macro's read data to
-`xbar_req_flit[176]`, and the grant into the request register), and the
-static drop, 0.60% (VDD) and 0.57% (VSS) against 0.5%, at the buffer
-macros, whose current leaves along single-track M6 pins
-(`runs/rtr_slice_route8.rst`).
+top route 13. The slice (`runs/rtr_slice_route11.rst`) ends in SIGNOFF
+OPEN, signed off again at 28c1aae with the same result: 25 checks pass,
+DRC, LVS, clocks (port skew 38.5 ps), power, bench and gate simulation
+among them, and hold passes (+2.2 ps at FF). Two are open: setup, -6.7 ps
+at SS on 6 endpoints (a buffer macro's read data to `xbar_req_flit[176]`,
+and the grant into the request register), and the static drop, 0.60%
+(VDD) and 0.57% (VSS) against 0.5%, at the buffer macros, whose current
+leaves along single-track M6 pins (`runs/rtr_slice_route8.rst`).
 
-The top (route 12, `runs/rtr_top_route12.rst`) ends in SIGNOFF FAIL: 22
-checks pass, DRC, bench, coverage, mutants, gate simulation, equivalence,
-crossings and power among them, and LVS passes on its own items (it fails
-only on the pending row of route 9's short, which is removed). Two checks
-fail: port skew, 45.3 ps at SS against 44.4 ps (the network port's
-receive registers come early), and slew, on 10 pins up to 384 ps against
-320 ps (one placement buffer drives a net 190 um). Open: setup -22.7 ps
-at SS on the grant loop into each slice's `xbar_grant` (4 endpoints),
-hold -0.6 ps at FF on the PHY's transmit data (2 endpoints), 30
-end-of-line keep-out markers at the inner end of long pins on two slices'
-east edges (no short), the static drop (a `tool:` row) and the slice's
-open items. Clocks and electrical have pending rows since that run. Its
-repair stage applied threshold swaps only, with
-`ECO_SWAPS_ONLY=1` set by hand, since the reroute of the markers' nets
-would have sent the router over the whole top again.
+The top (route 13, `runs/rtr_top_route13.rst`) ends in SIGNOFF FAIL.
+DRC, LVS, the router's rules (no marker), slew, bench, coverage, mutants,
+gate simulation, equivalence, crossings and power pass, among others.
+Electrical and routing fail only because their pending rows from route
+12 (10 slew misses, 30 end-of-line markers) had nothing left to cover,
+and both rows are removed. Open: setup -32.4 ps at SS on the grant loop
+into each slice's `xbar_grant` (4 endpoints; the worst starts at the
+network port's request register, whose gated clock the tree delayed too
+far), hold -15.3 ps at FF on 60 scan inputs of the inner crossbar's
+registers, port skew 44.6 ps at SS against 44.4 ps (1 register), the
+static drop (a `tool:` row) and the slice's open items. The repair
+stage's hold buffers could not be routed within the session, so it
+applied threshold swaps only, with `ECO_SWAPS_ONLY=1` set by hand.
 
-Flat timing across both levels reads -27.7 ps setup at SS on route 12,
-on the same grant loop, 5 ps worse than the views, and misses hold by
-15.2 ps at SS and 10.0 ps at FF on paths from the top's `scan_in` ports,
-which the flat run measures from a register inside a slice while the
-sign-off run with the views passes them. Every open item is listed in `signoff/pending`.
+Flat timing across both levels reads -35.5 ps setup at SS on route 13,
+on the same grant loop, and -15.3 ps of hold at FF on the same scan
+inputs as sign-off, in both modes. It now measures the top's port budgets from the
+reference registers that the top's sign-off chose, so the hold misses
+that route 12's flat run read at the `scan_in` ports are gone. Every open item is listed in `signoff/pending`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 5e328d5, which slice routing 11 and top routes
-11 and 12 lay out as a new run of both levels. No ECO script or patch is kept.
+The RTL is frozen at commit cdad3fe. The slice's RTL has not changed since
+5e328d5, which slice routing 11 lays out, and top route 13 lays out
+cdad3fe as a new run of the top from synthesis. No ECO script or patch is
+kept.
 
 | Figure | Value |
 |---|---|
 | Slice outline | 67.392 x 125.280 um, 8,443 um2 (53.9% utilization after placement) |
 | Die outline | 366.624 x 271.080 um, 99,384 um2, channels of 11.88 um between slices and 11.60 and 11.62 um to the PHY halo |
 | Slice cells (synthesis) | 19,952 |
-| Top cells (synthesis, slices and PHY as blocks) | 54,103 (50,594 logic cells, buffers and ties aside) |
+| Top cells (synthesis, slices and PHY as blocks) | 54,266 (50,803 logic cells, buffers and ties aside), route 13 |
 
 ## Targets
 
@@ -81,25 +81,25 @@ Figures name the run and the commit that made them. Runs are recorded in
 | Slice utilization after placement | 54% | 53.9% (61.7% at sign-off); own check passes | same; own check on routing 11 |
 | Slice outline | fixed since 643845f | 67.392 x 125.280 um, 8,443 um2 | same |
 | Slice channels, top | ≤ 12 um | 11.88 um between slices, 11.60 and 11.62 um to the halo | own check on the final top, `runs/rtr_top_route8.rst`, ecd2b9c |
-| Slice SLVT share | ≤ 28% | 2.8% on routing 11 (top 4.1%, route 12) | own check on the final databases, `runs/rtr_slice_route11.rst`, d612c43, and `runs/rtr_top_route12.rst`, a3ab771 (flow of 1655b32) |
+| Slice SLVT share | ≤ 28% | 2.8% on routing 11 (top 4.1%, route 13) | own check on the final databases, `runs/rtr_slice_route11.rst`, d612c43, and `runs/rtr_top_route13.rst`, RTL of cdad3fe, flow of 359fc27 |
 | Slice setup / hold slack, sign-off | ≥ 0 | −6.7 ps (SS, 6 endpoints: a buffer macro's read data to `xbar_req_flit[176]`, and `xbar_grant` into the request register) / +2.2 ps (FF), routing 11; routing 9: +5.8 / +5.6 ps | slice routing 11 sign-off, `runs/rtr_slice_route11.rst`, d612c43; routing 9: `make signoff`, `runs/rtr_top_route9.rst`, 3343e9a |
 | Slice slew | ≤ 320 ps | pass (routings 9 to 11) | slice routing 11 sign-off, `runs/rtr_slice_route11.rst`, d612c43 |
 | Slice static drop | ≤ 0.5% | 0.60% (VDD), 0.57% (VSS) on routing 11; 0.61% and 0.58% on routings 8 to 10 | same |
 | Slice DRC, LVS, routing | clean | clean, 0 router violations (routings 8 to 11) | same |
 | Slice power (TT, workload) | none | 47.7 mW (routing 11; 49.0 mW on routing 10) | same |
 | Slice port skew, clock slew | port skew at most 5% of the period (44.4 ps), clock slew at most 60 ps | 38.5 ps at SS, 25.6 ps (routing 11); routing 10: 24.4 ps, 22.8 ps | same |
-| Top cells (synthesis) | at most 54,000 | 50,594 logic cells, buffers and ties aside (54,103 in all) | `signoff run signoff/rtr_top.toml --only lock,design,size` on route 11's synthesis, `runs/rtr_top_route11.rst`, d612c43 |
-| Top setup / hold at global route, overflow | ≥ 0, 0 | −17.3 ps (SS) / +11.8 ps (FF), 0 overflow, on route 12 (the grant loop); route 9 on the RTL before the repairs: +1.6 / +11.3 ps | `runs/rtr_top_route12.rst`, a3ab771 (flow of 1655b32) |
-| Top detailed route | 0 violations | 30 end-of-line keep-out markers on M4 at the inner end of 15 long pins on the east edges of `u_slice_xm` and `u_slice_ym`, no short (route 10: 46 of the same kind) | `runs/rtr_top_route12.rst`, a3ab771 (flow of 1655b32) |
-| Top setup / hold slack, sign-off | ≥ 0 | −22.7 ps (SS, 4 endpoints, the grant loop into each slice's `xbar_grant`) / −0.6 ps (FF, 2 endpoints, the PHY's transmit data); route 9 on the RTL before the repairs: −8.0 / +5.1 ps | route 12 sign-off, `runs/rtr_top_route12.rst`, a3ab771 (flow of 1655b32) |
-| Top slew | ≤ 320 ps | fails: 10 pins over, worst 384 ps at SS (one placement buffer drives a net 190 um); routes 8 and 9 passed | same |
-| Top clock port skew, clock slew | at most 44.4 ps, at most 60 ps | 45.3 ps at SS (10 of 530 over, the network port's receive registers early), fails; clock slew 53.6 ps at TT (0 of 12,236 over); route 9: 39.9 ps, 54.9 ps | same |
-| Top static drop | ≤ 2% | 2.56% (VSS), 2.03% (VDD) by sign-off (a `tool:` row); own check `top-ir`: 2.20% (VSS) at a Z transmit queue register file, fails, 1.36% (VDD) | same; own check on route 12 |
-| Top DRC, LVS | clean | DRC passes; LVS passes on its own items (route 9's short is gone) | same |
-| Top bench, coverage, mutants, equivalence, rtl, crossings | pass | pass; coverage 99.7% of lines and 99.7% of branches, mutants 100% / 85% | same |
+| Top cells (synthesis) | at most 54,000 | 50,803 logic cells, buffers and ties aside (54,266 in all) | route 13 sign-off, `runs/rtr_top_route13.rst`, RTL of cdad3fe, flow of 359fc27 |
+| Top setup / hold at global route, overflow | ≥ 0, 0 | −11.7 ps (SS) / +10.0 ps (FF), 0 overflow, on route 13 (the grant loop); route 12: −17.3 / +11.8 ps | `runs/rtr_top_route13.rst`, RTL of cdad3fe, flow of 359fc27 |
+| Top detailed route | 0 violations | 0 after 8 passes (1 h 05 min); route 12 kept 30 end-of-line keep-out markers at two slices' east pins, gone with the cut abstract | `runs/rtr_top_route13.rst`, RTL of cdad3fe, flow of 359fc27 |
+| Top setup / hold slack, sign-off | ≥ 0 | −32.4 ps (SS, 4 endpoints, the grant loop into each slice's `xbar_grant`, worst from the network port's late-clocked request register) / −15.3 ps (FF, 60 scan inputs of the inner crossbar's registers; the repair stage's hold buffers were not routed); route 12: −22.7 / −0.6 ps | route 13 sign-off, `runs/rtr_top_route13.rst`, RTL of cdad3fe, flow of 359fc27 |
+| Top slew | ≤ 320 ps | pass at every corner (route 12: 10 pins over, 384 ps) | same |
+| Top clock port skew, clock slew | at most 44.4 ps, at most 60 ps | 44.6 ps at SS (1 of 529 over, a network port receive register early), fails; clock slew 50.0 ps at TT (0 of 12,236 over); route 12: 45.3 ps | same |
+| Top static drop | ≤ 2% | 2.56% (VSS), 2.03% (VDD) by sign-off (a `tool:` row); own check `top-ir`: 2.20% (VSS) at a Z transmit queue register file, fails, 1.36% (VDD) | same; own check on route 13 |
+| Top DRC, LVS | clean | pass | same |
+| Top bench, coverage, mutants, equivalence, rtl, crossings | pass | pass; bench 19 of 19, coverage 99.7% of lines and 99.7% of branches, mutants 100% / 85% | same |
 | Top gate simulation | pass | pass, 24 of 24 | same |
-| Top power (TT, workload) | none | 419.3 mW | same |
-| Flat timing, both levels | ≥ 0 | −27.7 ps setup (func, SS, the grant loop into `u_slice_yp`'s request register); hold −15.2 ps at SS and −10.0 ps at FF from `scan_in[10]` into a crossbar register's scan input, which sign-off with the views passes | own check on route 12 and slice routing 11, `runs/rtr_top_route12.rst`, a3ab771 (flow of 1655b32) |
+| Top power (TT, workload) | none | 419.9 mW (route 12: 419.3 mW) | same |
+| Flat timing, both levels | ≥ 0 | −35.5 ps setup (func, SS, the grant loop); hold +10.8 ps at SS and −15.3 ps at FF (the crossbar's scan inputs, as in sign-off); shift passes at SS and misses the same hold at FF | own check on route 13 and slice routing 11, port budgets from the top sign-off's reference registers (28c1aae), `runs/rtr_top_route13.rst`, RTL of cdad3fe, flow of 359fc27 |
 
 Open items stand in `signoff/pending`. Every figure through the register
 files rests on their typical-only view, so it is an estimate.
