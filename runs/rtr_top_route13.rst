@@ -126,13 +126,13 @@ slice routing 11's sign-off folder of 28c1aae, ended as follows:
 
 The run took 65 minutes. The routing check finds no marker, and slew now
 passes at every corner, so the routing and electrical rows of route 12
-had nothing left to cover and are removed; with them gone the two checks
-pass on this route.
-DRC (the kit's deck on the merged
-GDS), LVS, bench (19 of 19), coverage (99.7% of lines and branches), mutants (100% / 85%, survivors 104, 105 and
-109, which ``make formal`` proves equivalent), gate simulation (24 of 24),
-equivalence, rtl, structure, crossings (11 of 11), placement, grid,
-macros, parasitics, corners, clock slew (50.0 ps at TT), power (419.9 mW at TT on the workload),
+had nothing left to cover. Each check's only failing item is that pending
+row, and both rows are removed. DRC (the kit's deck on the merged GDS),
+LVS, bench (19 of 19), coverage (99.7% of lines and branches), mutants
+(100% / 85%; survivors 104, 105 and 109, which ``make formal`` proves
+equivalent), gate simulation (24 of 24), equivalence, rtl, structure,
+crossings (11 of 11), placement, grid, macros, parasitics, corners, clock
+slew (50.0 ps at TT), power (419.9 mW at TT on the workload),
 sdc, constrained and exceptions pass.
 
 The setup misses are the grant loop. The worst starts at the network
@@ -141,8 +141,9 @@ gate: the tree stage put three buffers in front of that gate, on an
 estimate of 65 ps early with the route's 26 ps share, and on the
 extracted route its registers are clocked at 570 ps at SS, about 65 ps
 after the registers' mean, so the request enters the loop late. The
-path then spends 448 ps in the allocator and the OR3x4 and wire buffer
-that carry the grant to ``u_slice_xm``. The other three start at a
+path then spends 448 ps from the register's output to ``u_slice_xm``'s
+pin, the last 122 ps in the OR3x4 and the wire buffer that carry the
+grant across the die. The other three start at a
 slice's ``xbar_req_port`` (-13.5, -11.3 and -0.8 ps).
 
 The hold misses are scan inputs of the inner crossbar's flit registers
