@@ -93,7 +93,7 @@ Figures name the run and the commit that made them. Runs are recorded in
 | Top detailed route | 0 violations | 0 after 8 passes (1 h 05 min); route 12 kept 30 end-of-line keep-out markers at two slices' east pins, gone with the cut abstract | `runs/rtr_top_route13.rst`, RTL of cdad3fe, flow of 359fc27 |
 | Top setup / hold slack, sign-off | ≥ 0 | −32.4 ps (SS, 4 endpoints, the grant loop into each slice's `xbar_grant`, worst from the network port's late-clocked request register) / −15.3 ps (FF, 60 scan inputs of the inner crossbar's registers; the repair stage's hold buffers were not routed); route 12: −22.7 / −0.6 ps | route 13 sign-off, `runs/rtr_top_route13.rst`, RTL of cdad3fe, flow of 359fc27 |
 | Top slew | ≤ 320 ps | pass at every corner (route 12: 10 pins over, 384 ps) | same |
-| Top clock port skew, clock slew | at most 44.4 ps, at most 60 ps | 44.6 ps at SS (1 of 529 over, a network port receive register early), fails; clock slew 50.0 ps at TT (0 of 12,236 over); route 12: 45.3 ps | same |
+| Top clock port skew, clock slew | at most 44.4 ps, at most 60 ps | 44.6 ps at SS (1 of 529 over, a network port receive register early), open under its pending row; clock slew 50.0 ps at TT (0 of 12,236 over); route 12: 45.3 ps | same |
 | Top static drop | ≤ 2% | 2.56% (VSS), 2.03% (VDD) by sign-off (a `tool:` row); own check `top-ir`: 2.20% (VSS) at a Z transmit queue register file, fails, 1.36% (VDD) | same; own check on route 13 |
 | Top DRC, LVS | clean | pass | same |
 | Top bench, coverage, mutants, equivalence, rtl, crossings | pass | pass; bench 19 of 19, coverage 99.7% of lines and 99.7% of branches, mutants 100% / 85% | same |
