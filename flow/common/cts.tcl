@@ -363,7 +363,10 @@ refresh_budgets
 # while the mean arrival at SS of the registers behind it is more than that
 # ahead of the mean at its clock's ungated registers, a few buffers a round.
 # The gap on this estimate can be read short of the routed one: a block
-# that sets cts_gate_route_ps adds that much to it.
+# that sets cts_gate_route_ps adds that much to it. A block that sets
+# cts_gate_route_adjust_ps, a list of gate instance names and ps, adds
+# that to the share of each gate named, where its routed registers read
+# off the shared figure; a name that matches no clock gate ends the stage.
 proc clock_gate_above {net} {
   global clock_gate_memo
   set name [$net getName]
@@ -395,6 +398,17 @@ proc clock_gate_above {net} {
 
 if {[info exists cts_gate_balance_ps]} {
   set route_offset [expr {[info exists cts_gate_route_ps] ? $cts_gate_route_ps : 0}]
+  set route_adjust [expr {[info exists cts_gate_route_adjust_ps] ? $cts_gate_route_adjust_ps : {}}]
+  dict for {name adjust} $route_adjust {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL" || ![string match ICG* [[$inst getMaster] getName]]} {
+      error "cts: cts_gate_route_adjust_ps names $name, which is no clock gate"
+    }
+    puts [format "cts: route share of %s %+.0f ps" $name $adjust]
+  }
   set gate_buffers 0
   for {set round 1} {$round <= 6} {incr round} {
     array unset clock_gate_memo
@@ -426,6 +440,10 @@ if {[info exists cts_gate_balance_ps]} {
       set target [expr {[tcl::mathop::+ {*}[dict get $ungated $clock]] / [llength [dict get $ungated $clock]]}]
       set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
       set gap [expr {$target - $mean + $route_offset}]
+      set gate_name [string map {\\ ""} [$gate getName]]
+      if {[dict exists $route_adjust $gate_name]} {
+        set gap [expr {$gap + [dict get $route_adjust $gate_name]}]
+      }
       if {$gap > $cts_gate_balance_ps} {
         set count [expr {max(1, int(($gap - $cts_gate_balance_ps / 2.0) / $cts_gate_buffer_ps))}]
         lappend moves $gate $count $gap

@@ -61,7 +61,10 @@ set cts_port_clock_pins {tx_clk rx_clk_p rx_clk_m}
 # tree buffers on their clock pins. With 30 ps, the network port's receive
 # registers stayed unbuffered on route 12 and read 45.3 ps early at sign-off
 # at SS, so the routed wires add at least 15 ps to the tree's estimate.
-set cts_port_early_ps 20
+# With 20 ps none was delayed on route 13, and the same registers read
+# 44.6 ps early at sign-off against 44.4 ps, so the routed wires add at
+# least 25 ps there; 12 ps keeps 7 ps in hand.
+set cts_port_early_ps 12
 
 # Hold margin
 # Hold across the slice boundary can read a few ps worse in flat timing
@@ -95,6 +98,26 @@ set eco_hold_margin_ps 5
 set cts_gate_balance_ps 15
 set cts_gate_buffer_ps 20
 set cts_gate_route_ps 26
+
+# Gates whose registers came late on route 13
+# On route 13's extracted route at SS, the registers behind seven gates
+# came 20.8 to 28.1 ps after the mean of the core clock's 10,981 registers
+# (501.3 ps), where one buffer in front of a gate adds about 27 ps: the
+# network port's head gate (+22.7 ps), whose request registers start the
+# worst setup path into a slice's xbar_grant, the inner crossbar's input
+# gates 0 (+28.1 ps), whose flit registers' scan inputs missed hold at FF,
+# 3 (+21.6) and 5 (+22.0) and output gate 3 (+20.8), and the network
+# port's route table entries 60 (+22.4) and 63 (+25.9). Each of them reads
+# the route's share one buffer smaller, so that it gets one buffer less.
+set cts_gate_route_adjust_ps {
+  u_net_port.u_head_gate.u_icg -20
+  u_inner_xbar.g_input[0].u_gate.u_icg -20
+  u_inner_xbar.g_input[3].u_gate.u_icg -20
+  u_inner_xbar.g_input[5].u_gate.u_icg -20
+  u_inner_xbar.g_output[3].u_gate.u_icg -20
+  u_net_port.u_config.g_entry[60].u_gate.u_icg -20
+  u_net_port.u_config.g_entry[63].u_gate.u_icg -20
+}
 
 # Wide leaves
 # Leaves are routed mostly on M2 and M3, where 20 registers over 53 um
