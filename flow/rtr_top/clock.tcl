@@ -80,10 +80,12 @@ set cts_hold_margin_ps 12
 set cts_held_inputs {scan_en}
 
 # Hold repair on the routed top
-# Hold at FF fell from -2.5 ps at global route to -9.9 ps on route 5's
-# extracted wires, so the repair stage adds hold buffers there with this
-# margin and routes their nets with the router's last markers.
-set eco_hold_margin_ps 5
+# The repair stage adds no hold buffers on the routed top: on route 13 its
+# session with 104 hold buffers stopped twice, once on memory and once
+# with DRT-1231 at a scan input, and its detailed route passes took 8 to
+# 16 minutes each over the whole top, so that stage applied its threshold
+# swaps alone. Hold at FF on the extracted route is left to sign-off, and
+# the tree's margin above is what holds it at global route.
 
 # Early clock gates
 # The tree builder reaches clock gates at about the slices' clock pin time,
