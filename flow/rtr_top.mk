@@ -37,7 +37,7 @@ RTR_TOP_5_2_route_IN := $(RTR_TOP_BUILD)/5_1_grt.odb $(RTR_TOP_SETUP) $(RTR_TOP_
   flow/rtr_top/clock.tcl constraints/rtr_top.func.sdc
 RTR_TOP_5_3_eco_IN := $(RTR_TOP_BUILD)/5_route.odb $(RTR_TOP_SETUP) $(RTR_TOP_VIEWS) \
   flow/common/setup.tcl flow/common/report.tcl flow/common/eco.tcl \
-  flow/rtr_top/clock.tcl constraints/rtr_top.func.sdc
+  flow/rtr_top/clock.tcl flow/rtr_top/eco.tcl constraints/rtr_top.func.sdc
 RTR_TOP_6_final_IN := $(RTR_TOP_BUILD)/5_3_eco.odb $(RTR_TOP_SETUP) $(RTR_TOP_VIEWS) \
   flow/common/setup.tcl flow/common/report.tcl flow/common/final.tcl \
   flow/common/stream.py constraints/rtr_top.func.sdc $(RTR_TOP_SLICE_GDS)

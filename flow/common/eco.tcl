@@ -184,6 +184,9 @@ if {[info exists ::env(ECO_APPLY)]} {
 
 source flow/common/report.tcl
 source flow/$::env(BLOCK)/clock.tcl
+if {[file exists flow/$::env(BLOCK)/eco.tcl]} {
+  source flow/$::env(BLOCK)/eco.tcl
+}
 set flow_scan_free 1
 set ::clock_tree_built 1
 read_design $build/5_route.odb $sdc_func
@@ -214,6 +217,73 @@ if {[info exists eco_repair] && $eco_repair eq "swap"} {
   # router's callbacks (swapMaster, segmentation fault without it).
   set before [cell_masters 1]
   global_route -start_incremental
+
+  # Slow the clock leaves of early port registers
+  # Sign-off holds each port register's clock arrival within a limit of
+  # the mean over its clock's port registers at SS. A block that sets
+  # eco_port_early_ps gives each leaf buffer that clocks a port register
+  # more than that ahead of the mean on the extracted wires the next slower
+  # threshold voltage of the same footprint, a round at a time, before the
+  # setup swaps, so that those see it. A leaf already at the slowest one is
+  # reported and left.
+  if {[info exists eco_port_early_ps]} {
+    set flops [dict create]
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+      if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        dict set flops [get_full_name $pin] $pin
+      }
+    }
+    set port_flops [port_register_clock_pins $flops]
+    set slower [dict create SL L L R]
+    for {set round 1} {$round <= 2} {incr round} {
+      sta::worst_slack_cmd max
+      set arrivals [dict create]
+      dict for {name pin} $port_flops {
+        set clock [get_full_name [lindex [get_property $pin clocks] 0]]
+        dict lappend arrivals $clock [list $pin [dict get [clock_arrival_at $pin] ss]]
+      }
+      set leaves [dict create]
+      dict for {clock entries} $arrivals {
+        set times [lmap entry $entries {lindex $entry 1}]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        foreach entry $entries {
+          lassign $entry pin time
+          if {$mean - $time <= $eco_port_early_ps} {
+            continue
+          }
+          set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+          if {$driver eq "NULL"} {
+            error "eco: early port register [get_full_name $pin] has no clock driver"
+          }
+          set inst [$driver getInst]
+          dict set leaves [$inst getName] [list $inst [get_full_name $pin] [expr {$mean - $time}]]
+        }
+      }
+      if {[dict size $leaves] == 0} {
+        break
+      }
+      set words {}
+      dict for {name entry} $leaves {
+        lassign $entry inst pin early
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem tag] || ![dict exists $slower $tag]} {
+          puts [format "eco: leaf %s (%s) of %s, %.1f ps early, has no slower flavour" $name $master $pin $early]
+          continue
+        }
+        set cell [[ord::get_db] findMaster $stem[dict get $slower $tag]]
+        if {$cell eq "NULL"} {
+          error "eco: no master $stem[dict get $slower $tag] for leaf $name"
+        }
+        $inst swapMaster $cell
+        lappend words [format "%s %s to %s (%s, %.1f ps early)" $name $master [$cell getName] $pin $early]
+      }
+      if {[llength $words] == 0} {
+        break
+      }
+      puts "eco: round $round slowed [llength $words] clock leaves of early port registers: [join $words {, }]"
+    }
+  }
+
   repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_last_gasp
   global_route -end_incremental
   set swaps [open $build/5_3_eco.swaps w]

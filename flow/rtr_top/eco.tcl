@@ -1,0 +1,11 @@
+# Top repair stage settings
+
+# Early port registers on the routed top
+# The tree delays port registers from 12 ps early on its placement
+# estimate (clock.tcl), but the network port's receive registers on one
+# leaf read under that there and 44.6 ps early at sign-off on route 13,
+# against a limit of 44.4 ps, so the routed wires add more than 30 ps on
+# that leaf. The repair stage gives the leaf buffer of each port register
+# more than this far ahead of the mean on the extracted wires the next
+# slower threshold voltage.
+set eco_port_early_ps 40
