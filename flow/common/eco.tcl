@@ -284,6 +284,113 @@ if {[info exists eco_repair] && $eco_repair eq "swap"} {
     }
   }
 
+  # Skew the worst setup paths by the threshold voltage of clock buffers
+  # A late launching register or an early capture is fixed at its clock:
+  # a block that sets eco_skew_paths takes that many of the worst setup
+  # endpoints, and for each tries the next faster flavour of the clock
+  # buffers up to eco_skew_levels above the launching instance and the
+  # next slower one above the capturing instance, hardened blocks' clock
+  # pins included. A swap stays only where it raises the worst setup slack
+  # by 0.2 ps, or keeps it and lowers the total by 1 ps, without lowering
+  # the total setup slack, the worst hold slack below the lesser of its
+  # value and zero, or the total hold slack; otherwise it is undone, and
+  # the step stops if the undone swap does not give the timing back, as
+  # on parasitics that a swap makes the tool estimate again. Two rounds.
+  if {[info exists eco_skew_paths]} {
+    set faster [dict create R L L SL]
+    set slower [dict create SL L L R]
+    proc eco_clock_buffers {inst levels} {
+      set buffers {}
+      set nets {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isInputSignal] && [$net getSigType] eq "CLOCK"} {
+          lappend nets $net
+        }
+      }
+      for {set level 0} {$level < $levels} {incr level} {
+        set above {}
+        foreach net $nets {
+          set driver [$net getFirstOutput]
+          if {$driver eq "NULL"} {
+            continue
+          }
+          set buffer [$driver getInst]
+          if {![string match BUF* [[$buffer getMaster] getName]]} {
+            continue
+          }
+          lappend buffers $buffer
+          foreach iterm [$buffer getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+              lappend above [$iterm getNet]
+            }
+          }
+        }
+        set nets $above
+      }
+      return $buffers
+    }
+    proc eco_slacks {} {
+      return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+    }
+    set skewed 0
+    for {set round 1} {$round <= 2} {incr round} {
+      lassign [eco_slacks] wns tns whs ths
+      set candidates [dict create]
+      foreach path_end [find_timing_paths -path_delay max -group_path_count $eco_skew_paths \
+          -endpoint_path_count 1 -sort_by_slack -slack_max 0] {
+        foreach {side ladder} [list startpoint $faster endpoint $slower] {
+          set inst [[sta::sta_to_db_pin [get_property $path_end $side]] getInst]
+          foreach buffer [eco_clock_buffers $inst $eco_skew_levels] {
+            if {![dict exists $candidates [$buffer getName]]} {
+              dict set candidates [$buffer getName] [list $buffer $ladder]
+            }
+          }
+        }
+      }
+      set words {}
+      dict for {name entry} $candidates {
+        lassign $entry buffer ladder
+        set master [$buffer getMaster]
+        if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$master getName] -> stem tag] || ![dict exists $ladder $tag]} {
+          continue
+        }
+        set cell [[ord::get_db] findMaster $stem[dict get $ladder $tag]]
+        if {$cell eq "NULL"} {
+          error "eco: no master $stem[dict get $ladder $tag] for clock buffer $name"
+        }
+        $buffer swapMaster $cell
+        lassign [eco_slacks] w t h th
+        if {($w > $wns + 0.2 || ($w >= $wns && $t > $tns + 1.0)) && $t >= $tns
+            && $h >= min($whs, 0.0) && $th >= $ths} {
+          lappend words [format "%s %s to %s (worst %.1f to %.1f ps)" $name [$master getName] [$cell getName] $wns $w]
+          lassign [list $w $t $h $th] wns tns whs ths
+          incr skewed
+        } else {
+          $buffer swapMaster $master
+          puts [format "eco: skew tried %s %s to %s: setup %.1f (total %.1f), hold %.1f (total %.1f); undone" \
+            $name [$master getName] [$cell getName] $w $t $h $th]
+          # An undone swap must give the timing back as it was
+          lassign [eco_slacks] w t h th
+          if {abs($w - $wns) > 0.05 || abs($h - $whs) > 0.05} {
+            puts [format "eco: skew stopped, timing after the undone swap reads setup %.1f and hold %.1f ps against %.1f and %.1f" \
+              $w $h $wns $whs]
+            set skew_stopped 1
+            break
+          }
+        }
+      }
+      puts "eco: skew round $round, [dict size $candidates] clock buffers tried, [llength $words] kept: [join $words {, }]"
+      if {[llength $words] == 0 || [info exists skew_stopped]} {
+        break
+      }
+    }
+    lassign [eco_slacks] wns tns whs ths
+    puts [format "eco: %d clock buffer swaps for skew; setup %.1f ps (total %.1f), hold %.1f ps (total %.1f)" \
+      $skewed $wns $tns $whs $ths]
+  }
+
   repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_last_gasp
   global_route -end_incremental
   set swaps [open $build/5_3_eco.swaps w]
