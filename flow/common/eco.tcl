@@ -291,9 +291,13 @@ if {[info exists eco_repair] && $eco_repair eq "swap"} {
   # buffers up to eco_skew_levels above the launching instance and the
   # next slower one above the capturing instance, hardened blocks' clock
   # pins included. A swap stays only where it raises the worst setup slack
-  # by 0.2 ps, or keeps it and lowers the total by 1 ps, without lowering
-  # the total setup slack, the worst hold slack below the lesser of its
-  # value and zero, or the total hold slack; otherwise it is undone, and
+  # by 0.2 ps, or keeps it and raises the total by 1 ps, without lowering
+  # the total setup slack, and either keeps the worst and total hold slack
+  # (a met hold stays met) or, where hold is already missed, loses less
+  # hold slack than it gains setup slack, worst and total alike. On route
+  # 14's extracted wires, slowing the leaf copy that clocks u_slice_xp and
+  # u_slice_yp gave 11.8 ps of setup for 0.2 ps of hold, which the first
+  # rule, without the trade, undid. Otherwise the swap is undone, and
   # the step stops if the undone swap does not give the timing back, as
   # on parasitics that a swap makes the tool estimate again. Two rounds.
   if {[info exists eco_skew_paths]} {
@@ -362,9 +366,12 @@ if {[info exists eco_repair] && $eco_repair eq "swap"} {
         }
         $buffer swapMaster $cell
         lassign [eco_slacks] w t h th
+        set hold_kept [expr {$whs >= 0 ? $h >= 0 : $h >= $whs}]
+        set traded [expr {$whs < 0 && $h < $whs && $w - $wns > $whs - $h && $t - $tns >= $ths - $th}]
         if {($w > $wns + 0.2 || ($w >= $wns && $t > $tns + 1.0)) && $t >= $tns
-            && $h >= min($whs, 0.0) && $th >= $ths} {
-          lappend words [format "%s %s to %s (worst %.1f to %.1f ps)" $name [$master getName] [$cell getName] $wns $w]
+            && (($hold_kept && $th >= $ths) || $traded)} {
+          lappend words [format "%s %s to %s (setup %.1f to %.1f ps, hold %.1f to %.1f ps)" $name [$master getName] \
+            [$cell getName] $wns $w $whs $h]
           lassign [list $w $t $h $th] wns tns whs ths
           incr skewed
         } else {
