@@ -95,3 +95,25 @@ result is that of the first run: SIGNOFF OPEN, 25 checks pass, slack
 15, coverage 100% of lines and branches, mutants 100% / 95%, gate
 simulation 24 of 24, power 47.7 mW.
 
+
+Rebuilt from the committed files
+--------------------------------
+
+The build folder was lost with its machine, and the slice was built again
+from synthesis on an empty folder with the flow of d5f8793 (whose change
+to the tree stage's gate balance applies to the top alone):
+
+.. code-block:: text
+
+   make -f flow/rtr_slice.mk place THREADS=12
+   make -f flow/rtr_slice.mk placed_views THREADS=12
+   make -f flow/rtr_slice.mk final views THREADS=12
+
+Every stage repeated the figures above (placement 53.9%, tree -0.8 ps,
+global route -9.8 / +10.0 ps, final -8.0 / +2.2 ps), in 52 minutes from
+synthesis to the views. ``signoff run signoff/rtr_slice.toml -j 3
+--record`` then ended as before, SIGNOFF OPEN with 25 checks passing and
+slack (-6.691 ps setup at SS, +2.154 ps hold) and ir open, and wrote the
+same figures to ``runs/signoff.csv``. The repair stage was built before
+c3e3121 added the top's port register leaf swaps to it; the slice sets no
+limit for them, so a later build repeats the stage with the same result.

@@ -12,7 +12,7 @@ registers.
 
 ![Routed slice](runs/rtr_slice_route11.png)
 
-![Routed top](runs/rtr_top_route13.png)
+![Routed top](runs/rtr_top_route14.png)
 
 The design is **not signed off**. Both levels have full-size RTL, testbench,
 constraints and a make-driven flow through clock tree, routing and GDS, and
@@ -22,8 +22,14 @@ runs. `make signoff` has run as one command on a clean clone of 3343e9a
 GDS and running both sign-offs and the own checks in 6 h 49 min.
 
 The RTL as it stands (see RTL freeze) is laid out as slice routing 11 and
-top route 13. The slice (`runs/rtr_slice_route11.rst`) ends in SIGNOFF
-OPEN, signed off again at 28c1aae with the same result: 25 checks pass,
+top route 14. The build folder was lost with its machine, and both levels
+were built again from the committed files: the slice repeated every
+figure of routing 11 and its sign-off, and the top was laid out again as
+route 14, with the tree's gate balance, the repair stage's clock swaps
+and its hold buffers changed against route 13.
+
+The slice (`runs/rtr_slice_route11.rst`) ends in SIGNOFF OPEN, signed
+off again on the rebuilt database with the same result: 25 checks pass,
 DRC, LVS, clocks (port skew 38.5 ps), power, bench and gate simulation
 among them, and hold passes (+2.2 ps at FF). Two are open: setup, -6.7 ps
 at SS on 6 endpoints (a buffer macro's read data to `xbar_req_flit[176]`,
@@ -31,32 +37,32 @@ and the grant into the request register), and the static drop, 0.60%
 (VDD) and 0.57% (VSS) against 0.5%, at the buffer macros, whose current
 leaves along single-track M6 pins (`runs/rtr_slice_route8.rst`).
 
-The top (route 13, `runs/rtr_top_route13.rst`) ends in SIGNOFF FAIL.
-DRC, LVS, the router's rules (no marker), slew, bench, coverage, mutants,
-gate simulation, equivalence, crossings and power pass, among others.
-Electrical and routing fail only because their pending rows from route
-12 (10 slew misses, 30 end-of-line markers) had nothing left to cover,
-and both rows are removed. Open: setup -32.4 ps at SS on the grant loop
-into each slice's `xbar_grant` (4 endpoints; the worst starts at the
-network port's request register, whose gated clock the tree delayed too
-far), hold -15.3 ps at FF on 60 scan inputs of the inner crossbar's
-registers, port skew 44.6 ps at SS against 44.4 ps (1 register), the
-static drop (a `tool:` row) and the slice's open items. The repair
-stage's hold buffers could not be routed within the session, so it
-applied threshold swaps only, with `ECO_SWAPS_ONLY=1` set by hand.
+Top route 14 (`runs/rtr_top_route14.rst`) was built to GDS with no
+router marker, and only sign-off's timing group was run on it: setup
+-50.4 ps at SS on 6 endpoints of the grant loop through the allocator
+into the slices' `xbar_grant` (route 13: -32.4 ps), hold -8.3 ps at FF on
+31 scan inputs of the inner crossbar's and `out_flit` registers (route 13:
+-15.3 ps), and slew, port skew (22.9 ps at SS against 44.4 ps; route 13: 44.6 ps),
+clock slew, parasitics, corners and the constraints checks pass.
+The whole top sign-off, the flat run and the own checks that read the
+top's sign-off folder were not run on route 14.
 
-Flat timing across both levels reads -35.5 ps setup at SS on route 13,
-on the same grant loop, and -15.3 ps of hold at FF on the same scan
-inputs as sign-off, in both modes. It now measures the top's port budgets from the
-reference registers that the top's sign-off chose, so the hold misses
-that route 12's flat run read at the `scan_in` ports are gone. Every open item is listed in `signoff/pending`.
+Route 13 (`runs/rtr_top_route13.rst`), whose database went with the
+machine, was the last top run through the whole sign-off: SIGNOFF FAIL,
+with DRC, LVS, the router's rules, slew, bench, coverage, mutants, gate
+simulation, equivalence, crossings and power passing, setup -32.4 ps at
+SS on the grant loop, hold -15.3 ps at FF, port skew 44.6 ps against
+44.4 ps, the static drop (a `tool:` row) and the slice's open items open,
+and flat timing -35.5 ps setup at SS and -15.3 ps hold at FF. Every open
+item is listed in `signoff/pending`.
 
 ## RTL freeze
 
 The RTL is frozen at commit cdad3fe. The slice's RTL has not changed since
-5e328d5, which slice routing 11 lays out, and top route 13 lays out
-cdad3fe as a new run of the top from synthesis. No ECO script or patch is
-kept.
+5e328d5, which slice routing 11 lays out, and top routes 13 and 14 lay out
+cdad3fe as new runs of the top from synthesis. The repair stage's clock
+and threshold swaps are part of the flow (`flow/common/eco.tcl`); no other
+ECO script or patch is kept.
 
 | Figure | Value |
 |---|---|
@@ -81,7 +87,7 @@ Figures name the run and the commit that made them. Runs are recorded in
 | Slice utilization after placement | 54% | 53.9% (61.7% at sign-off); own check passes | same; own check on routing 11 |
 | Slice outline | fixed since 643845f | 67.392 x 125.280 um, 8,443 um2 | same |
 | Slice channels, top | ≤ 12 um | 11.88 um between slices, 11.60 and 11.62 um to the halo | own check on the final top, `runs/rtr_top_route8.rst`, ecd2b9c |
-| Slice SLVT share | ≤ 28% | 2.8% on routing 11 (top 4.1%, route 13) | own check on the final databases, `runs/rtr_slice_route11.rst`, d612c43, and `runs/rtr_top_route13.rst`, RTL of cdad3fe, flow of 359fc27 |
+| Slice SLVT share | ≤ 28% | 2.8% on routing 11 (top 4.3% on route 14, 4.1% on route 13) | own check on the final databases, `runs/rtr_slice_route11.rst`, d612c43, and `runs/rtr_top_route14.rst`, RTL of cdad3fe, flow of bd4c880 |
 | Slice setup / hold slack, sign-off | ≥ 0 | −6.7 ps (SS, 6 endpoints: a buffer macro's read data to `xbar_req_flit[176]`, and `xbar_grant` into the request register) / +2.2 ps (FF), routing 11; routing 9: +5.8 / +5.6 ps | slice routing 11 sign-off, `runs/rtr_slice_route11.rst`, d612c43; routing 9: `make signoff`, `runs/rtr_top_route9.rst`, 3343e9a |
 | Slice slew | ≤ 320 ps | pass (routings 9 to 11) | slice routing 11 sign-off, `runs/rtr_slice_route11.rst`, d612c43 |
 | Slice static drop | ≤ 0.5% | 0.60% (VDD), 0.57% (VSS) on routing 11; 0.61% and 0.58% on routings 8 to 10 | same |
@@ -89,13 +95,13 @@ Figures name the run and the commit that made them. Runs are recorded in
 | Slice power (TT, workload) | none | 47.7 mW (routing 11; 49.0 mW on routing 10) | same |
 | Slice port skew, clock slew | port skew at most 5% of the period (44.4 ps), clock slew at most 60 ps | 38.5 ps at SS, 25.6 ps (routing 11); routing 10: 24.4 ps, 22.8 ps | same |
 | Top cells (synthesis) | at most 54,000 | 50,803 logic cells, buffers and ties aside (54,266 in all) | route 13 sign-off, `runs/rtr_top_route13.rst`, RTL of cdad3fe, flow of 359fc27 |
-| Top setup / hold at global route, overflow | ≥ 0, 0 | −11.7 ps (SS) / +10.0 ps (FF), 0 overflow, on route 13 (the grant loop); route 12: −17.3 / +11.8 ps | `runs/rtr_top_route13.rst`, RTL of cdad3fe, flow of 359fc27 |
-| Top detailed route | 0 violations | 0 after 8 passes (1 h 05 min); route 12 kept 30 end-of-line keep-out markers at two slices' east pins, gone with the cut abstract | `runs/rtr_top_route13.rst`, RTL of cdad3fe, flow of 359fc27 |
-| Top setup / hold slack, sign-off | ≥ 0 | −32.4 ps (SS, 4 endpoints, the grant loop into each slice's `xbar_grant`, worst from the network port's late-clocked request register) / −15.3 ps (FF, 60 scan inputs of the inner crossbar's registers; the repair stage's hold buffers were not routed); route 12: −22.7 / −0.6 ps | route 13 sign-off, `runs/rtr_top_route13.rst`, RTL of cdad3fe, flow of 359fc27 |
-| Top slew | ≤ 320 ps | pass at every corner (route 12: 10 pins over, 384 ps) | same |
-| Top clock port skew, clock slew | at most 44.4 ps, at most 60 ps | 44.6 ps at SS (1 of 529 over, a network port receive register early), open under its pending row; clock slew 50.0 ps at TT (0 of 12,236 over); route 12: 45.3 ps | same |
-| Top static drop | ≤ 2% | 2.56% (VSS), 2.03% (VDD) by sign-off (a `tool:` row); own check `top-ir`: 2.20% (VSS) at a Z transmit queue register file, fails, 1.36% (VDD) | same; own check on route 13 |
-| Top DRC, LVS | clean | pass | same |
+| Top setup / hold at global route, overflow | ≥ 0, 0 | −36.5 ps (SS) / +8.2 ps (FF), 0 overflow, on route 14 (the grant loop into `u_slice_xp` and `u_slice_yp`, and the head gate's enable at −22.4 ps); route 13: −11.7 / +10.0 ps | `runs/rtr_top_route14.rst`, RTL of cdad3fe, flow of bd4c880 |
+| Top detailed route | 0 violations | 0 after 13 passes (1 h 48 min) on route 14; route 13: 0 after 8 passes (1 h 05 min) | `runs/rtr_top_route14.rst`, RTL of cdad3fe, flow of bd4c880 |
+| Top setup / hold slack, sign-off | ≥ 0 | −50.4 ps (SS, 6 endpoints, the grant loop through the allocator into the slices' `xbar_grant`, worst from `u_slice_ym` into `u_slice_yp`) / −8.3 ps (FF, 31 scan inputs of the inner crossbar's and `out_flit` registers), route 14, sign-off's timing group alone; route 13, whole sign-off: −32.4 / −15.3 ps | route 14 timing group, `runs/rtr_top_route14.rst`, RTL of cdad3fe, flow of bd4c880; route 13: `runs/rtr_top_route13.rst` |
+| Top slew | ≤ 320 ps | pass at every corner (routes 13 and 14; route 12: 10 pins over, 384 ps) | route 14 timing group, `runs/rtr_top_route14.rst`; route 13 sign-off |
+| Top clock port skew, clock slew | at most 44.4 ps, at most 60 ps | 22.9 ps at SS (0 of 529 over), clock slew 52.4 ps at TT (0 of 12,236 over), route 14; route 13: 44.6 ps (1 over), 50.0 ps | route 14 timing group, `runs/rtr_top_route14.rst`, RTL of cdad3fe, flow of bd4c880 |
+| Top static drop | ≤ 2% | 2.56% (VSS), 2.03% (VDD) by sign-off (a `tool:` row); own check `top-ir`: 2.20% (VSS) at a Z transmit queue register file, fails, 1.36% (VDD) | route 13 sign-off, `runs/rtr_top_route13.rst`, RTL of cdad3fe, flow of 359fc27; own check on route 13 |
+| Top DRC, LVS | clean | pass (route 13; not run on route 14) | same |
 | Top bench, coverage, mutants, equivalence, rtl, crossings | pass | pass; bench 19 of 19, coverage 99.7% of lines and 99.7% of branches, mutants 100% / 85% | same |
 | Top gate simulation | pass | pass, 24 of 24 | same |
 | Top power (TT, workload) | none | 419.9 mW (route 12: 419.3 mW) | same |
